@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and read only the requirements and the plan. Each finding below was
+shown with a failing case, and the plan was changed as stated. A second
+reading of the plan against the requirements gave the rows S1 to S3. The
+last column names the test or run that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a step of 2^-(6+s), re = im = -16, I = 0 and s = 0 give
+       e = 512 and re' = 112, which wraps in the 16-bit format. Ordinary data
+       at s = 0 and 1 wrapped, and those steps diverge for I above 64.
+     - serious
+     - The step is 2^-(8+s). The loop gain stays within [-1, 1] up to
+       I = 255 and the largest reachable \|re'\| is 17.4, so the format
+       holds for every input.
+     - tile bench run ``corners``; model test ``test_update_range``
+   * - R2
+     - The filter output was added to im' of five samples earlier, so an
+       upper-sideband tone at fs/10 lost its imaginary part. A 5-sample
+       delay is 1.25 cycles and moves samples to another lane.
+     - moderate
+     - Outputs are defined per sample in its own lane, with the sign of h
+       stated. S1 later changed the formula itself.
+     - tile bench run ``tone``; model test ``test_upper_sideband_passes``
+   * - R3
+     - Lane 3 needs lane 0 of two cycles later, so the pre-adds cannot start
+       before cycle 9, and the 12-cycle plan could reach 15 cycles per tile
+       and 183 for the macro.
+     - serious
+     - The tile takes 13 cycles with one spare, the macro 159, and 171 if
+       every tile used the cap.
+     - figure ``bench_max_latency_cycles`` of both benches
+   * - R4
+     - A monitor clock gated by valid never ends a window in a gap, an
+       unacknowledged result is overwritten with WINDOW = 8, two toggles can
+       cancel with WINDOW of 2 or less, and a two-word read can tear.
+     - serious
+     - The window counter runs every cycle, the sum is enabled by valid or
+       the window end, the result is held until acknowledged, overruns are
+       counted, WINDOW is at least 16, and a read of RESULT_LO latches
+       RESULT_HI.
+     - top bench run ``monitor``
+   * - R5
+     - A shadow write 2 to 3 ns after APPLY meets the core's load edge, so a
+       working copy can load a mix of old and new bits, and ``hresetn`` in
+       that window clears the shadows under the load.
+     - serious
+     - APPLY copies the shadows into a transfer register with no reset that
+       is stable for the whole transfer, and a cut transfer leaves the
+       working copies all old or all new.
+     - top bench run ``transfer``
+   * - R6
+     - Stage 2 of the pass-through took the core reset six column registers
+       after stage 1, so about five words accepted after reset were dropped.
+     - moderate
+     - Stage 2's reset trails stage 1's by exactly one register.
+     - top bench run ``resets``
+   * - R7
+     - Registers behind a clock gate held off by a low valid never see the
+       synchronous reset, so the filter history kept its power-up or
+       scan-shift value and a block right after reset came out about 250 LSB
+       off.
+     - serious
+     - Every gate that clears state on reset is also enabled by reset.
+     - tile bench run ``reset``; top bench run ``resets``; gate-level runs
+       from random starts
+   * - R8
+     - A change of ``cfg_enable`` in mid-stream applied a frozen gradient
+       product to the 12 to 16 samples in flight, an update of up to 128
+       that matches no model.
+     - moderate
+     - Each tile captures enable and shift with each sample and carries them
+       along. The interface reference gives the first sample of each tile
+       that sees a change.
+     - tile bench run ``config``; top bench run ``config``
+   * - R9
+     - At 3 lanes nine macros carry 27 GS/s, below the 32 GS/s stream.
+     - moderate
+     - LANES is 4 or 5, never 3, and the 60 edge samples of each block are
+       in the integration notes.
+     - figure ``bench_samples_per_cycle``
+   * - R10
+     - The top's cell budget left out repeaters, port buffers, the fan-out
+       and the clock tree, and five repeater banks were more than timing
+       needs.
+     - moderate
+     - Two repeater banks, three segments of about 177 um, and a top
+       estimate of about 14,000 cells with every part listed.
+     - synthesis run record, cell counts per unit
+   * - R11
+     - The listed regions gave 547 by 162 um (3.38:1), not the stated 560
+       by 185.
+     - moderate
+     - A 14 um south strip, a 25 um west strip, and a die derived from the
+       tile side T, 537 by 180 um at T = 75 (2.98:1).
+     - floorplan scripts and the placed-design check in CI
+   * - R12
+     - The AHB-Lite budget used the core clock's 30 ps uncertainty instead
+       of the fabric clock's 75 ps.
+     - minor
+     - The budget is 2.5 - 1.1 - 0.075 = 1.325 ns.
+     - top timing in mode ``func``
+   * - S1
+     - The gradient step multiplies the estimate by a real error, so it
+       makes lower-sideband content in every tile. With re' = 8 + 4cos(wn)
+       and im' = -4sin(wn), the plan's im_out = (im' + h∗re')/2 is 0 and
+       re_out keeps both sidebands at amplitude 2, so the macro output is
+       not single-sideband. A bit-exact test of the same formula passes.
+     - serious
+     - im_out = h∗re' without averaging in im', and re_out = re'. Every
+       tile output is then analytic in the passband, and the carrier still
+       passes. The imaginary update would be discarded, so it is not
+       computed. On a synthetic field the twelve stages lower the intensity
+       error at least as far as with the plan's formula.
+     - model test ``test_lower_sideband_removed``; tile bench run ``tone``
+   * - S2
+     - With ``rst_n`` held low for 1 us, software clears CORE_RESET_SEEN,
+       writes the shadows and sets APPLY before ``rst_n`` rises. No transfer
+       is in flight, so the write is accepted, but the core half of the
+       handshake is held cleared and the request is lost with no report.
+       The same holds in the few ``hclk`` cycles after the release.
+     - serious
+     - APPLY is refused, with REFUSED set, while the fabric side sees the
+       core reset, and STATUS.CORE_IN_RESET shows that level.
+     - top bench run ``core_reset_apply``
+   * - S3
+     - After a million cycles of traffic with the monitor disabled, an
+       enable with WINDOW = 16 gave a first result that held the error of
+       every earlier cycle, a monitor disabled in mid-window kept its
+       partial sum, and a smaller WINDOW loaded in mid-window was undefined.
+     - moderate
+     - The counter and the sum are cleared, with their clock gates open,
+       while the monitor is disabled and in the edge that loads a new
+       configuration, so the first window starts from zero.
+     - top bench run ``monitor``
+
+Checked and found sound: the widths of P, e and the products, the initial
+estimate's saturation at I = 255, the latency arithmetic, the R180 pin
+sides and the turn length, the M6 track count for the bus, the tile area
+and 60% utilization at about 75 um, the stage timing overhead at SS, pin
+counts per edge, the clock balance to the two strips, IR drop inside a
+tile, scan chains split by clock, and an AHB access in the first cycle after
+``hresetn``.

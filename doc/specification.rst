@@ -1,0 +1,470 @@
+Andermatt-FRE specification
+===========================
+
+Andermatt-FRE retrieves the optical field of a self-coherent single-sideband
+signal from its detected intensity. It runs twelve iterations of gradient
+descent on the estimate, one per stage tile, and projects every iterate onto
+the upper sideband with a Hilbert filter. Each ``clk`` cycle the macro takes
+four unsigned 8-bit intensity samples and returns four complex estimates with
+9-bit signed real and imaginary parts, 159 cycles later. At 1.0 GHz that is
+4 GS/s. The process is ASAP7 with one supply pair (VDD, VSS) and no
+memories.
+
+The macro is built in two levels. The stage tile ``fre_tile`` is hardened
+once and placed twelve times as ``u_tile_0`` to ``u_tile_11``. The top
+``fre_top`` holds the AHB-Lite register block, the initial-estimate unit,
+the residual monitor, the control fan-out and the 513-bit pass-through bus.
+Ports, registers and the outcome of colliding requests are given in the
+Andermatt-FRE interface reference. The bit-exact reference model is
+``model/fre_model.py``.
+
+Function
+--------
+
+The measured intensity I of sample n is an integer from 0 to 255. The
+estimate of sample n is re + j·im with 4 fraction bits.
+
+Initial estimate
+   re = round(16·sqrt(I)) saturated to 255 LSB, im = 0. The table is exact
+   in integers: re is the integer nearest to sqrt(256·I), halves rounded up.
+
+Descent step (tile k, sample n)
+   P = re² + im², e = P - I, and
+
+      re' = re - round(2^-(8+s)·e·re)
+
+   with the update rounded half-up at 2^-10. s is the tile's step shift
+   (``cfg_shift``, 0 to 15). With the tile disabled the update is zero and
+   re' = re.
+
+Projection onto the upper sideband
+   The 11-tap Hilbert filter h has taps at offsets ±1, ±3 and ±5 with
+   h(-j) = -h(j) and
+
+      h(1) = 641/1024, h(3) = 188/1024, h(5) = 110/1024.
+
+   For every sample m, in m's own lane,
+
+      re_out(m) = re'(m)
+
+      im_out(m) = Σ h(j)·re'(m - j)
+
+   and both are rounded half-up to 4 fraction bits and saturated to
+   [-256, 255] LSB. The intensity travels alongside, delayed to match, so
+   int_out(m) = I(m).
+
+The taps minimise the largest deviation of the filter's magnitude response
+from 1 over 0.05 to 0.45 of the sample rate, on the grid of 2^-10. The
+deviation there is at most 0.103. The filter has zero gain at DC, so the
+carrier passes in re_out and adds nothing to im_out.
+
+Because im_out is built from re' alone, every tile output is analytic within
+the passband. An upper-sideband tone passes with the passband ripple, and a
+lower-sideband tone appears as its upper-sideband image. The imaginary
+update, im' = im - round(2^-(8+s)·e·im), would be discarded by this
+projection, so it is not computed. The input im enters only through P.
+
+Each tile output is bit-exact against the model. The model also shows
+(``model/test_model.py``) that the intensity error falls over the twelve
+stages on a synthetic single-sideband field.
+
+Block edges
+   A block is a run of valid cycles. Every register that mixes samples
+   across cycles takes zero for a sample whose cycle is not valid, and is
+   cleared by the core reset. Zeros outside a block reach 5 samples further
+   into the block at every stage, so the first and last 60 samples of each
+   block are edge samples. The stream splitter must overlap blocks by at
+   least that much.
+
+Number formats
+--------------
+
+Each width follows the worst-case error rule of *Scalable Accuracy-Guaranteed
+Word-Length Optimisation*, section 4.1 (Range and Precision Reduction): the
+error of a product is the sum of each operand's error times the other
+operand's largest magnitude, plus the rounding of the result, and a sum
+carries the sum of its operands' errors. The requirement on every tile is
+that the error ahead of its final rounding stays below a quarter of the
+output LSB, 2^-6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - bits
+     - range or largest magnitude
+   * - intensity I
+     - unsigned integer
+     - 8
+     - 0 to 255
+   * - estimate re, im
+     - signed, 4 fraction bits
+     - 9
+     - -16 to 15.9375
+   * - P = re² + im²
+     - unsigned, 8 fraction bits
+     - 18
+     - 0 to 2·256² LSB² = 2^17
+   * - e = P - I
+     - signed, 8 fraction bits
+     - 19
+     - -65,280 to 131,072 LSB
+   * - e·re
+     - signed, 12 fraction bits
+     - 28
+     - 2^25 LSB
+   * - re'
+     - signed, 10 fraction bits
+     - 16
+     - 17.4 for any input
+   * - pre-added pair re'(m-j) - re'(m+j)
+     - signed, 10 fraction bits
+     - 17
+     -
+   * - filter sum
+     - signed, 20 fraction bits
+     - 29
+     -
+   * - re_out, im_out
+     - signed, 4 fraction bits, saturated
+     - 9
+     - -16 to 15.9375
+
+P, e and e·re are exact, since squares and products of exact operands keep
+all their fraction bits, so they carry no error. The first rounding is the
+update at 2^-10, which adds at most 2^-11 to re'. The filter taps are exact
+constants, so the filter sum carries at most
+2·(641 + 188 + 110)/1024 · 2^-11 = 1.83·2^-11, about 2^-10.1, and re_out
+carries 2^-11. Both are far below 2^-6. Six fraction bits in re' would meet
+the rule (1.83·2^-7 = 0.0143 < 0.0156); ten leave margin for the filter's
+response at the band edges and cost two bits on four pre-adders per lane.
+
+The range of re' holds for any input. Without rounding,
+re' = re·(1 - 2^-(8+s)·e). Where e is positive it is at most 512 (re and
+im at -16, I = 0), so the factor lies in [-1, 1] and |re'| ≤ 16. Where e is
+negative the factor is at most 1 + (255 - re²)/256 at s = 0, and
+|re·(511 - re²)/256| is largest at re² = 511/3, which gives 17.4 at I = 255
+and im = 0. The 16-bit format of range [-32, 32) holds this with a bit to
+spare. The step 2^-8 at s = 0 is also the largest for which the loop gain
+1 - 2·step·I stays within [-1, 1] at I = 255.
+
+Pipeline and latency
+--------------------
+
+.. list-table:: Tile pipeline
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 1
+     - input registers at the pins, ``cfg_enable`` and ``cfg_shift`` with
+       each sample
+   * - 2
+     - re², im² and -I·2^8 in one carry-save tree
+   * - 3
+     - carry-propagate add, e
+   * - 4
+     - partial products of e·re, compressed to two rows
+   * - 5
+     - carry-propagate add, e·re
+   * - 6
+     - shift by 10 + s, round, subtract, re'
+   * - 7 to 8
+     - filter window fills with the five later samples (lane 3 needs lane
+       0 of two cycles later)
+   * - 9
+     - pre-adds of the antisymmetric pairs
+   * - 10
+     - constant multiplies, compressed to two rows
+   * - 11
+     - carry-propagate sum
+   * - 12
+     - round and saturate
+   * - 13
+     - output registers at the pins
+
+Every output leaves exactly 13 cycles after its input, in its own lane,
+against the cap of 14. The macro adds one cycle of input registers, one of
+square-root table and one of output registers, so its latency is
+1 + 1 + 12·13 + 1 = 159 cycles against the cap of 180. The latency does not
+depend on the data, the configuration or the gaps between blocks.
+
+Logic per cycle is budgeted at 650 ps in RVT cells at synthesis, so that
+scan muxes, placement and the Vt recovery fit in the 1.0 ns cycle less the
+30 ps setup uncertainty. Inside a tile, a path from an input pin to the
+first register takes at most 100 ps and a path from the last register to an
+output pin at most 150 ps, which leaves 750 ps for the wire between tiles.
+
+Top units
+---------
+
+Register block
+   On ``hclk``. It holds the shadow configuration (per-tile enables and step
+   shifts, monitor enable and window), STATUS and the monitor result. APPLY
+   copies the shadows into a transfer register that has no reset and is held
+   until the transfer ends. A toggle request, synchronised into ``clk``,
+   makes the core load every working copy from the transfer register in one
+   edge, and a toggle acknowledge returns. APPLY while a transfer is in
+   flight, or while the fabric side sees the core reset, is refused and
+   reported in STATUS.
+
+Initial-estimate unit
+   Registers ``smp_data`` and ``smp_valid``, looks up one square-root table
+   per lane in the next cycle and feeds tile 0 with im = 0. Data of cycles
+   that are not valid are forced to zero.
+
+Tile chain
+   Tiles 0 to 5 run east along the south row, tile 6 to 11 west along the
+   north row. Estimates and intensities pass between tiles in the tiles'
+   own port registers.
+
+Residual monitor
+   Forms (re² + im² - 256·I)² for every valid lane of the output registers
+   and sums it over WINDOW cycles (16 to 65535). The window counter runs
+   every cycle while the monitor is enabled. The counter and the sum are
+   cleared while the monitor is disabled and when a transfer loads the
+   working copies, so every window covers exactly WINDOW cycles of the
+   current configuration. The held result crosses into ``hclk`` with a
+   toggle handshake and stays held until it is acknowledged. Windows that
+   end meanwhile are counted as overruns.
+
+Control fan-out
+   Synchronises ``rst_n`` (two flops, asynchronous assert, synchronous
+   release) into one core reset register. From there a chain of column
+   registers, one per tile column along the middle channel, carries the core
+   reset and each tile's ``cfg_enable`` and ``cfg_shift``, so no control net
+   spans more than two tile pitches. The timing of a configuration change at
+   each tile is given in the interface reference, section Configuration
+   timing.
+
+Pass-through bus
+   512 data bits and a valid, registered exactly twice on ``clk``. Stage 1
+   sits beside the west pins and stage 2 beside the east pins. Each stage's
+   data registers are clock-gated by the valid. Stage 1 takes its reset from
+   a register fed by the core reset register, and stage 2 from stage 1's
+   reset register through one more register, so stage 2 leaves reset one
+   cycle after stage 1, as the data does.
+
+Clock domain crossings
+----------------------
+
+Every crossing goes through ``fre_sync``, a wrapper of two flip-flops on the
+destination clock, or is data held stable by a handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - APPLY request toggle
+     - ``hclk``
+     - ``clk``
+     - synchroniser
+   * - transfer register (77 bits)
+     - ``hclk``
+     - ``clk``
+     - held stable while BUSY, loaded on the synchronised request
+   * - APPLY acknowledge toggle
+     - ``clk``
+     - ``hclk``
+     - synchroniser
+   * - monitor result toggle
+     - ``clk``
+     - ``hclk``
+     - synchroniser
+   * - monitor result and overrun count (61 bits)
+     - ``clk``
+     - ``hclk``
+     - held stable until acknowledged, captured on the synchronised toggle
+   * - monitor acknowledge toggle
+     - ``hclk``
+     - ``clk``
+     - synchroniser
+   * - core reset level
+     - ``clk``
+     - ``hclk``
+     - synchroniser
+   * - fabric reset level
+     - ``hclk``
+     - ``clk``
+     - synchroniser
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - reset synchroniser
+
+Each domain's reset, synchronised into the other domain, clears that
+domain's half of both handshakes as well as its own reset does. Both halves
+of a handshake are therefore cleared together, and no phantom toggle follows
+a reset of one domain alone. Timing bounds each crossing path to one core
+period with set_max_delay and no hold check.
+
+Resets
+------
+
+``rst_n`` is the core reset, asynchronous at the pin. Every other register
+of the core domain has a synchronous reset, because ASAP7 has no scan flop
+with an asynchronous reset. ``hresetn`` is the fabric reset, synchronous to
+``hclk``. The minimum lengths are 20 ns for ``rst_n`` and 4 ``hclk`` cycles
+for ``hresetn``, with both clocks running. The ``rst_n`` length covers the
+synchroniser and the core reset register (4 cycles), the seven registers of
+the column chain to the farthest tile (so each tile sees at least 9 cycles
+of reset), and the synchroniser into ``hclk`` (3 ``hclk`` cycles). The
+``hresetn`` length covers its synchroniser into ``clk``. What each reset
+clears and keeps is tabled in the interface reference, section Resets.
+
+Every clock gate whose registers are cleared by a reset is also enabled by
+that reset, because a register whose gate is held off never sees a
+synchronous reset.
+
+Clocking and clock gating
+-------------------------
+
+``clk`` enters at the middle of the south edge, crosses the south strip,
+runs up the central column channel to the middle channel and splits east and
+west, so the west and east strips sit at equal distance from the root. Each
+tile's clock pin is a sink with the tile's own insertion delay, and the
+top's tree is balanced against it. ``hclk`` enters at the west end of the
+south edge and clocks only the register block and its side of the crossings.
+
+Clock gates are ICGx1 cells behind the wrapper ``fre_clock_gate``, with the
+test enable driven by ``scan_en``. In each tile the error and gradient
+registers are gated by the carried valid and enable, and the filter history
+by a valid sample anywhere in its window. The pass-through stages and the
+monitor are gated by their valids.
+
+Scan
+----
+
+Every flip-flop is on a scan chain except the two flops of the ``rst_n``
+synchroniser. No chain mixes ``clk`` and ``hclk`` flops, and no chain ends
+on the first flop of a synchroniser. The tile has 4 chains. The top has 16
+chains of about equal length through the tile chains, with the ``hclk`` flops
+on a chain of their own. In shift mode both clocks run at 100 MHz with
+``scan_en`` high. Scan flops are swapped in and stitched by location in the
+layout by the project's own database script.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - tile
+     - square of side T, set for 60% starting utilization
+     - one stage
+   * - tile array
+     - 6 columns by 2 rows, 10 um column channels, 12 um middle channel
+     - twelve tiles
+   * - west strip
+     - 25 um wide, full height
+     - input registers, square-root tables, output registers, residual
+       monitor, pass-through stage 1
+   * - east strip
+     - 12 um wide
+     - pass-through stage 2, the chain's turn
+   * - south strip
+     - 14 um tall, full width
+     - register block and crossings (west end), reset synchroniser, clock
+       entry, scan fan-in and fan-out
+   * - north margin
+     - 4 um
+     -
+
+The die is 25 + 6T + 5·10 + 12 = 6T + 87 um wide and 14 + 2T + 12 + 4 =
+2T + 30 um tall, which gives 537 by 180 um (2.98:1) at T = 75 um. T is
+fixed at RTL freeze from the tile's synthesised area.
+
+South-row tiles are placed R0 with inputs on the west edge and outputs on
+the east edge. North-row tiles are placed R180, so their inputs face east.
+Clock, reset, configuration and scan pins are on the tile edge that faces
+the middle channel (north in R0). Tiles route M1 to M5 with pins on M4 at
+the west and east edges and on M5 at the north edge. The top routes M1 to
+M7, and M8 and M9 carry the grid.
+
+.. list-table:: Macro pin edges
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``smp_*``, ``fld_*``, ``pt_in_*``
+   * - east
+     - ``pt_out_*``
+   * - south
+     - AHB-Lite, ``hclk`` and ``hresetn`` at the west end, ``clk`` and
+       ``rst_n`` at the centre, ``scan_*`` spread along the edge
+
+The pass-through bus runs on M6 across both rows. Stage 1 to stage 2 is
+about 530 um, cut into three segments of about 177 um by repeater banks in
+the column channels between columns 1 and 2 and between columns 3 and 4.
+At an estimated 470 ps including the stage 1 flop's drive it fits in one
+cycle. The tile chain crosses the column channels on M4 and turns on M5 and
+M7 in the east strip.
+
+Power grid and IR drop
+----------------------
+
+Tiles carry M1 and M2 rails and M5 straps, and the M5 straps are their
+supply pins. The top carries M8 and M9 straps, joined to the tile straps and
+to its own M5 straps through stacked vias that land on M6 and M7. The 3%
+static drop per rail is shared out as 0.7% inside a tile and 2.3% in the top
+grid, because the two drops add. The chip feeds the macro from bumps on a
+50 um pitch per rail, each landing on the M9 straps under a 16 um pad, and
+the IR analysis uses those points as sources.
+
+Timing targets
+--------------
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV on cells and nets, and
+hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - ``clk``
+     - 1.0 GHz, setup uncertainty 30 ps, hold 8 ps
+   * - ``hclk``
+     - 400 MHz, asynchronous, setup uncertainty 75 ps, hold 8 ps
+   * - shift mode
+     - both clocks 100 MHz, ``scan_en`` = 1
+   * - ``smp_*`` input delay
+     - 350 ps
+   * - ``fld_*`` output delay
+     - 400 ps
+   * - ``pt_*`` input and output delay
+     - 500 ps each way
+   * - AHB-Lite input and output delay
+     - 1.1 ns each way, which leaves 2.5 - 1.1 - 0.075 = 1.325 ns for the
+       address decode and for the read multiplexer
+   * - crossings and ``rst_n``
+     - at most 1.0 ns, no hold check
+   * - static IR drop
+     - 0.7% in a tile, 2.3% in the top grid
+
+Vt plan
+-------
+
+Timing is closed first with RVT, LVT and SLVT cells free. Leakage is then
+recovered in every tile and in the top by swapping cells with slack to RVT,
+until RVT is at least 35% of the cells and SLVT at most 25%, with setup and
+hold still met. TT leakage is reported before and after the recovery. RVT
+swaps are expected to reopen paths that were closed at the SLVT limit, and
+those are repaired with LVT.
+
+Size
+----
+
+The tile was planned at about 4,500 cells per lane plus 1,500, so 19,500 at
+4 lanes, and the top at about 14,000. LANES is 4 or 5, never 3, because
+nine macros at 3 GS/s carry only 27 GS/s of a 32 GS/s stream. It is set
+from the first synthesis count, as recorded in the run record of that
+synthesis.
