@@ -1,0 +1,60 @@
+module fre_tile_error (
+  input  logic [fre_pkg::ESTIMATE_WIDTH-1:0]  estimate_re,
+  input  logic [fre_pkg::ESTIMATE_WIDTH-1:0]  estimate_im,
+  input  logic [fre_pkg::INTENSITY_WIDTH-1:0] intensity,
+  output logic [fre_pkg::ERROR_WIDTH-1:0]     sum,
+  output logic [fre_pkg::ERROR_WIDTH-1:0]     carry
+);
+
+  localparam int WIDTH = fre_pkg::ERROR_WIDTH;
+  localparam int MAGNITUDE = fre_pkg::ESTIMATE_WIDTH - 1;
+  localparam int FRACTION = fre_pkg::ERROR_FRACTION;
+  localparam int ROWS = 14;
+
+  // every row below is non-negative, and this brings back the weight taken out of the sign rows
+  localparam logic [WIDTH-1:0] OFFSET = WIDTH'(2 * ((1 << (MAGNITUDE + 1)) - (1 << (2 * MAGNITUDE + 1))) + (1 << FRACTION) - (1 << (FRACTION + fre_pkg::INTENSITY_WIDTH)));
+
+  logic [1:0][fre_pkg::ESTIMATE_WIDTH-1:0] operand;
+  logic [1:0][MAGNITUDE-1:0][WIDTH-1:0] triangle;
+  logic [ROWS-1:0][WIDTH-1:0] rows;
+
+  assign operand = {estimate_im, estimate_re};
+
+  // folded squares
+  for (genvar index = 0; index < 2; index++) begin : g_square
+    logic [MAGNITUDE-1:0] magnitude;
+    logic sign;
+
+    assign magnitude = operand[index][MAGNITUDE-1:0];
+    assign sign = operand[index][MAGNITUDE];
+
+    // row i holds a(i) at 2i and a(i) a(j) at i + j + 1 for j > i
+    for (genvar row = 0; row < MAGNITUDE; row++) begin : g_triangle
+      assign triangle[index][row] = (WIDTH'({magnitude >> (row + 1), 2'b01}) << (2 * row)) & {WIDTH{magnitude[row]}};
+    end
+
+    // short triangles share a row with long ones
+    assign rows[6*index] = triangle[index][0] | triangle[index][5];
+    assign rows[6*index+1] = triangle[index][1] | triangle[index][6];
+    assign rows[6*index+2] = triangle[index][2] | triangle[index][7];
+    assign rows[6*index+3] = triangle[index][3] | (WIDTH'(sign) << (2 * MAGNITUDE));
+    assign rows[6*index+4] = triangle[index][4];
+
+    // sign weight -2^9 a(8) a(i) with the bits flipped
+    assign rows[6*index+5] = WIDTH'({~(magnitude & {MAGNITUDE{sign}})}) << (MAGNITUDE + 1);
+  end
+
+  // intensity at 2^-8 with the bits flipped
+  assign rows[12] = WIDTH'({~intensity}) << FRACTION;
+  assign rows[13] = OFFSET;
+
+  fre_tile_compressor #(
+    .ROWS  (ROWS),
+    .WIDTH (WIDTH)
+  ) u_tree (
+    .rows  (rows),
+    .sum   (sum),
+    .carry (carry)
+  );
+
+endmodule
