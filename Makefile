@@ -1,0 +1,128 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+# threads for every tool
+NUM_CORES := 8
+export NUM_CORES
+export OMP_NUM_THREADS := $(NUM_CORES)
+
+export FLOW_HOME ?= /opt/orfs/flow
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# cells the ORFS platform bars, and DFFHQx4, which has no scan twin
+ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# libraries loaded for placement and repair, first one for flops and taps
+PLACE_VT := RVT LVT SLVT
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+
+.PHONY: all ci tile-synth tile-place ci-tile tile-check clean-tile FORCE
+all: tile-place
+
+# content stamps
+# A stage depends on the checksums of its inputs, which change only when their content does.
+stamp = $(patsubst %,build/stamps/%.md5,$(1))
+
+build/stamps/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+build/stamps/%.var: FORCE
+	@mkdir -p $(@D)
+	@echo '$($*)' | cmp -s - $@ || echo '$($*)' > $@
+
+FORCE:
+
+# fre_tile synthesis
+TILE := build/fre_tile
+TILE_ORFS := $(TILE)/orfs
+TILE_RESULTS := $(TILE_ORFS)/results/asap7/fre_tile/base
+TILE_RTL := rtl/fre_pkg.sv rtl/fre_clock_gate.sv $(sort $(wildcard rtl/fre_tile*.sv))
+ORFS_TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fre_tile/config.mk WORK_HOME=$(CURDIR)/$(TILE_ORFS)
+
+tile-synth: $(TILE)/1_synth.v
+
+$(TILE)/1_synth.v: $(call stamp,$(TILE_RTL) flow/fre_tile/config.mk) \
+                   build/stamps/TILE_RTL.var build/stamps/ASAP7_DONT_USE.var
+	mkdir -p $(TILE)/logs
+	$(ORFS_TILE) clean_synth
+	/usr/bin/time -f '%e s, %M kB' -o $(TILE)/logs/1_synth.time $(ORFS_TILE) synth
+	cp $(TILE_RESULTS)/1_2_yosys.v $@
+
+# libraries, LEFs and cell lists of the platform, as the ORFS makefile sets them
+$(TILE)/platform.tcl: $(call stamp,flow/fre_tile/config.mk) build/stamps/ASAP7_DONT_USE.var \
+                      build/stamps/PLACE_VT.var
+	$(ORFS_TILE) ASAP7_USE_VT="$(PLACE_VT)" vars
+	cp $(TILE_ORFS)/objects/asap7/fre_tile/base/vars.tcl $@
+
+# fre_tile floorplan to placement
+# Each stage reads the database before it and writes its own. Its inputs are that database,
+# its script, the shared procedures, the level's settings and the functional constraints.
+TILE_COMMON := flow/scripts/common.tcl flow/fre_tile/settings.tcl constraints/fre_tile_func.sdc \
+               $(TILE)/platform.tcl
+tile_stage = $(call stamp,$(1) $(2) $(TILE_COMMON))
+
+define run_stage
+	mkdir -p $(TILE)/logs
+	LEVEL=fre_tile BUILD_DIR=$(TILE) /usr/bin/time -f '%e s, %M kB' -o $(TILE)/logs/$(basename $(notdir $@)).time \
+	  $(OPENROAD) -log $(TILE)/logs/$(basename $(notdir $@)).log $(1)
+	@echo "$(notdir $@): $$(cat $(TILE)/logs/$(basename $(notdir $@)).time)"
+endef
+
+$(TILE)/2_1_floorplan.odb: $(call tile_stage,$(TILE)/1_synth.v,flow/fre_tile/floorplan.tcl)
+	$(call run_stage,flow/fre_tile/floorplan.tcl)
+
+$(TILE)/2_2_scan_swap.odb: $(call tile_stage,$(TILE)/2_1_floorplan.odb,flow/scripts/scan_swap.tcl)
+	$(call run_stage,flow/scripts/scan_swap.tcl)
+
+$(TILE)/2_3_pdn.odb: $(call tile_stage,$(TILE)/2_2_scan_swap.odb,flow/fre_tile/pdn.tcl)
+	$(call run_stage,flow/fre_tile/pdn.tcl)
+
+$(TILE)/2_4_taps.odb: $(call tile_stage,$(TILE)/2_3_pdn.odb,flow/scripts/taps.tcl)
+	$(call run_stage,flow/scripts/taps.tcl)
+
+$(TILE)/2_5_pins.odb: $(call tile_stage,$(TILE)/2_4_taps.odb,flow/fre_tile/pins.tcl)
+	$(call run_stage,flow/fre_tile/pins.tcl)
+
+$(TILE)/3_1_global_place.odb: $(call tile_stage,$(TILE)/2_5_pins.odb,flow/scripts/global_place.tcl)
+	$(call run_stage,flow/scripts/global_place.tcl)
+
+$(TILE)/3_2_scan_stitch.odb: $(call tile_stage,$(TILE)/3_1_global_place.odb,flow/scripts/scan_stitch.tcl)
+	$(call run_stage,flow/scripts/scan_stitch.tcl)
+
+$(TILE)/3_3_repair.odb: $(call tile_stage,$(TILE)/3_2_scan_stitch.odb,flow/scripts/repair.tcl)
+	$(call run_stage,flow/scripts/repair.tcl)
+
+$(TILE)/3_4_place.odb: $(call tile_stage,$(TILE)/3_3_repair.odb,flow/scripts/detail_place.tcl)
+	$(call run_stage,flow/scripts/detail_place.tcl)
+
+# reports and checks
+$(TILE)/reports/3_4_place_%.rpt: $(call tile_stage,$(TILE)/3_4_place.odb,flow/scripts/report.tcl constraints/fre_tile_shift.sdc)
+	mkdir -p $(TILE)/reports $(TILE)/logs
+	LEVEL=fre_tile BUILD_DIR=$(TILE) STAGE=3_4_place MODE=$* \
+	  $(OPENROAD) -log $(TILE)/logs/3_5_report_$*.log flow/scripts/report.tcl
+
+tile-place: $(TILE)/reports/3_4_place_func.rpt $(TILE)/reports/3_4_place_shift.rpt
+	LEVEL=fre_tile PLACED=$(TILE)/3_4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@cat $(TILE)/logs/*.time | paste -d' ' <(ls $(TILE)/logs/*.time | xargs -n1 basename) -
+
+tile-check:
+	LEVEL=fre_tile PLACED=$(TILE)/3_4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# CI runs the flow through global placement and the stitch that follows it. Any object that
+# an SDC names and the design lacks stops the stage that reads it.
+ci-tile: $(TILE)/3_2_scan_stitch.odb $(call stamp,constraints/fre_tile_shift.sdc)
+	for mode in func shift; do \
+	  LEVEL=fre_tile BUILD_DIR=$(TILE) STAGE=3_2_scan_stitch MODE=$$mode \
+	    $(OPENROAD) -log $(TILE)/logs/ci_$$mode.log flow/scripts/ci_checks.tcl; \
+	done
+	LEVEL=fre_tile PLACED=$(TILE)/3_2_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+ci: ci-tile
+
+clean-tile:
+	rm -rf $(TILE) build/stamps/build/fre_tile

@@ -1,0 +1,41 @@
+# core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Port budgets give the tile 100 ps from an input pin to the first register's D and
+# 150 ps from a register's clock to an output pin. Uncertainty (30 ps) and the capture
+# flop's setup (40 ps allowed) are charged to the wire between tiles, which keeps
+# 1000 - 100 - 150 - 30 - 40 = 680 ps, so the delays outside are 830 and 820 ps.
+
+# estimates in, rst_n and configuration from the top
+set inputs [get_ports {rst_n in_* cfg_*}]
+set_input_delay {*}$outside -max 830 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# estimates out
+set outputs [get_ports out_*]
+set_output_delay {*}$outside -max 820 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# scan chains
+set_input_delay {*}$outside -max 830 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 820 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# scan_en is held low in functional operation and changes only between shift and capture,
+# with several shift cycles to settle, so its setup paths are cut here. Its hold paths stay,
+# so that the flow repairs hold on the shift paths too.
+set_false_path -setup -from [get_ports scan_en]

@@ -1,0 +1,38 @@
+set sdc_func constraints/fre_tile_func.sdc
+set sdc_shift constraints/fre_tile_shift.sdc
+
+# floorplan
+set core_utilization 0.60
+set core_margin 1.08
+set keep_outs {}
+
+# power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# taps, the platform's rule
+set tap_distance 25
+
+# pins
+set side_layer M4
+set north_layer M5
+set pin_length 0.24
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M5
+set min_clock_layer M4
+
+# scan
+set scan_chains 4
+set scan_band 2.0
+
+# placement
+set place_density 0.65
+
+# repair, in ps
+set setup_margin 0
