@@ -20,7 +20,7 @@ PLACE_VT := RVT LVT SLVT
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
-.PHONY: all ci tile-synth tile-place ci-tile tile-check clean-tile FORCE
+.PHONY: all ci tile-synth tile-place ci-tile tile-check clean-tile model-test early-fre_tile FORCE
 all: tile-place
 
 # content stamps
@@ -122,7 +122,128 @@ ci-tile: $(TILE)/3_2_scan_stitch.odb $(call stamp,constraints/fre_tile_shift.sdc
 	done
 	LEVEL=fre_tile PLACED=$(TILE)/3_2_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-ci: ci-tile
+# every landing: model, benches, mutants, early constraints and the tile flow to placement
+SIGNOFF_CORES := 8
+
+model-test:
+	python3 model/test_model.py
+
+signoff-ci-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_$*
+
+early-fre_tile: ci-tile
+	signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_2_scan_stitch.odb --out build/signoff/early_fre_tile
+
+ci: model-test signoff-ci-fre_tile ci-tile early-fre_tile
 
 clean-tile:
 	rm -rf $(TILE) build/stamps/build/fre_tile
+
+# fre_tile views for the top
+# Each corner is written in a session of its own, the LEF with the slow one.
+TILE_VIEW_STAGE ?= 3_4_place
+TILE_VIEWS := $(TILE)/fre_tile.lef $(TILE)/fre_tile_slow.lib $(TILE)/fre_tile_fast.lib
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS)
+
+$(TILE)/fre_tile_%.lib: $(call tile_stage,$(TILE)/$(TILE_VIEW_STAGE).odb,flow/scripts/abstract.tcl) \
+                        build/stamps/TILE_VIEW_STAGE.var
+	mkdir -p $(TILE)/logs
+	LEVEL=fre_tile BUILD_DIR=$(TILE) VIEW_CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) \
+	  $(OPENROAD) -log $(TILE)/logs/views_$*.log flow/scripts/abstract.tcl
+
+$(TILE)/fre_tile.lef: $(TILE)/fre_tile_slow.lib
+	test -s $@
+
+# fre_top
+# The top starts from the tile's views, so every top stage follows the tile's placement.
+TOP := build/fre_top
+TOP_ORFS := $(TOP)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/fre_top/base
+TOP_RTL := rtl/fre_pkg.sv $(filter-out rtl/fre_pkg.sv,$(sort $(wildcard rtl/fre_*.sv)))
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fre_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_ORFS)
+
+.PHONY: top-synth top-place top-check ci-top clean-top
+
+top-synth: $(TOP)/1_synth.v
+
+$(TOP)/1_synth.v: $(call stamp,$(TOP_RTL) flow/fre_top/config.mk $(TILE_VIEWS)) \
+                  build/stamps/TOP_RTL.var build/stamps/ASAP7_DONT_USE.var
+	mkdir -p $(TOP)/logs
+	$(ORFS_TOP) clean_synth
+	/usr/bin/time -f '%e s, %M kB' -o $(TOP)/logs/1_synth.time $(ORFS_TOP) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# The platform's corner lists take the tile's view of each corner, so that every stage
+# loads the tile with the cells.
+$(TOP)/platform.tcl: $(call stamp,flow/fre_top/config.mk $(TILE_VIEWS)) build/stamps/ASAP7_DONT_USE.var \
+                     build/stamps/PLACE_VT.var
+	$(ORFS_TOP) ASAP7_USE_VT="$(PLACE_VT)" vars
+	cp $(TOP_ORFS)/objects/asap7/fre_top/base/vars.tcl $@
+	echo 'append env(WC_NLDM_LIB_FILES) " $(CURDIR)/$(TILE)/fre_tile_slow.lib"' >> $@
+	echo 'append env(BC_NLDM_LIB_FILES) " $(CURDIR)/$(TILE)/fre_tile_fast.lib"' >> $@
+
+TOP_COMMON := flow/scripts/common.tcl flow/fre_top/settings.tcl constraints/fre_top_func.sdc \
+              $(TOP)/platform.tcl
+top_stage = $(call stamp,$(1) $(2) $(TOP_COMMON))
+
+define run_top_stage
+	mkdir -p $(TOP)/logs
+	LEVEL=fre_top BUILD_DIR=$(TOP) /usr/bin/time -f '%e s, %M kB' -o $(TOP)/logs/$(basename $(notdir $@)).time \
+	  $(OPENROAD) -log $(TOP)/logs/$(basename $(notdir $@)).log $(1)
+	@echo "$(notdir $@): $$(cat $(TOP)/logs/$(basename $(notdir $@)).time)"
+endef
+
+$(TOP)/2_1_floorplan.odb: $(call top_stage,$(TOP)/1_synth.v,flow/fre_top/floorplan.tcl)
+	$(call run_top_stage,flow/fre_top/floorplan.tcl)
+
+$(TOP)/2_2_scan_swap.odb: $(call top_stage,$(TOP)/2_1_floorplan.odb,flow/scripts/top_scan_swap.tcl)
+	$(call run_top_stage,flow/scripts/top_scan_swap.tcl)
+
+$(TOP)/2_3_pdn.odb: $(call top_stage,$(TOP)/2_2_scan_swap.odb,flow/fre_top/pdn.tcl)
+	$(call run_top_stage,flow/fre_top/pdn.tcl)
+
+$(TOP)/2_4_taps.odb: $(call top_stage,$(TOP)/2_3_pdn.odb,flow/scripts/top_taps.tcl)
+	$(call run_top_stage,flow/scripts/top_taps.tcl)
+
+$(TOP)/2_5_pins.odb: $(call top_stage,$(TOP)/2_4_taps.odb,flow/fre_top/pins.tcl)
+	$(call run_top_stage,flow/fre_top/pins.tcl)
+
+$(TOP)/3_1_global_place.odb: $(call top_stage,$(TOP)/2_5_pins.odb,flow/scripts/top_global_place.tcl)
+	$(call run_top_stage,flow/scripts/top_global_place.tcl)
+
+$(TOP)/3_3_repair.odb: $(call top_stage,$(TOP)/3_1_global_place.odb,flow/scripts/top_repair.tcl)
+	$(call run_top_stage,flow/scripts/top_repair.tcl)
+
+$(TOP)/3_4_place.odb: $(call top_stage,$(TOP)/3_3_repair.odb,flow/scripts/detail_place.tcl)
+	$(call run_top_stage,flow/scripts/detail_place.tcl)
+
+# reports by path class, checks and a picture
+$(TOP)/reports/3_4_place_%.rpt: $(call top_stage,$(TOP)/3_4_place.odb,flow/scripts/top_report.tcl constraints/fre_top_shift.sdc)
+	mkdir -p $(TOP)/reports $(TOP)/logs
+	LEVEL=fre_top BUILD_DIR=$(TOP) STAGE=3_4_place MODE=$* \
+	  $(OPENROAD) -log $(TOP)/logs/3_5_report_$*.log flow/scripts/top_report.tcl
+
+$(TOP)/3_4_place.png: $(call top_stage,$(TOP)/3_4_place.odb,flow/scripts/top_image.tcl)
+	LEVEL=fre_top BUILD_DIR=$(TOP) STAGE=3_4_place QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -log $(TOP)/logs/3_6_image.log flow/scripts/top_image.tcl
+
+top-place: $(TOP)/reports/3_4_place_func.rpt $(TOP)/reports/3_4_place_shift.rpt $(TOP)/3_4_place.png
+	LEVEL=fre_top PLACED=$(TOP)/3_4_place.odb $(OPENROAD) scripts/check_top_floorplan.tcl
+	@cat $(TOP)/logs/*.time | paste -d' ' <(ls $(TOP)/logs/*.time | xargs -n1 basename) -
+
+top-check:
+	LEVEL=fre_top PLACED=$(TOP)/3_4_place.odb $(OPENROAD) scripts/check_top_floorplan.tcl
+
+# CI runs the top through global placement, where the constraints, the tiles' placement and
+# the supplies are checked as in ci-tile.
+ci-top: $(TOP)/3_1_global_place.odb $(call stamp,constraints/fre_top_shift.sdc)
+	for mode in func shift; do \
+	  LEVEL=fre_top BUILD_DIR=$(TOP) STAGE=3_1_global_place MODE=$$mode \
+	    $(OPENROAD) -log $(TOP)/logs/ci_$$mode.log flow/scripts/ci_checks.tcl; \
+	done
+	LEVEL=fre_top PLACED=$(TOP)/3_1_global_place.odb $(OPENROAD) scripts/check_top_floorplan.tcl
+
+clean-top:
+	rm -rf $(TOP) build/stamps/build/fre_top

@@ -30,12 +30,12 @@ set_output_delay {*}$outside -max 820 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # scan chains
-set_input_delay {*}$outside -max 830 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 830 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 820 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# scan_en is held low in functional operation and changes only between shift and capture,
-# with several shift cycles to settle, so its setup paths are cut here. Its hold paths stay,
-# so that the flow repairs hold on the shift paths too.
-set_false_path -setup -from [get_ports scan_en]
+# scan_en is held low in functional operation and settles over several shift cycles, so it
+# gets half a cycle from the top's scan distribution instead of the data ports' 100 ps
+set_input_delay {*}$outside -max 500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
