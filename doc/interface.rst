@@ -192,9 +192,12 @@ Tile ports
 The tile captures its inputs, ``cfg_enable`` and ``cfg_shift`` included, at
 the same clock edge. The configuration captured with a sample is applied to
 that sample. Outputs are zero in every cycle in which ``out_valid`` is low.
-While ``rst_n`` is low the tile accepts nothing, and ``out_valid`` is low
-from the first edge at which ``rst_n`` is sampled low. One cycle of reset
-clears the tile.
+While ``rst_n`` is low the tile accepts nothing. The tile registers
+``rst_n`` at its pin, so the pipeline clears one edge after the first edge
+that samples it low. A sample captured at edge t leaves at edge t + 12
+unless ``rst_n`` is sampled low at an edge from t to t + 11, and
+``out_valid`` is low from the second edge that samples ``rst_n`` low. One
+cycle of reset clears the tile.
 
 AHB-Lite transfers
 ------------------

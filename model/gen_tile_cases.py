@@ -109,7 +109,7 @@ def expected_outputs(cycles):
     expected = []
     for line in range(len(cycles)):
         source = line - OFFSET
-        if source < 0 or any(cycle["reset"] for cycle in cycles[source:line + 1]):
+        if source < 0 or any(cycle["reset"] for cycle in cycles[source:line]):
             expected.append(zero)
         else:
             expected.append(results[source])
@@ -117,14 +117,16 @@ def expected_outputs(cycles):
 
 
 def checked_lines(cycles):
+    # the tile clears one edge after it samples rst_n low, so the line of that edge is
+    # checked only when the state before it was known
     checked = []
-    active = True
+    active = False
     for cycle in cycles:
         if cycle["scan"]:
             active = False
+        checked.append(active)
         if cycle["reset"]:
             active = True
-        checked.append(active)
     return checked
 
 

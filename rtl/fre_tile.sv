@@ -26,6 +26,7 @@ module fre_tile (
   localparam int FILTER_WIDTH = fre_pkg::FILTER_WIDTH;
   localparam int STEP_WIDTH = PRODUCT_WIDTH - fre_pkg::STEP_SHIFT;
   localparam int ROUNDED_WIDTH = FILTER_WIDTH - fre_pkg::FILTER_ROUND;
+  localparam int CUT_WIDTH = UPDATE_WIDTH - fre_pkg::UPDATE_ROUND;
 
   // output register stage
   localparam int LAST = 13;
@@ -33,7 +34,8 @@ module fre_tile (
   // whole cycles the filter reaches either side of its centre cycle
   localparam int REACH = (fre_pkg::TAP_REACH + LANES - 1) / LANES;
 
-  // the centre cycle is in history row FILL (stage 8) when its last neighbour arrives in row 0
+  // history row 0 is stage 7, and the centre cycle is in row FILL (stage 9) when its last neighbour arrives in row 0
+  localparam int NEWEST = 7;
   localparam int FILL = 2;
   localparam int HISTORY = FILL + REACH + 1;
   localparam int WINDOW = (2 * REACH + 1) * LANES;
@@ -47,8 +49,9 @@ module fre_tile (
     end
   endfunction
 
+  logic reset_n;
   logic [LAST:1] valid;
-  logic [5:2] active;
+  logic [6:2] active;
   logic history_enable;
 
   logic input_enable;
@@ -57,15 +60,15 @@ module fre_tile (
   logic [LANES-1:0][ESTIMATE_WIDTH-1:0] input_im;
   logic [LANES-1:0][INTENSITY_WIDTH-1:0] input_intensity;
 
-  logic [5:1][SHIFT_WIDTH-1:0] shift;
-  logic [5:1][LANES-1:0][ESTIMATE_WIDTH-1:0] estimate;
+  logic [4:1][SHIFT_WIDTH-1:0] shift;
+  logic [6:1][LANES-1:0][ESTIMATE_WIDTH-1:0] estimate;
   logic [12:1][LANES-1:0][INTENSITY_WIDTH-1:0] intensity;
   logic [LANES-1:0][UPDATE_WIDTH-1:0] fresh;
   logic [HISTORY-1:0][LANES-1:0][UPDATE_WIDTH-1:0] history;
   logic [WINDOW-1:0][UPDATE_WIDTH-1:0] window;
   logic [LANES-1:0][2:0][UPDATE_WIDTH:0] difference_next;
   logic [LANES-1:0][2:0][UPDATE_WIDTH:0] difference;
-  logic [12:9][LANES-1:0][ESTIMATE_WIDTH-1:0] result_re;
+  logic [12:10][LANES-1:0][ESTIMATE_WIDTH-1:0] result_re;
   logic [LANES-1:0][ESTIMATE_WIDTH-1:0] result_im;
 
   // input registers
@@ -82,21 +85,27 @@ module fre_tile (
   assign intensity[1] = input_intensity;
 
   // valid, carried enable and history gate
+  // history_enable is one edge ahead, so the rows shift while the incoming update or any row holds a valid sample
+  // rst_n is registered at the pin, because it clears several hundred flops and the pin
+  // leaves 100 ps. Only the input valid takes the pin, so a sample is still refused in the
+  // edge that samples the reset, and the rest of the pipeline clears one edge later.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
+    reset_n <= rst_n;
+    valid[1] <= in_valid & rst_n;
+    if (!reset_n) begin
+      valid[LAST:2] <= '0;
       active <= '0;
       history_enable <= 1'b0;
     end else begin
-      valid <= {valid[LAST-1:1], in_valid};
-      active <= {active[4:2], valid[1] & input_enable};
-      history_enable <= |valid[HISTORY+4:4];
+      valid[LAST:2] <= valid[LAST-1:1];
+      active <= {active[5:2], valid[1] & input_enable};
+      history_enable <= |valid[NEWEST+HISTORY-2:NEWEST-2];
     end
   end
 
   // estimate, shift and intensity alongside the samples
-  for (genvar stage = 2; stage <= 8; stage++) begin : g_carry
-    if (stage <= 5) begin : g_update
+  for (genvar stage = 2; stage < NEWEST + FILL + 1; stage++) begin : g_carry
+    if (stage <= 4) begin : g_gradient
       fre_tile_bank #(
         .WIDTH (LANES * (ESTIMATE_WIDTH + INTENSITY_WIDTH) + SHIFT_WIDTH)
       ) u_bank (
@@ -105,6 +114,16 @@ module fre_tile (
         .scan_en (scan_en),
         .d       ({estimate[stage-1], intensity[stage-1], shift[stage-1]}),
         .q       ({estimate[stage], intensity[stage], shift[stage]})
+      );
+    end else if (stage < NEWEST) begin : g_update
+      fre_tile_bank #(
+        .WIDTH (LANES * (ESTIMATE_WIDTH + INTENSITY_WIDTH))
+      ) u_bank (
+        .clk     (clk),
+        .enable  (valid[stage-1]),
+        .scan_en (scan_en),
+        .d       ({estimate[stage-1], intensity[stage-1]}),
+        .q       ({estimate[stage], intensity[stage]})
       );
     end else begin : g_filter
       fre_tile_bank #(
@@ -124,6 +143,7 @@ module fre_tile (
     logic [ERROR_WIDTH-1:0] error_carry_next;
     logic [ERROR_WIDTH-1:0] error_sum;
     logic [ERROR_WIDTH-1:0] error_carry;
+    logic [ERROR_WIDTH-1:0] error_next;
     logic [ERROR_WIDTH-1:0] error;
     logic [PRODUCT_WIDTH-1:0] product_sum_next;
     logic [PRODUCT_WIDTH-1:0] product_carry_next;
@@ -131,15 +151,16 @@ module fre_tile (
     logic [PRODUCT_WIDTH-1:0] product_carry;
     logic [STEP_WIDTH-1:0] product_next;
     logic [STEP_WIDTH-1:0] product;
+    logic [SHIFT_WIDTH-1:0] product_shift;
+    logic [UPDATE_WIDTH-1:0] step_next;
     logic [UPDATE_WIDTH-1:0] step;
     logic [UPDATE_WIDTH-1:0] update;
-    logic [ROUNDED_WIDTH-1:0] rounded_re;
+    logic [CUT_WIDTH-1:0] rounded_centre;
     logic [FILTER_WIDTH-1:0] filter_sum_next;
     logic [FILTER_WIDTH-1:0] filter_carry_next;
     logic [FILTER_WIDTH-1:0] filter_sum;
     logic [FILTER_WIDTH-1:0] filter_carry;
     logic [ROUNDED_WIDTH-1:0] filter_next;
-    logic [ROUNDED_WIDTH-1:0] filter;
 
     // stage 2: squares less intensity, carry-save
     fre_tile_error u_error_tree (
@@ -162,17 +183,19 @@ module fre_tile (
     );
 
     // stage 3: error
+    assign error_next = error_sum + error_carry;
+
     fre_tile_bank #(
       .WIDTH (ERROR_WIDTH)
-    ) u_error_total (
+    ) u_error (
       .clk     (clk),
       .enable  (active[2]),
       .scan_en (scan_en),
-      .d       (error_sum + error_carry),
+      .d       (error_next),
       .q       (error)
     );
 
-    // stage 4: gradient partial products, carry-save
+    // stage 4: gradient partial products and rounding, carry-save
     fre_tile_gradient u_gradient_tree (
       .error    (error),
       .estimate (estimate[3][lane]),
@@ -191,25 +214,39 @@ module fre_tile (
       .q       ({product_sum, product_carry})
     );
 
-    // stage 5: rounded gradient, bits below the step lsb dropped
+    // stage 5: gradient, bits below the step lsb dropped
     assign product_next = STEP_WIDTH'((product_sum + product_carry) >> fre_pkg::STEP_SHIFT);
 
+    // each lane takes its own copy of the shift to keep the shifter select fanout low
     fre_tile_bank #(
-      .WIDTH (STEP_WIDTH)
+      .WIDTH (STEP_WIDTH + SHIFT_WIDTH)
     ) u_product (
       .clk     (clk),
       .enable  (active[4]),
       .scan_en (scan_en),
-      .d       (product_next),
-      .q       (product)
+      .d       ({product_next, shift[4]}),
+      .q       ({product, product_shift})
     );
 
-    // stage 6: step and update
-    assign step = active[5] ? UPDATE_WIDTH'($signed(product) >>> shift[5]) : '0;
-    assign update = UPDATE_WIDTH'($signed({estimate[5][lane], {fre_pkg::UPDATE_ROUND{1'b0}}})) - step;
-    assign fresh[lane] = valid[5] ? update : '0;
+    // stage 6: step
+    assign step_next = UPDATE_WIDTH'($signed(product) >>> product_shift);
 
-    // stage 9: antisymmetric pairs and rounded estimate
+    fre_tile_bank #(
+      .WIDTH (UPDATE_WIDTH)
+    ) u_step (
+      .clk     (clk),
+      .enable  (active[5]),
+      .scan_en (scan_en),
+      .d       (step_next),
+      .q       (step)
+    );
+
+    // stage 7: update, with no step in a disabled stage and zero for an invalid sample
+    assign update = UPDATE_WIDTH'($signed({estimate[NEWEST-1][lane], {fre_pkg::UPDATE_ROUND{1'b0}}})) - (step & {UPDATE_WIDTH{active[NEWEST-1]}});
+
+    assign fresh[lane] = valid[NEWEST-1] ? update : '0;
+
+    // stage 10: antisymmetric pairs and rounded estimate
     for (genvar tap = 0; tap < 3; tap++) begin : g_pair
       localparam int BEFORE = CENTRE + lane - (2 * tap + 1);
       localparam int AFTER = CENTRE + lane + (2 * tap + 1);
@@ -217,19 +254,20 @@ module fre_tile (
       assign difference_next[lane][tap] = {window[BEFORE][UPDATE_WIDTH-1], window[BEFORE]} - {window[AFTER][UPDATE_WIDTH-1], window[AFTER]};
     end
 
-    assign rounded_re = ROUNDED_WIDTH'($signed(window[CENTRE+lane] + (UPDATE_WIDTH'(1) << (fre_pkg::UPDATE_ROUND - 1))) >>> fre_pkg::UPDATE_ROUND);
+    // round half-up by adding the bit below the cut
+    assign rounded_centre = window[CENTRE+lane][UPDATE_WIDTH-1:fre_pkg::UPDATE_ROUND] + CUT_WIDTH'(window[CENTRE+lane][fre_pkg::UPDATE_ROUND-1]);
 
     fre_tile_bank #(
       .WIDTH (3 * (UPDATE_WIDTH + 1) + ESTIMATE_WIDTH + INTENSITY_WIDTH)
     ) u_pair (
       .clk     (clk),
-      .enable  (valid[8]),
+      .enable  (valid[9]),
       .scan_en (scan_en),
-      .d       ({difference_next[lane], saturate(rounded_re), intensity[8][lane]}),
-      .q       ({difference[lane], result_re[9][lane], intensity[9][lane]})
+      .d       ({difference_next[lane], saturate({rounded_centre[CUT_WIDTH-1], rounded_centre}), intensity[9][lane]}),
+      .q       ({difference[lane], result_re[10][lane], intensity[10][lane]})
     );
 
-    // stage 10: constant multiplies, carry-save
+    // stage 11: constant multiplies, carry-save
     fre_tile_hilbert u_hilbert_tree (
       .difference (difference[lane]),
       .sum        (filter_sum_next),
@@ -240,45 +278,34 @@ module fre_tile (
       .WIDTH (2 * FILTER_WIDTH + ESTIMATE_WIDTH + INTENSITY_WIDTH)
     ) u_filter_rows (
       .clk     (clk),
-      .enable  (valid[9]),
-      .scan_en (scan_en),
-      .d       ({filter_sum_next, filter_carry_next, result_re[9][lane], intensity[9][lane]}),
-      .q       ({filter_sum, filter_carry, result_re[10][lane], intensity[10][lane]})
-    );
-
-    // stage 11: filter sum, rounding already in the offset row
-    assign filter_next = ROUNDED_WIDTH'((filter_sum + filter_carry) >> fre_pkg::FILTER_ROUND);
-
-    fre_tile_bank #(
-      .WIDTH (ROUNDED_WIDTH + ESTIMATE_WIDTH + INTENSITY_WIDTH)
-    ) u_filter (
-      .clk     (clk),
       .enable  (valid[10]),
       .scan_en (scan_en),
-      .d       ({filter_next, result_re[10][lane], intensity[10][lane]}),
-      .q       ({filter, result_re[11][lane], intensity[11][lane]})
+      .d       ({filter_sum_next, filter_carry_next, result_re[10][lane], intensity[10][lane]}),
+      .q       ({filter_sum, filter_carry, result_re[11][lane], intensity[11][lane]})
     );
 
-    // stage 12: saturate
+    // stage 12: filter sum and saturate, rounding is already in the offset row
+    assign filter_next = ROUNDED_WIDTH'((filter_sum + filter_carry) >> fre_pkg::FILTER_ROUND);
+
     fre_tile_bank #(
       .WIDTH (2 * ESTIMATE_WIDTH + INTENSITY_WIDTH)
     ) u_result (
       .clk     (clk),
       .enable  (valid[11]),
       .scan_en (scan_en),
-      .d       ({saturate(filter), result_re[11][lane], intensity[11][lane]}),
+      .d       ({saturate(filter_next), result_re[11][lane], intensity[11][lane]}),
       .q       ({result_im[lane], result_re[12][lane], intensity[12][lane]})
     );
   end
 
-  // filter history, stages 6 to 8 and older
+  // filter history, stages 7 to 9 and older
   for (genvar row = 0; row < HISTORY; row++) begin : g_history
     if (row == 0) begin : g_newest
       fre_tile_history #(
         .WIDTH (LANES * UPDATE_WIDTH)
       ) u_row (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (reset_n),
         .enable  (history_enable),
         .scan_en (scan_en),
         .d       (fresh),
@@ -289,7 +316,7 @@ module fre_tile (
         .WIDTH (LANES * UPDATE_WIDTH)
       ) u_row (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (reset_n),
         .enable  (history_enable),
         .scan_en (scan_en),
         .d       (history[row-1]),
@@ -307,7 +334,7 @@ module fre_tile (
 
   // output registers
   always_ff @(posedge clk) begin
-    if (!rst_n || !valid[LAST-1]) begin
+    if (!reset_n || !valid[LAST-1]) begin
       out_re <= '0;
       out_im <= '0;
       out_int <= '0;

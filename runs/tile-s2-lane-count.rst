@@ -28,8 +28,14 @@ The count is lower than the plan's 4,500 cells per lane plus 1,500, because
 the projection takes im_out from re' alone, so the imaginary gradient
 multiplier of the plan is not built (design review S1). Five lanes come
 nearer 22,000 cells (17,947 against 14,351), and clock tree, hold repair
-and scan add to the placed count, so LANES is 5. The macro then carries
-5 GS/s at 1.0 GHz.
+and scan add to the placed count, so the count calls for LANES = 5, which
+would carry 5 GS/s at 1.0 GHz.
+
+The change is not made yet. The RTL, the model and the flow follow LANES
+alone, but the port widths in the interface reference and the two
+testbenches are written for four lanes, and the vectors must be generated
+again. Until then the design, its documents and its tests stay at
+LANES = 4, and the lane count is listed as open in the README.
 
 At LANES = 5 the placed tile (run tile-p2, same flow as tile-p1) had
 WNS -160.7 ps, every miss again on a port path from ``rst_n`` and to
