@@ -216,8 +216,8 @@ $(TOP)/3_1_global_place.odb: $(call top_stage,$(TOP)/2_5_pins.odb,flow/scripts/t
 $(TOP)/3_3_repair.odb: $(call top_stage,$(TOP)/3_1_global_place.odb,flow/scripts/top_repair.tcl)
 	$(call run_top_stage,flow/scripts/top_repair.tcl)
 
-$(TOP)/3_4_place.odb: $(call top_stage,$(TOP)/3_3_repair.odb,flow/scripts/detail_place.tcl)
-	$(call run_top_stage,flow/scripts/detail_place.tcl)
+$(TOP)/3_4_place.odb: $(call top_stage,$(TOP)/3_3_repair.odb,flow/scripts/top_detail_place.tcl)
+	$(call run_top_stage,flow/scripts/top_detail_place.tcl)
 
 # reports by path class, checks and a picture
 $(TOP)/reports/3_4_place_%.rpt: $(call top_stage,$(TOP)/3_4_place.odb,flow/scripts/top_report.tcl constraints/fre_top_shift.sdc)

@@ -2,10 +2,12 @@ set sdc_func constraints/fre_top_func.sdc
 set sdc_shift constraints/fre_top_shift.sdc
 
 # floorplan
-# The die follows the tile side T, read from the tile's abstract:
-# width west + 6T + 5 column channels + east, height south + 2T + middle + north.
+# The die follows the tile side T, read from the tile's abstract: west strip, six columns
+# with five channels, east strip across, and south strip, two rows, middle channel and
+# north margin up.
+set tile_master fre_tile
+set tile_count 12
 set tile_columns 6
-set tile_rows 2
 set west_strip 25
 set east_strip 12
 set south_strip 14
@@ -14,23 +16,33 @@ set column_channel 10
 set middle_channel 12
 set south_row_orient R0
 set north_row_orient R180
-set tile_halo 0
-set keep_outs {}
+set core_margin 1.08
+set tile_halo 0.54
+set max_channel 12
 
 # power grid
 set rail_width 0.018
-set tile_strap_layer M5
-set mesh_layers {M8 M9}
-set landing_layers {M6 M7}
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 25.0
+set mesh_offset 5.0
+set via_pitch_m6_m7 0.078
+set via_pitch_m8_m9 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
 
 # taps, the platform's rule
 set tap_distance 25
 
 # pins
-# west: smp_*, fld_*, pt_in_*; east: pt_out_*; south: AHB-Lite, hclk and hresetn at the
-# west end, clk and rst_n at the centre, scan_* spread along the strip
 set west_layer M4
-set east_layer M4
+set pass_layer M6
+set east_layer M6
 set south_layer M5
 set pin_length 0.24
 

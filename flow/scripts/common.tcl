@@ -111,3 +111,22 @@ proc core_area {block} {
   set core [$block getCoreArea]
   return [expr {[$core dx] * [$core dy] / double([$block getDbUnitsPerMicron]) ** 2}]
 }
+
+proc macro_area {block} {
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {$area / double([$block getDbUnitsPerMicron]) ** 2}]
+}
+
+# hardened blocks of a level
+proc block_insts {block} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend insts $inst }
+  }
+  return $insts
+}
