@@ -20,7 +20,7 @@ PLACE_VT := RVT LVT SLVT
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
-.PHONY: all ci tile-synth tile-place ci-tile tile-check clean-tile model-test early-fre_tile FORCE
+.PHONY: all ci tile-synth tile-place ci-tile tile-check clean-tile model-test early-fre_tile early-fre_top FORCE
 all: tile-place
 
 # content stamps
@@ -134,7 +134,7 @@ signoff-ci-%:
 early-fre_tile: ci-tile
 	signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_2_scan_stitch.odb --out build/signoff/early_fre_tile
 
-ci: model-test signoff-ci-fre_tile ci-tile early-fre_tile
+ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile early-fre_top
 
 clean-tile:
 	rm -rf $(TILE) build/stamps/build/fre_tile
@@ -142,7 +142,7 @@ clean-tile:
 # fre_tile views for the top
 # Each corner is written in a session of its own, the LEF with the slow one.
 TILE_VIEW_STAGE ?= 3_4_place
-TILE_VIEWS := $(TILE)/fre_tile.lef $(TILE)/fre_tile_slow.lib $(TILE)/fre_tile_fast.lib
+TILE_VIEWS := $(TILE)/fre_tile.lef $(TILE)/fre_tile_slow.lib $(TILE)/fre_tile_typical.lib $(TILE)/fre_tile_fast.lib
 
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS)
@@ -247,3 +247,7 @@ ci-top: $(TOP)/3_1_global_place.odb $(call stamp,constraints/fre_top_shift.sdc)
 
 clean-top:
 	rm -rf $(TOP) build/stamps/build/fre_top
+
+# The top is judged early on its synthesized netlist, with the tile's views from its placement.
+early-fre_top: $(TOP)/1_synth.v
+	signoff run signoff/fre_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_synth.v --out build/signoff/early_fre_top

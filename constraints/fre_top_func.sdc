@@ -58,13 +58,11 @@ set_input_delay {*}$fabric -max 500 [get_ports "scan_in\[$last\]"]
 set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$last\]"]
 set_output_delay {*}$fabric -max 500 [get_ports "scan_out\[$last\]"]
 set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$last\]"]
-set_input_delay {*}$core -max 500 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
 
-# scan_en is held low in functional operation and changes only between shift and capture,
-# with several shift cycles to settle, so its setup paths are cut here. Its hold paths stay,
-# so that the flow repairs hold on the shift paths too.
-set_false_path -setup -from [get_ports scan_en]
+# scan_en is timed at the core clock, although it changes only between shift and capture.
+# Its tree to the tiles gets 300 ps, because each tile's own budget counts from 500 ps.
+set_input_delay {*}$core -max 200 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # rst_n is asserted asynchronously and released through its two-flop synchroniser, so only
 # its travel to the synchroniser is bounded, to one core cycle, and its hold check is dropped.

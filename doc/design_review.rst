@@ -59,13 +59,15 @@ last column names the test or run that covers each row.
      - APPLY copies the shadows into a transfer register with no reset that
        is stable for the whole transfer, and a cut transfer leaves the
        working copies all old or all new.
-     - top bench run ``transfer``
+     - top bench runs ``collisions`` (``hresetn`` and ``rst_n`` at every
+       offset into a transfer, at two clock phases) and ``midblock`` (a shadow
+       write in every transfer)
    * - R6
      - Stage 2 of the pass-through took the core reset six column registers
        after stage 1, so about five words accepted after reset were dropped.
      - moderate
      - Stage 2's reset trails stage 1's by exactly one register.
-     - top bench run ``resets``
+     - top bench runs ``resets`` and ``core_reset``
    * - R7
      - Registers behind a clock gate held off by a low valid never see the
        synchronous reset, so the filter history kept its power-up or
@@ -73,8 +75,9 @@ last column names the test or run that covers each row.
        off.
      - serious
      - Every gate that clears state on reset is also enabled by reset.
-     - tile bench run ``reset``; top bench run ``resets``; gate-level runs
-       from random starts
+     - tile bench run ``reset``, also from two random start states; top bench
+       run ``resets`` from a random start state; gate-level runs from random
+       starts (signoff ``gatesim``, not run yet)
    * - R8
      - A change of ``cfg_enable`` in mid-stream applied a frozen gradient
        product to the 12 to 16 samples in flight, an update of up to 128
@@ -83,7 +86,7 @@ last column names the test or run that covers each row.
      - Each tile captures enable and shift with each sample and carries them
        along. The interface reference gives the first sample of each tile
        that sees a change.
-     - tile bench run ``config``; top bench run ``config``
+     - tile bench run ``config``; top bench run ``midblock``
    * - R9
      - At 3 lanes nine macros carry 27 GS/s, below the 32 GS/s stream.
      - moderate
@@ -133,7 +136,7 @@ last column names the test or run that covers each row.
      - serious
      - APPLY is refused, with REFUSED set, while the fabric side sees the
        core reset, and STATUS.CORE_IN_RESET shows that level.
-     - top bench run ``core_reset_apply``
+     - top bench run ``core_reset``
    * - S3
      - After a million cycles of traffic with the monitor disabled, an
        enable with WINDOW = 16 gave a first result that held the error of

@@ -7,7 +7,7 @@ set stage $::env(VIEW_STAGE)
 # With both corners loaded, the fast view would take the slow clock-to-output and hide hold
 # misses at the top.
 source $::env(PLATFORM_TCL)
-set libraries [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
 foreach file $::env($libraries) { read_liberty $file }
 read_db $build/$stage.odb
 
