@@ -24,7 +24,7 @@
                          "+test=midblock +hclk_phase_ps=1940"]},
   "spec": "doc/specification.rst",
   "model": "model/fre_model.py",
-  "macros": [],
+  "macros": ["fre_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/fre_top/config.mk", "sdc": ["constraints/fre_top_func.sdc"]},
   "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
