@@ -106,7 +106,12 @@ $(TILE)/reports/3_4_place_%.rpt: $(call tile_stage,$(TILE)/3_4_place.odb,flow/sc
 	LEVEL=fre_tile BUILD_DIR=$(TILE) STAGE=3_4_place MODE=$* \
 	  $(OPENROAD) -log $(TILE)/logs/3_5_report_$*.log flow/scripts/report.tcl
 
-tile-place: $(TILE)/reports/3_4_place_func.rpt $(TILE)/reports/3_4_place_shift.rpt
+# picture of the placed tile, cells drawn by kind
+$(TILE)/3_4_place.png: $(call tile_stage,$(TILE)/3_4_place.odb,flow/scripts/write_def.tcl flow/scripts/placement_image.py)
+	LEVEL=fre_tile BUILD_DIR=$(TILE) STAGE=3_4_place $(OPENROAD) -log $(TILE)/logs/3_6_image.log flow/scripts/write_def.tcl
+	$${PYTHON_EXE:-python3} flow/scripts/placement_image.py $(TILE)/3_4_place.def $@ $$(cat $(TILE)/3_4_place.lefs)
+
+tile-place: $(TILE)/reports/3_4_place_func.rpt $(TILE)/reports/3_4_place_shift.rpt $(TILE)/3_4_place.png
 	LEVEL=fre_tile PLACED=$(TILE)/3_4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	@cat $(TILE)/logs/*.time | paste -d' ' <(ls $(TILE)/logs/*.time | xargs -n1 basename) -
 
