@@ -435,7 +435,12 @@ hold also at FF.
    * - ``hclk``
      - 400 MHz, asynchronous, setup uncertainty 75 ps, hold 8 ps
    * - shift mode
-     - both clocks 100 MHz, ``scan_en`` = 1
+     - both clocks 100 MHz, ``scan_en`` = 1, every port 2.0 ns each way
+   * - ``scan_en`` in ``func``
+     - timed at ``clk``, input delay 200 ps at the top and 500 ps at a tile
+       pin, so its tree in the top has 300 ps
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 500 ps each way at the top
    * - ``smp_*`` input delay
      - 350 ps
    * - ``fld_*`` output delay
