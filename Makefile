@@ -139,7 +139,7 @@ signoff-ci-%:
 early-fre_tile: ci-tile
 	signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_2_scan_stitch.odb --out build/signoff/early_fre_tile
 
-ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile early-fre_top
+ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile early-fre_top xcheck
 
 clean-tile:
 	rm -rf $(TILE) build/stamps/build/fre_tile
@@ -256,3 +256,8 @@ clean-top:
 # The top is judged early on its synthesized netlist, with the tile's views from its placement.
 early-fre_top: $(TOP)/1_synth.v
 	signoff run signoff/fre_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_synth.v --out build/signoff/early_fre_top
+
+# four-state simulation of the synthesized netlists, control outputs known after reset
+.PHONY: xcheck
+xcheck: $(TOP)/1_synth.v $(TILE)/1_synth.v $(call stamp,tb/fre_top_xcheck_tb.sv scripts/xcheck.sh)
+	scripts/xcheck.sh build/xcheck $(TOP)/1_synth.v $(TILE)/1_synth.v

@@ -69,3 +69,13 @@ which no run has reached yet.
      - not run
      - check failed on that pin, as it must
      - check-f1-bad-pin.rst
+   * - xcheck-g1
+     - fre_top with twelve fre_tile, synthesized netlists
+     - four-state simulation
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - every control output known; fails on an unknown valid
+     - xcheck-g1-synth.rst
