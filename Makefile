@@ -139,7 +139,7 @@ signoff-ci-%:
 early-fre_tile: ci-tile
 	signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_2_scan_stitch.odb --out build/signoff/early_fre_tile
 
-ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile early-fre_top xcheck
+ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile early-fre_top xcheck scan-tile
 
 clean-tile:
 	rm -rf $(TILE) build/stamps/build/fre_tile
@@ -261,3 +261,10 @@ early-fre_top: $(TOP)/1_synth.v
 .PHONY: xcheck
 xcheck: $(TOP)/1_synth.v $(TILE)/1_synth.v $(call stamp,tb/fre_top_xcheck_tb.sv scripts/xcheck.sh)
 	scripts/xcheck.sh build/xcheck $(TOP)/1_synth.v $(TILE)/1_synth.v
+
+# scan shift simulation through every chain of a level's database
+SCAN_STAGE ?= 3_4_place
+.PHONY: scan-tile
+scan-tile: $(TILE)/$(SCAN_STAGE).odb $(call stamp,tb/fre_tile_scan_tb.sv tb/scan_shift.svh tb/fre_sequential_cells.v \
+           scripts/scan_shift.sh scripts/scan_netlist.tcl)
+	scripts/scan_shift.sh build/scan_tile fre_tile_scan_tb $(TILE)/reports/scan_chains.txt $(TILE)/$(SCAN_STAGE).odb

@@ -79,3 +79,13 @@ which no run has reached yet.
      - not run
      - every control output known; fails on an unknown valid
      - xcheck-g1-synth.rst
+   * - scan-t1
+     - fre_tile, LANES = 4
+     - scan shift simulation of the placed netlist
+     - -12.9
+     - -221
+     - -0.9
+     - not run
+     - not run
+     - 4 of 4 chains shift after the tie-net fix (3 of 4 before)
+     - scan-t1-tile-shift.rst

@@ -89,7 +89,13 @@ foreach port $ports {
           odb::dbInst_destroy $inst
         }
       }
-      if {![llength [$tied getITerms]]} { odb::dbNet_destroy $tied }
+      # The tie net may also hold other inputs low. It loses the port's name then, or the
+      # written netlist would join it to the port.
+      if {![llength [$tied getITerms]]} {
+        odb::dbNet_destroy $tied
+      } else {
+        $tied rename "scan_tie_$chain"
+      }
     }
   }
   if {[llength [$net getBTerms]]} {
