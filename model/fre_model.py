@@ -4,10 +4,10 @@ Values are plain Python integers in units of their LSB.  A stream is a
 list of cycles; each cycle carries LANES samples, lane 0 the earliest.
 """
 
-LANES = 4
+LANES = 5
 STAGES = 12
 
-TILE_LATENCY = 13
+TILE_LATENCY = 12
 TOP_LATENCY = 1 + 1 + STAGES * TILE_LATENCY + 1
 
 # hilbert taps at offsets 1, 3, 5 in units of 2^-10; h(-j) = -h(j)

@@ -132,7 +132,7 @@ def test_initial_estimate():
 
 
 def test_latency():
-    assert model.TOP_LATENCY == 159
+    assert model.TOP_LATENCY == 147
     assert model.TILE_LATENCY <= 14
     assert model.TOP_LATENCY <= 180
 

@@ -1,6 +1,6 @@
 package fre_pkg;
 
-  localparam int LANES = 4;
+  localparam int LANES = 5;
 
   // sample formats
   localparam int ESTIMATE_WIDTH = 9;

@@ -28,18 +28,21 @@ module fre_tile (
   localparam int ROUNDED_WIDTH = FILTER_WIDTH - fre_pkg::FILTER_ROUND;
   localparam int CUT_WIDTH = UPDATE_WIDTH - fre_pkg::UPDATE_ROUND;
 
-  // output register stage
-  localparam int LAST = 13;
-
   // whole cycles the filter reaches either side of its centre cycle
   localparam int REACH = (fre_pkg::TAP_REACH + LANES - 1) / LANES;
 
-  // history row 0 is stage 7, and the centre cycle is in row FILL (stage 9) when its last neighbour arrives in row 0
+  // history row 0 is stage 7, and the centre cycle is in row FILL when its last neighbour arrives in row 0
   localparam int NEWEST = 7;
-  localparam int FILL = 2;
+  localparam int FILL = REACH;
   localparam int HISTORY = FILL + REACH + 1;
   localparam int WINDOW = (2 * REACH + 1) * LANES;
   localparam int CENTRE = REACH * LANES;
+
+  // stages after the window, the last one being the output registers
+  localparam int PAIR = NEWEST + FILL + 1;
+  localparam int FILTER = PAIR + 1;
+  localparam int RESULT = PAIR + 2;
+  localparam int LAST = PAIR + 3;
 
   function automatic logic [ESTIMATE_WIDTH-1:0] saturate(input logic [ROUNDED_WIDTH-1:0] value);
     if (&value[ROUNDED_WIDTH-1:ESTIMATE_WIDTH-1] || ~|value[ROUNDED_WIDTH-1:ESTIMATE_WIDTH-1]) begin
@@ -62,13 +65,13 @@ module fre_tile (
 
   logic [4:1][SHIFT_WIDTH-1:0] shift;
   logic [6:1][LANES-1:0][ESTIMATE_WIDTH-1:0] estimate;
-  logic [12:1][LANES-1:0][INTENSITY_WIDTH-1:0] intensity;
+  logic [RESULT:1][LANES-1:0][INTENSITY_WIDTH-1:0] intensity;
   logic [LANES-1:0][UPDATE_WIDTH-1:0] fresh;
   logic [HISTORY-1:0][LANES-1:0][UPDATE_WIDTH-1:0] history;
   logic [WINDOW-1:0][UPDATE_WIDTH-1:0] window;
   logic [LANES-1:0][2:0][UPDATE_WIDTH:0] difference_next;
   logic [LANES-1:0][2:0][UPDATE_WIDTH:0] difference;
-  logic [12:10][LANES-1:0][ESTIMATE_WIDTH-1:0] result_re;
+  logic [RESULT:PAIR][LANES-1:0][ESTIMATE_WIDTH-1:0] result_re;
   logic [LANES-1:0][ESTIMATE_WIDTH-1:0] result_im;
 
   // input registers
@@ -104,7 +107,7 @@ module fre_tile (
   end
 
   // estimate, shift and intensity alongside the samples
-  for (genvar stage = 2; stage < NEWEST + FILL + 1; stage++) begin : g_carry
+  for (genvar stage = 2; stage < PAIR; stage++) begin : g_carry
     if (stage <= 4) begin : g_gradient
       fre_tile_bank #(
         .WIDTH (LANES * (ESTIMATE_WIDTH + INTENSITY_WIDTH) + SHIFT_WIDTH)
@@ -246,7 +249,7 @@ module fre_tile (
 
     assign fresh[lane] = valid[NEWEST-1] ? update : '0;
 
-    // stage 10: antisymmetric pairs and rounded estimate
+    // antisymmetric pairs and rounded estimate
     for (genvar tap = 0; tap < 3; tap++) begin : g_pair
       localparam int BEFORE = CENTRE + lane - (2 * tap + 1);
       localparam int AFTER = CENTRE + lane + (2 * tap + 1);
@@ -261,13 +264,13 @@ module fre_tile (
       .WIDTH (3 * (UPDATE_WIDTH + 1) + ESTIMATE_WIDTH + INTENSITY_WIDTH)
     ) u_pair (
       .clk     (clk),
-      .enable  (valid[9]),
+      .enable  (valid[PAIR-1]),
       .scan_en (scan_en),
-      .d       ({difference_next[lane], saturate({rounded_centre[CUT_WIDTH-1], rounded_centre}), intensity[9][lane]}),
-      .q       ({difference[lane], result_re[10][lane], intensity[10][lane]})
+      .d       ({difference_next[lane], saturate({rounded_centre[CUT_WIDTH-1], rounded_centre}), intensity[PAIR-1][lane]}),
+      .q       ({difference[lane], result_re[PAIR][lane], intensity[PAIR][lane]})
     );
 
-    // stage 11: constant multiplies, carry-save
+    // constant multiplies, carry-save
     fre_tile_hilbert u_hilbert_tree (
       .difference (difference[lane]),
       .sum        (filter_sum_next),
@@ -278,27 +281,27 @@ module fre_tile (
       .WIDTH (2 * FILTER_WIDTH + ESTIMATE_WIDTH + INTENSITY_WIDTH)
     ) u_filter_rows (
       .clk     (clk),
-      .enable  (valid[10]),
+      .enable  (valid[PAIR]),
       .scan_en (scan_en),
-      .d       ({filter_sum_next, filter_carry_next, result_re[10][lane], intensity[10][lane]}),
-      .q       ({filter_sum, filter_carry, result_re[11][lane], intensity[11][lane]})
+      .d       ({filter_sum_next, filter_carry_next, result_re[PAIR][lane], intensity[PAIR][lane]}),
+      .q       ({filter_sum, filter_carry, result_re[FILTER][lane], intensity[FILTER][lane]})
     );
 
-    // stage 12: filter sum and saturate, rounding is already in the offset row
+    // filter sum and saturate, rounding is already in the offset row
     assign filter_next = ROUNDED_WIDTH'((filter_sum + filter_carry) >> fre_pkg::FILTER_ROUND);
 
     fre_tile_bank #(
       .WIDTH (2 * ESTIMATE_WIDTH + INTENSITY_WIDTH)
     ) u_result (
       .clk     (clk),
-      .enable  (valid[11]),
+      .enable  (valid[FILTER]),
       .scan_en (scan_en),
-      .d       ({saturate(filter_next), result_re[11][lane], intensity[11][lane]}),
-      .q       ({result_im[lane], result_re[12][lane], intensity[12][lane]})
+      .d       ({saturate(filter_next), result_re[FILTER][lane], intensity[FILTER][lane]}),
+      .q       ({result_im[lane], result_re[RESULT][lane], intensity[RESULT][lane]})
     );
   end
 
-  // filter history, stages 7 to 9 and older
+  // filter history from stage 7
   for (genvar row = 0; row < HISTORY; row++) begin : g_history
     if (row == 0) begin : g_newest
       fre_tile_history #(
@@ -339,9 +342,9 @@ module fre_tile (
       out_im <= '0;
       out_int <= '0;
     end else begin
-      out_re <= result_re[12];
+      out_re <= result_re[RESULT];
       out_im <= result_im;
-      out_int <= intensity[12];
+      out_int <= intensity[RESULT];
     end
   end
 

@@ -1,26 +1,32 @@
 module fre_tile_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = 5;
+  localparam int ESTIMATE_WIDTH = 9;
+  localparam int INTENSITY_WIDTH = 8;
+  localparam int LATENCY = 12;
   localparam int DEPTH = 4096;
   localparam int TONE_PERIOD = 8;
   localparam real TONE_AMPLITUDE = 64.0;
   localparam real SIDEBAND_LIMIT = 0.0615;
 
-  logic                 clk;
-  logic                 rst_n;
-  logic                 in_valid;
-  logic [LANES*9-1:0]   in_re;
-  logic [LANES*9-1:0]   in_im;
-  logic [LANES*8-1:0]   in_int;
-  logic                 cfg_enable;
-  logic [3:0]           cfg_shift;
-  logic                 scan_en;
-  logic [3:0]           scan_in;
-  logic                 out_valid;
-  logic [LANES*9-1:0]   out_re;
-  logic [LANES*9-1:0]   out_im;
-  logic [LANES*8-1:0]   out_int;
-  logic [3:0]           scan_out;
+  localparam int ESTIMATE_BUS = LANES * ESTIMATE_WIDTH;
+  localparam int INTENSITY_BUS = LANES * INTENSITY_WIDTH;
+
+  logic                     clk;
+  logic                     rst_n;
+  logic                     in_valid;
+  logic [ESTIMATE_BUS-1:0]  in_re;
+  logic [ESTIMATE_BUS-1:0]  in_im;
+  logic [INTENSITY_BUS-1:0] in_int;
+  logic                     cfg_enable;
+  logic [3:0]               cfg_shift;
+  logic                     scan_en;
+  logic [3:0]               scan_in;
+  logic                     out_valid;
+  logic [ESTIMATE_BUS-1:0]  out_re;
+  logic [ESTIMATE_BUS-1:0]  out_im;
+  logic [INTENSITY_BUS-1:0] out_int;
+  logic [3:0]               scan_out;
 
   fre_tile dut (
     .clk        (clk),
@@ -41,28 +47,28 @@ module fre_tile_tb;
   );
 
   // one line of tests/cases/tile, stimulus of edge n and outputs right after it
+  // the spare bit fills the line to whole hex digits at any lane count
   typedef struct packed {
-    logic [22:0]        spare_high;
-    logic               out_valid;
-    logic [LANES*9-1:0] out_re;
-    logic [LANES*9-1:0] out_im;
-    logic [LANES*8-1:0] out_int;
-    logic               present;
-    logic [5:0]         spare_low;
-    logic               measure_upper;
-    logic               measure_lower;
-    logic               last;
-    logic               sustained;
-    logic               check;
-    logic [3:0]         scan_in;
-    logic               scan_en;
-    logic               rst_n;
-    logic [3:0]         shift;
-    logic               enable;
-    logic               valid;
-    logic [LANES*9-1:0] re;
-    logic [LANES*9-1:0] im;
-    logic [LANES*8-1:0] intensity;
+    logic                     spare;
+    logic                     out_valid;
+    logic [ESTIMATE_BUS-1:0]  out_re;
+    logic [ESTIMATE_BUS-1:0]  out_im;
+    logic [INTENSITY_BUS-1:0] out_int;
+    logic                     present;
+    logic                     measure_upper;
+    logic                     measure_lower;
+    logic                     last;
+    logic                     sustained;
+    logic                     check;
+    logic [3:0]               scan_in;
+    logic                     scan_en;
+    logic                     rst_n;
+    logic [3:0]               shift;
+    logic                     enable;
+    logic                     valid;
+    logic [ESTIMATE_BUS-1:0]  re;
+    logic [ESTIMATE_BUS-1:0]  im;
+    logic [INTENSITY_BUS-1:0] intensity;
   } vector_t;
 
   vector_t      vectors [DEPTH];
@@ -88,14 +94,14 @@ module fre_tile_tb;
     $finish;
   endtask
 
-  function automatic int lane_signed(logic [LANES*9-1:0] bus, int lane);
-    logic signed [8:0] value;
-    value = bus[9*lane +: 9];
+  function automatic int lane_signed(logic [ESTIMATE_BUS-1:0] bus, int lane);
+    logic signed [ESTIMATE_WIDTH-1:0] value;
+    value = bus[ESTIMATE_WIDTH*lane +: ESTIMATE_WIDTH];
     return int'(value);
   endfunction
 
-  function automatic int lane_unsigned(logic [LANES*8-1:0] bus, int lane);
-    return int'(bus[8*lane +: 8]);
+  function automatic int lane_unsigned(logic [INTENSITY_BUS-1:0] bus, int lane);
+    return int'(bus[INTENSITY_WIDTH*lane +: INTENSITY_WIDTH]);
   endfunction
 
   task automatic apply(vector_t vector);
@@ -123,13 +129,13 @@ module fre_tile_tb;
       if (out_valid !== vector.out_valid)
         mismatch(first, $sformatf("cycle %0d out_valid expected %0d got %b", line, vector.out_valid, out_valid));
       for (int lane = 0; lane < LANES; lane++) begin
-        if (out_re[9*lane +: 9] !== vector.out_re[9*lane +: 9])
+        if (out_re[ESTIMATE_WIDTH*lane +: ESTIMATE_WIDTH] !== vector.out_re[ESTIMATE_WIDTH*lane +: ESTIMATE_WIDTH])
           mismatch(first, $sformatf("cycle %0d lane %0d out_re expected %0d got %0d", line, lane,
                                     lane_signed(vector.out_re, lane), lane_signed(out_re, lane)));
-        if (out_im[9*lane +: 9] !== vector.out_im[9*lane +: 9])
+        if (out_im[ESTIMATE_WIDTH*lane +: ESTIMATE_WIDTH] !== vector.out_im[ESTIMATE_WIDTH*lane +: ESTIMATE_WIDTH])
           mismatch(first, $sformatf("cycle %0d lane %0d out_im expected %0d got %0d", line, lane,
                                     lane_signed(vector.out_im, lane), lane_signed(out_im, lane)));
-        if (out_int[8*lane +: 8] !== vector.out_int[8*lane +: 8])
+        if (out_int[INTENSITY_WIDTH*lane +: INTENSITY_WIDTH] !== vector.out_int[INTENSITY_WIDTH*lane +: INTENSITY_WIDTH])
           mismatch(first, $sformatf("cycle %0d lane %0d out_int expected %0d got %0d", line, lane,
                                     lane_unsigned(vector.out_int, lane), lane_unsigned(out_int, lane)));
       end
@@ -139,6 +145,8 @@ module fre_tile_tb;
     // latency and rate
     if (vector.check && out_valid) begin
       if (pending_edge.size() == 0) fail($sformatf("cycle %0d output without an accepted input", line));
+      if (line - pending_edge[0] + 1 != LATENCY)
+        fail($sformatf("cycle %0d output after %0d cycles, not %0d", line, line - pending_edge[0] + 1, LATENCY));
       if (line - pending_edge[0] + 1 > latency_worst) latency_worst = line - pending_edge[0] + 1;
       if (pending_sustained[0]) sustained_accepted++;
       void'(pending_edge.pop_front());
@@ -229,10 +237,15 @@ module fre_tile_tb;
       @(posedge clk);
 
       // edge bookkeeping
-      // the tile clears one edge after it samples rst_n low, so the sample captured twelve
-      // edges earlier still leaves in this edge
-      if (!vectors[line].rst_n) begin
-        while (pending_edge.size() != 0 && pending_edge[pending_edge.size() - 1] != line - 12) begin
+      // Nothing is tracked while the tile state is unknown (from a scan shift to the next
+      // reset), because no output of that time is checked. The tile clears one edge after
+      // it samples rst_n low, so the sample captured LATENCY - 1 edges earlier still leaves
+      // in this edge.
+      if (!vectors[line].check) begin
+        pending_edge.delete();
+        pending_sustained.delete();
+      end else if (!vectors[line].rst_n) begin
+        while (pending_edge.size() != 0 && pending_edge[pending_edge.size() - 1] != line - (LATENCY - 1)) begin
           void'(pending_edge.pop_back());
           void'(pending_sustained.pop_back());
         end

@@ -1,7 +1,12 @@
 module fre_top_tb;
 
-  localparam int LANES = 4;
-  localparam int LATENCY = 158;
+  localparam int LANES = 5;
+  localparam int ESTIMATE_WIDTH = 9;
+  localparam int INTENSITY_WIDTH = 8;
+  localparam int ESTIMATE_BUS = LANES * ESTIMATE_WIDTH;
+  localparam int INTENSITY_BUS = LANES * INTENSITY_WIDTH;
+  localparam int FIELD_WORD = 2 * ESTIMATE_BUS + 1;
+  localparam int LATENCY = 146;
   localparam int STIMULUS_SIZE = 16384;
   localparam int EXPECTED_SIZE = 131072;
   localparam int PLAN_SIZE = 512;
@@ -18,7 +23,7 @@ module fre_top_tb;
   localparam logic [11:0] MONITOR_WINDOW = 12'h020;
   localparam logic [11:0] RESULT_LO = 12'h030;
   localparam logic [11:0] RESULT_HI = 12'h034;
-  localparam logic [31:0] ID_VALUE = 32'h4652_0C04;
+  localparam logic [31:0] ID_VALUE = 32'h4652_0C05;
 
   localparam int BUSY = 0;
   localparam int REFUSED = 1;
@@ -60,10 +65,10 @@ module fre_top_tb;
   logic hclk;
   logic hresetn;
   logic smp_valid;
-  logic [31:0] smp_data;
+  logic [INTENSITY_BUS-1:0] smp_data;
   wire fld_valid;
-  wire [35:0] fld_re;
-  wire [35:0] fld_im;
+  wire [ESTIMATE_BUS-1:0] fld_re;
+  wire [ESTIMATE_BUS-1:0] fld_im;
   logic pt_in_valid;
   logic [511:0] pt_in_data;
   wire pt_out_valid;
@@ -102,8 +107,8 @@ module fre_top_tb;
   string test_name;
 
   // plan
-  logic [32:0] stimulus [STIMULUS_SIZE];
-  logic [72:0] expected [EXPECTED_SIZE];
+  logic [INTENSITY_BUS:0] stimulus [STIMULUS_SIZE];
+  logic [FIELD_WORD-1:0] expected [EXPECTED_SIZE];
   logic [159:0] plan [PLAN_SIZE];
   int stimulus_length;
   int base_length;
@@ -131,7 +136,7 @@ module fre_top_tb;
   int candidate_offset [PLAN_SIZE];
   bit candidate_alive [PLAN_SIZE];
   int candidate_bad_edge [PLAN_SIZE];
-  logic [72:0] candidate_bad_value [PLAN_SIZE];
+  logic [FIELD_WORD-1:0] candidate_bad_value [PLAN_SIZE];
 
   // time keeping
   int current_step;
@@ -259,13 +264,21 @@ module fre_top_tb;
     $finish;
   endtask
 
-  function automatic string describe(input logic [72:0] value);
+  function automatic string describe(input logic [FIELD_WORD-1:0] value);
     string text;
-    text = $sformatf("valid %0d re", value[72]);
-    for (int lane = 0; lane < LANES; lane++) text = {text, $sformatf(" %0d", $signed(value[36 + 9 * lane +: 9]))};
+    text = $sformatf("valid %0d re", value[FIELD_WORD-1]);
+    for (int lane = 0; lane < LANES; lane++)
+      text = {text, $sformatf(" %0d", $signed(value[ESTIMATE_BUS + ESTIMATE_WIDTH * lane +: ESTIMATE_WIDTH]))};
     text = {text, " im"};
-    for (int lane = 0; lane < LANES; lane++) text = {text, $sformatf(" %0d", $signed(value[9 * lane +: 9]))};
+    for (int lane = 0; lane < LANES; lane++)
+      text = {text, $sformatf(" %0d", $signed(value[ESTIMATE_WIDTH * lane +: ESTIMATE_WIDTH]))};
     return text;
+  endfunction
+
+  function automatic logic [INTENSITY_BUS-1:0] random_samples();
+    logic [INTENSITY_BUS-1:0] value;
+    for (int lane = 0; lane < LANES; lane++) value[INTENSITY_WIDTH * lane +: INTENSITY_WIDTH] = $urandom;
+    return value;
   endfunction
 
   function automatic logic [511:0] random_word();
@@ -518,13 +531,14 @@ module fre_top_tb;
   endtask
 
   task automatic drive(input int edge_number);
-    logic [32:0] sample;
+    logic [INTENSITY_BUS:0] sample;
     bit word_valid;
     logic [511:0] word;
-    sample = edge_number < stimulus_length ? stimulus[edge_number] : {1'b0, $urandom};
-    smp_valid = sample[32];
-    smp_data = sample[31:0];
-    if (sample[32] && (edge_number == 0 || !stimulus[edge_number - 1][32])) block_starts.push_back(edge_number);
+    sample = edge_number < stimulus_length ? stimulus[edge_number] : {1'b0, random_samples()};
+    smp_valid = sample[INTENSITY_BUS];
+    smp_data = sample[INTENSITY_BUS-1:0];
+    if (sample[INTENSITY_BUS] && (edge_number == 0 || !stimulus[edge_number - 1][INTENSITY_BUS]))
+      block_starts.push_back(edge_number);
     word = random_word();
     if (edge_number < 40) word_valid = 0;
     else if (edge_number >= pt_force_from && edge_number <= pt_force_to) word_valid = 1;
@@ -537,8 +551,8 @@ module fre_top_tb;
   endtask
 
   task automatic check_field(input int now);
-    logic [72:0] observed;
-    logic [72:0] wanted;
+    logic [FIELD_WORD-1:0] observed;
+    logic [FIELD_WORD-1:0] wanted;
     int first;
     int alive;
     observed = {fld_valid, fld_re, fld_im};
@@ -562,7 +576,7 @@ module fre_top_tb;
         next_event++;
       end
     end else begin
-      wanted = now < base_length ? expected[now] : 73'h0;
+      wanted = now < base_length ? expected[now] : '0;
       if (observed !== wanted)
         fail($sformatf("field output after edge %0d (sample of edge %0d): expected %s, got %s",
                        now, now - LATENCY, describe(wanted), describe(observed)));
@@ -695,9 +709,9 @@ module fre_top_tb;
     sample = now - LATENCY;
     if (fld_valid === 1'b1 && sample >= 0 && sample < stimulus_length)
       for (int lane = 0; lane < LANES; lane++) begin
-        real_part = $signed(fld_re[9 * lane +: 9]);
-        imaginary_part = $signed(fld_im[9 * lane +: 9]);
-        intensity = stimulus[sample][8 * lane +: 8];
+        real_part = $signed(fld_re[ESTIMATE_WIDTH * lane +: ESTIMATE_WIDTH]);
+        imaginary_part = $signed(fld_im[ESTIMATE_WIDTH * lane +: ESTIMATE_WIDTH]);
+        intensity = stimulus[sample][INTENSITY_WIDTH * lane +: INTENSITY_WIDTH];
         difference = real_part * real_part + imaginary_part * imaginary_part - 256 * intensity;
         term += difference * difference;
       end
@@ -1936,11 +1950,11 @@ module fre_top_tb;
       for (int delta = 0; delta < 16; delta++)
         if (delta_possible[delta]) $display("monitor windows may start at output edge request + %0d", delta);
     if (sustain_high > 0) begin
-      samples_per_cycle = 4.0 * valid_outputs / (sustain_high - sustain_low + 1);
+      samples_per_cycle = real'(LANES) * valid_outputs / (sustain_high - sustain_low + 1);
       $display("FIGURE samples_per_cycle %0.2f", samples_per_cycle);
       $display("FIGURE lane_rate_pct %0.1f", 100.0 * valid_outputs / (sustain_high - sustain_low + 1));
       $display("FIGURE latency_cycles %0d", worst_latency);
-      if (samples_per_cycle < 4.0) fail("fewer than 4 samples per cycle in the sustained block");
+      if (samples_per_cycle < LANES) fail($sformatf("fewer than %0d samples per cycle in the sustained block", LANES));
       if (worst_latency != LATENCY + 1) fail($sformatf("latency %0d cycles, expected %0d", worst_latency, LATENCY + 1));
       if (results_checked == 0) fail("no monitor result in the workload");
     end
