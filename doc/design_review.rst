@@ -28,18 +28,19 @@ last column names the test or run that covers each row.
    * - R2
      - The filter output was added to im' of five samples earlier, so an
        upper-sideband tone at fs/10 lost its imaginary part. A 5-sample
-       delay is 1.25 cycles and moves samples to another lane.
+       delay was 1.25 cycles at 4 lanes and moved samples to another lane.
      - moderate
      - Outputs are defined per sample in its own lane, with the sign of h
        stated. S1 later changed the formula itself.
      - tile bench run ``tone``; model test ``test_upper_sideband_passes``
    * - R3
-     - Lane 3 needs lane 0 of two cycles later, so the pre-adds cannot start
-       before cycle 9, and the 12-cycle plan could reach 15 cycles per tile
-       and 183 for the macro.
+     - At 4 lanes, lane 3 needs lane 0 of two cycles later, so the pre-adds
+       cannot start before cycle 9, and the 12-cycle plan could reach 15
+       cycles per tile and 183 for the macro.
      - serious
-     - The tile takes 13 cycles with one spare, the macro 159, and 171 if
-       every tile used the cap.
+     - The filter window reaches whole cycles, one each way at 5 lanes,
+       where lane k needs lane k of the next cycle. The tile takes 12 cycles
+       with two spare, the macro 147, and 171 if every tile used the cap.
      - figure ``bench_max_latency_cycles`` of both benches
    * - R4
      - A monitor clock gated by valid never ends a window in a gap, an
@@ -87,8 +88,9 @@ last column names the test or run that covers each row.
    * - R9
      - At 3 lanes nine macros carry 27 GS/s, below the 32 GS/s stream.
      - moderate
-     - LANES is 4 or 5, never 3, and the 60 edge samples of each block are
-       in the integration notes.
+     - LANES is 4 or 5, never 3, and the first synthesis set it to 5, so
+       nine macros carry 45 GS/s. The 60 edge samples of each block are in
+       the integration notes.
      - figure ``bench_samples_per_cycle``
    * - R10
      - The top's cell budget left out repeaters, port buffers, the fan-out

@@ -7,8 +7,10 @@ stream, the field output and the pass-through bus are on ``clk``. The
 AHB-Lite register block is on ``hclk``. The stage tile ``fre_tile`` has only
 ``clk``.
 
-LANES is 4. Lane k of a bus holds the sample of index 4c + k of cycle c, so
-lane 0 is the earliest sample of a cycle.
+LANES is 5. Lane k of a bus holds the sample of index 5c + k of cycle c, so
+lane 0 is the earliest sample of a cycle. The tile latency L and the macro
+latency D are given in the Andermatt-FRE specification, section Pipeline and
+latency, and are used below in edge numbers.
 
 Macro ports
 -----------
@@ -46,25 +48,25 @@ Macro ports
      - in
      - 1
      - ``clk``
-     - the four samples of this cycle are valid
+     - the five samples of this cycle are valid
    * - ``smp_data``
      - in
-     - 32
+     - 40
      - ``clk``
      - intensity samples, lane k in bits [8k+7:8k], unsigned
    * - ``fld_valid``
      - out
      - 1
      - ``clk``
-     - the four field estimates of this cycle are valid
+     - the five field estimates of this cycle are valid
    * - ``fld_re``
      - out
-     - 36
+     - 45
      - ``clk``
      - real parts, lane k in bits [9k+8:9k], signed, 4 fraction bits
    * - ``fld_im``
      - out
-     - 36
+     - 45
      - ``clk``
      - imaginary parts, same format
    * - ``pt_in_valid``
@@ -118,9 +120,9 @@ Sample stream
 -------------
 
 A cycle in which ``smp_valid`` is high and the core domain is out of reset
-is accepted. Its four results leave on ``fld_re``, ``fld_im`` with
-``fld_valid`` high exactly 159 cycles later: a sample captured at clock
-edge t is on the outputs right after edge t + 158. The latency does not
+is accepted. Its five results leave on ``fld_re``, ``fld_im`` with
+``fld_valid`` high exactly D cycles later, so a sample captured at clock
+edge t is on the outputs right after edge t + D - 1. The latency does not
 depend on the data, on the configuration or on gaps between blocks. In
 every cycle in which ``fld_valid`` is low, ``fld_re`` and ``fld_im`` are
 zero.
@@ -166,16 +168,16 @@ Tile ports
      - input cycle valid
    * - ``in_re``, ``in_im``
      - in
-     - 36 each
+     - 45 each
      - estimate, lane k in bits [9k+8:9k], signed, 4 fraction bits
    * - ``in_int``
      - in
-     - 32
+     - 40
      - measured intensity, lane k in bits [8k+7:8k], unsigned
    * - ``out_valid``, ``out_re``, ``out_im``, ``out_int``
      - out
      - as the inputs
-     - the stage's result, 13 cycles after its input
+     - the stage's result, L cycles after its input
    * - ``cfg_enable``
      - in
      - 1
@@ -194,8 +196,8 @@ the same clock edge. The configuration captured with a sample is applied to
 that sample. Outputs are zero in every cycle in which ``out_valid`` is low.
 While ``rst_n`` is low the tile accepts nothing. The tile registers
 ``rst_n`` at its pin, so the pipeline clears one edge after the first edge
-that samples it low. A sample captured at edge t leaves at edge t + 12
-unless ``rst_n`` is sampled low at an edge from t to t + 11, and
+that samples it low. A sample captured at edge t leaves at edge t + L - 1
+unless ``rst_n`` is sampled low at an edge from t to t + L - 2, and
 ``out_valid`` is low from the second edge that samples ``rst_n`` low. One
 cycle of reset clears the tile.
 
@@ -221,8 +223,8 @@ no effect. Writes to read-only fields are ignored. Reserved bits read 0.
    * - 0x000
      - ID
      - RO
-     - 0x4652_0C04
-     - [31:16] 0x4652, [15:8] stage count (12), [7:0] LANES (4)
+     - 0x4652_0C05
+     - [31:16] 0x4652, [15:8] stage count (12), [7:0] LANES (5)
    * - 0x004
      - CONTROL
      - WO
@@ -368,8 +370,8 @@ to 11. The working copies feed a chain of column registers, one per column,
 and tile k takes its ``cfg_enable`` and ``cfg_shift`` from the register of
 its column. A working copy loaded at edge w is captured by tile k at edge
 w + 2 + c(k). The sample captured on ``smp_data`` at edge t reaches the
-input registers of tile k at edge t + 2 + 13k. So tile k applies the new
-value to the samples captured at edge t >= w + c(k) - 13k and the old value
+input registers of tile k at edge t + 2 + L·k. So tile k applies the new
+value to the samples captured at edge t >= w + c(k) - L·k and the old value
 to earlier ones. Edge w itself lies 2 to 3 ``clk`` cycles after the
 request's ``hclk`` edge, and is not observable at the ports.
 
@@ -383,7 +385,9 @@ every lane of a cycle with ``fld_valid`` high,
 
 where fld_re and fld_im are integers in units of 2^-4, I is the intensity
 that travelled with the sample, and the sum is in units of 2^-16 and
-exact (53 bits). While the working monitor enable is 1, a window counter
+exact (53 bits). A term is at most 2^34 (fld_re = fld_im = -256, I = 0),
+so a window of 65,535 cycles of five lanes sums to less than 2^53 and
+RESULT_LO with RESULT_HI holds every sum. While the working monitor enable is 1, a window counter
 runs every cycle, valid or not. At the end of every WINDOW cycles the sum of
 that window is held and sent to the fabric domain, and the next window
 starts from zero in the next cycle. While the monitor is disabled, and in
