@@ -89,3 +89,13 @@ which no run has reached yet.
      - not run
      - 4 of 4 chains shift after the tie-net fix (3 of 4 before)
      - scan-t1-tile-shift.rst
+   * - tile-p4
+     - fre_tile, LANES = 5, 12 cycles
+     - detailed placement
+     - -5.2
+     - -111
+     - -0.7
+     - not run
+     - not run
+     - core 65.88 um square, 17,662 cells synthesised, 2,428 um2
+     - tile-p4-five-lanes.rst

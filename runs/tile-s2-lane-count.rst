@@ -31,7 +31,7 @@ nearer 22,000 cells (17,947 against 14,351), and clock tree, hold repair
 and scan add to the placed count, so the count calls for LANES = 5, which
 would carry 5 GS/s at 1.0 GHz.
 
-The change is not made yet. The RTL, the model and the flow follow LANES
+The change was made after this run (run tile-p4). At the time, the RTL, the model and the flow followed LANES
 alone, but the port widths in the interface reference and the two
 testbenches are written for four lanes, and the vectors must be generated
 again. Until then the design, its documents and its tests stay at
