@@ -31,11 +31,9 @@ nearer 22,000 cells (17,947 against 14,351), and clock tree, hold repair
 and scan add to the placed count, so the count calls for LANES = 5, which
 would carry 5 GS/s at 1.0 GHz.
 
-The change was made after this run (run tile-p4). At the time, the RTL, the model and the flow followed LANES
-alone, but the port widths in the interface reference and the two
-testbenches are written for four lanes, and the vectors must be generated
-again. Until then the design, its documents and its tests stay at
-LANES = 4, and the lane count is listed as open in the README.
+The RTL, the model and the flow followed LANES alone, but the interface
+widths and the two testbenches were written for four lanes, so the change was
+made later, with the vectors generated again (run tile-p4).
 
 At LANES = 5 the placed tile (run tile-p2, same flow as tile-p1) had
 WNS -160.7 ps, every miss again on a port path from ``rst_n`` and to
