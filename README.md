@@ -1,17 +1,17 @@
 # Andermatt-FRE
 
 Andermatt-FRE is the field retrieval macro of a self-coherent direct-detection
-receiver. It takes four 8-bit intensity samples per 1.0 GHz cycle and returns
-four complex field estimates (9-bit real and imaginary, upper sideband only)
-after 159 cycles, by twelve stages of gradient descent with a Hilbert
+receiver. It takes five 8-bit intensity samples per 1.0 GHz cycle and returns
+five complex field estimates (9-bit real and imaginary, upper sideband only)
+after 147 cycles, by twelve stages of gradient descent with a Hilbert
 projection. It is hardened on ASAP7 in two levels: the stage tile `fre_tile`,
 placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/fre_tile_place.png" width="320" alt="fre_tile after detailed placement, run tile-p3: flops blue, clock gates red, logic grey, taps green">
+<img src="runs/fre_tile_place.png" width="320" alt="fre_tile after detailed placement, run tile-p4: flops blue, clock gates red, logic grey, taps green">
 
-*fre_tile after detailed placement (run tile-p3): flops blue, clock gates
+*fre_tile after detailed placement (run tile-p4, LANES = 5): flops blue, clock gates
 red, other cells grey, tap columns green. Inputs enter on the west edge and
 outputs leave on the east edge.*
 
@@ -26,19 +26,19 @@ named in the table. `runs/index.rst` lists every run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| tile latency | at most 14 cycles | 13 | tile bench, figure `bench_latency_cycles` |
+| tile latency | at most 14 cycles | 12 | tile bench, figure `bench_latency_cycles` |
 | tile lane rate | 100% | 100% | tile bench, run `workload` |
-| macro latency | at most 180 cycles | 159 | top bench, figure `bench_latency_cycles` |
-| macro throughput | at least 4 samples per cycle | 4 | top bench, run `workload` |
+| macro latency | at most 180 cycles | 147 | top bench, figure `bench_latency_cycles` |
+| macro throughput | at least 4 samples per cycle | 5 (LANES = 5) | top bench, run `workload` |
 | macro lane rate | 100% | 100% | top bench, run `workload` |
 | bench mutants, tile | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff `--only mutants`, tile |
 | bench mutants, top | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (reset synchroniser kept as written) | top-m1 |
-| tile setup at 1.0 GHz after placement (SS, 5% OCV, 30 ps, ideal clocks) | WNS no worse than -50 ps | -12.9 ps, TNS -221 ps | tile-p3 |
-| tile hold after placement (FF, ideal clocks) | no miss | -0.9 ps (scan inputs) | tile-p3 |
-| tile starting utilization | 60% | 59.85% (core 60.21 um square) | tile-p3 |
-| tile size | about 22,000 cells | 14,469 synthesised at LANES = 4, 17,947 at LANES = 5 | tile-p3, tile-s2 |
+| tile setup at 1.0 GHz after placement (SS, 5% OCV, 30 ps, ideal clocks) | WNS no worse than -50 ps | -5.2 ps, TNS -111 ps (scan_en tree) | tile-p4 |
+| tile hold after placement (FF, ideal clocks) | no miss | -0.65 ps (scan inputs) | tile-p4 |
+| tile starting utilization | 60% | 60.22% (core 65.88 um square, die 68.04 um) | tile-p4 |
+| tile size | about 22,000 cells | 17,662 synthesised at LANES = 5 (14,469 at LANES = 4) | tile-p4, tile-s2 |
 | top setup after placement | WNS no worse than -50 ps | not legally placed yet | |
-| top cells | about 12,000 (specification's limit 24,000 placed) | 18,514 synthesised | |
+| top cells | about 12,000 (limit 24,000, synthesis at most 1.5 times that) | 23,737 synthesised, 17,233 of them in the monitor | `make top-synth` at this commit |
 | constraints, early check | sdc, constrained, exceptions pass | pass at both levels (tile on its stitched placement, top on its netlist) | `make ci` |
 | Vt mix, leakage, IR drop, DRC, LVS, routing | requirements 6 and 7 | not run | |
 
@@ -49,18 +49,21 @@ Closed:
   passing the sign-off command's design, bench and mutants checks;
 - the constraints of both levels by mode, with the tile's port budgets and
   the top's scan_en and shift budgets in the sign-off configurations;
+- LANES = 5, set from the first synthesis count (runs tile-s2, tile-p4);
 - the tile flow through detailed placement with scan swapped and stitched,
-  within the placement target;
-- CI: `make ci` from a clean checkout took 15 min 52 s.
+  within the placement target, and a scan shift simulation of its four
+  chains (run scan-t1);
+- a four-state simulation of the synthesized netlists (run xcheck-g1);
+- CI: `make ci` from a clean checkout with an empty HOME took 22 min 50 s
+  at LANES = 5, with other runs beside it.
 
 Open:
-- LANES. The first synthesis count calls for five lanes (17,947 cells against
-  14,469 at four, run tile-s2). The RTL, the model and the flow follow the one
-  parameter, but the port widths in the interface and the two benches are
-  still written for four lanes, so the design stays at LANES = 4 for now.
 - The top placement. Global placement runs, but the west-strip units do not
   fit the 25 um strip, so detailed placement fails (DPL-0036) and timing is
   far from the target.
+- The top's size. The monitor alone synthesises to 17,233 cells against the
+  plan's 6,000, because its squares are kept at full width, so the top is
+  about twice its estimate of 12,000.
 - The top's floorplan check has not yet been seen to fail on a bad input
   (the tile's has, run check-f1).
 - Clock trees, routing, GDS, hand-off views, full sign-off runs, gate-level
