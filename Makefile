@@ -134,7 +134,7 @@ model-test:
 	python3 model/test_model.py
 
 signoff-ci-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci_$*
 
 early-fre_tile: ci-tile
 	signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_2_scan_stitch.odb --out build/signoff/early_fre_tile

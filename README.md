@@ -31,6 +31,7 @@ named in the table. `runs/index.rst` lists every run.
 | macro latency | at most 180 cycles | 147 | top bench, figure `bench_latency_cycles` |
 | macro throughput | at least 4 samples per cycle | 5 (LANES = 5) | top bench, run `workload` |
 | macro lane rate | 100% | 100% | top bench, run `workload` |
+| line and branch coverage | 90% at each level | tile 100% of 40 lines and 10 branches, top 100% of 294 lines and 97 branches | signoff `--only coverage` at this commit |
 | bench mutants, tile | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | signoff `--only mutants`, tile |
 | bench mutants, top | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (reset synchroniser kept as written) | top-m1 |
 | tile setup at 1.0 GHz after placement (SS, 5% OCV, 30 ps, ideal clocks) | WNS no worse than -50 ps | -5.2 ps, TNS -111 ps (scan_en tree) | tile-p4 |
@@ -91,8 +92,8 @@ Python module (for the layout pictures), GNU make and Python 3 with NumPy.
 
     make ci
 
-runs the model tests; the sign-off command's lock, design, bench and mutants
-checks at both levels; the tile flow through global placement with its scan
+runs the model tests; the sign-off command's lock, design, bench, mutants and
+coverage checks at both levels; the tile flow through global placement with its scan
 stitch (failing on an unconstrained endpoint, a constraint that matches
 nothing or an unconnected supply) and the floorplan and scan check of the
 stitched tile; `signoff run --early` on the stitched tile; and, after the tile
