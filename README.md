@@ -68,7 +68,7 @@ Open:
 - The top's floorplan check has not yet been seen to fail on a bad input
   (the tile's has, run check-f1).
 - Clock trees, routing, GDS, hand-off views, full sign-off runs, gate-level
-  simulation, coverage, the Vt recovery and RTL freeze.
+  simulation, the Vt recovery and RTL freeze.
 
 Known weaknesses:
 - The reset synchroniser has no mutants (top-m1), and two of the top's reset
