@@ -184,8 +184,8 @@ $(TOP)/platform.tcl: $(call stamp,flow/fre_top/config.mk $(TILE_VIEWS)) build/st
 	echo 'append env(WC_NLDM_LIB_FILES) " $(CURDIR)/$(TILE)/fre_tile_slow.lib"' >> $@
 	echo 'append env(BC_NLDM_LIB_FILES) " $(CURDIR)/$(TILE)/fre_tile_fast.lib"' >> $@
 
-TOP_COMMON := flow/scripts/common.tcl flow/fre_top/settings.tcl constraints/fre_top_func.sdc \
-              $(TOP)/platform.tcl
+TOP_COMMON := flow/scripts/common.tcl flow/scripts/top_fences.tcl flow/fre_top/settings.tcl \
+              constraints/fre_top_func.sdc $(TOP)/platform.tcl
 top_stage = $(call stamp,$(1) $(2) $(TOP_COMMON))
 
 define run_top_stage
@@ -225,9 +225,9 @@ $(TOP)/reports/3_4_place_%.rpt: $(call top_stage,$(TOP)/3_4_place.odb,flow/scrip
 	LEVEL=fre_top BUILD_DIR=$(TOP) STAGE=3_4_place MODE=$* \
 	  $(OPENROAD) -log $(TOP)/logs/3_5_report_$*.log flow/scripts/top_report.tcl
 
-$(TOP)/3_4_place.png: $(call top_stage,$(TOP)/3_4_place.odb,flow/scripts/top_image.tcl)
-	LEVEL=fre_top BUILD_DIR=$(TOP) STAGE=3_4_place QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui -log $(TOP)/logs/3_6_image.log flow/scripts/top_image.tcl
+$(TOP)/3_4_place.png: $(call top_stage,$(TOP)/3_4_place.odb,flow/scripts/top_image.tcl flow/fre_top/image.py)
+	LEVEL=fre_top BUILD_DIR=$(TOP) STAGE=3_4_place PYTHON_EXE=$${PYTHON_EXE:-python3} \
+	  $(OPENROAD) -log $(TOP)/logs/3_6_image.log flow/scripts/top_image.tcl
 
 top-place: $(TOP)/reports/3_4_place_func.rpt $(TOP)/reports/3_4_place_shift.rpt $(TOP)/3_4_place.png
 	LEVEL=fre_top PLACED=$(TOP)/3_4_place.odb $(OPENROAD) scripts/check_top_floorplan.tcl

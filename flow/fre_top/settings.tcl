@@ -8,17 +8,25 @@ set sdc_shift constraints/fre_top_shift.sdc
 set tile_master fre_tile
 set tile_count 12
 set tile_columns 6
-set west_strip 25
+set west_strip 34
 set east_strip 12
 set south_strip 14
 set north_margin 4
 set column_channel 10
-set middle_channel 12
+set middle_channel 9.8
 set south_row_orient R0
 set north_row_orient R180
 set core_margin 1.08
 set tile_halo 0.54
 set max_channel 12
+
+# units by strip, as prefixes of their cells' names
+set west_units {u_initial_estimate u_output u_monitor u_passthrough_west}
+set east_units {u_passthrough_east}
+set south_units {u_registers u_reset_sync u_control_fanout}
+
+# Starting density of a strip, with the scan flops counted, above which the floorplan stops.
+set max_strip_density 0.55
 
 # power grid
 set rail_width 0.018

@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+source flow/scripts/top_fences.tcl
 
 load_stage $build/2_5_pins.odb
 routing_layers
@@ -31,54 +32,44 @@ set south_top [lindex $rows 0 0]
 set middle_low [lindex $rows 0 1]
 set middle_high [lindex $rows end 0]
 
-# Each unit is fenced into its strip. The names are those of the units' instances, which
-# synthesis keeps as prefixes.
-proc fence {name box patterns} {
-  global block
-  lassign $box x0 y0 x1 y1
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    foreach pattern $patterns {
-      if {[regexp $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  if {!$count} { error "fence $name holds no cell of $patterns" }
-  puts [format "fence %s: %d cells in %.1f x %.1f um" $name $count \
-    [expr {double($x1 - $x0) / $::dbu}] [expr {double($y1 - $y0) / $::dbu}]]
-}
-
+# each unit in its strip
 fence west_strip [list [$core xMin] [$core yMin] [expr {$array_west - $halo}] [$core yMax]] \
-  {^u_initial_estimate/ ^u_output/ ^u_monitor/ ^u_passthrough_west/}
+  [cells_of_units $west_units]
 fence east_strip [list [expr {$array_east + $halo}] [$core yMin] [$core xMax] [$core yMax]] \
-  {^u_passthrough_east/}
-fence registers [list $array_west [$core yMin] [lindex $columns 0 1] [expr {$south_top - $halo}]] \
-  {^u_registers/}
-
-# column registers in the middle channel, each above its own column
-for {set column 0} {$column < [llength $columns]} {incr column} {
-  lassign [lindex $columns $column] x0 x1
-  fence column_$column [list $x0 [expr {$middle_low + $halo}] $x1 [expr {$middle_high - $halo}]] \
-    [list "^u_control_fanout/column_${column}_"]
+  [cells_of_units $east_units]
+# The rest of the fan-out, the working copies and the crossings into clk, sits with the
+# register block at the west end of the south strip.
+set fanout_columns [concat {*}[dict values [column_cells]]]
+set south {}
+foreach inst [cells_of_units $south_units] {
+  if {$inst ni $fanout_columns} { lappend south $inst }
 }
+fence south_strip [list $array_west [$core yMin] [lindex $columns 0 1] [expr {$south_top - $halo}]] $south
 
 # synthesis buffers go, so that the placer's own estimates decide
 remove_buffers
 
-# The west strip fence is filled to about 60%, and the routability mode's cell inflation
-# overfills it until the placer diverges (GPL-0307), so placement is timing-driven only.
-global_placement -timing_driven -density $place_density
+# Placement is timing-driven only, because the routability mode's cell inflation overfills
+# the fences until the placer diverges (GPL-0307). Its repair stays virtual: buffers that it
+# kept would join no fence and be placed outside the strips, away from their nets.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# Column registers are fenced into the middle channel above their column once placed, because
+# the placer diverges in fences that small (GPL-0305). Synthesis names some of them after the
+# ports they drive and merges others with equal registers, so each column also takes whatever
+# drives its tiles' control pins.
+set column_cells [column_cells]
+for {set column 0} {$column < [llength $columns]} {incr column} {
+  lassign [lindex $columns $column] x0 x1
+  set cells {}
+  foreach cell [lsort -unique [dict get $column_cells $column]] {
+    if {[$cell getGroup] eq "NULL"} { lappend cells $cell }
+  }
+  fence column_$column [list $x0 [expr {$middle_low + $halo}] $x1 [expr {$middle_high - $halo}]] $cells
+}
 
 # the placer's timing-driven buffers join the supplies too
 connect_supplies

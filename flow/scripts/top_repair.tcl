@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+source flow/scripts/top_fences.tcl
 
 load_stage $build/3_1_global_place.odb
 routing_layers
@@ -7,13 +8,18 @@ report_worst_slack -max
 report_tns
 
 # port buffers, then slew, capacitance and fanout
+set block [ord::get_db_block]
 buffer_ports -inputs -outputs
 repair_design
+join_fences
+estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
 # setup at the slow corner, with the clocks still ideal
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+join_fences
+estimate_parasitics -placement
 connect_supplies
 report_worst_slack -max
 report_tns

@@ -80,6 +80,7 @@ report_checks -path_delay min -fields {slew capacitance fanout} >> $report
 # area and cells
 set block [ord::get_db_block]
 set counts [dict create]
+set unit_area [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
@@ -93,6 +94,8 @@ foreach inst [$block getInsts] {
   dict incr counts cells
   set unit [expr {[regexp {^(u_[a-z_]+)/} [$inst getName] -> unit] ? $unit : "top"}]
   dict incr counts unit_$unit
+  set master_area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  dict set unit_area $unit [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] + $master_area : $master_area}]
   if {[string match SDF* $master]} { dict incr counts scan_flops }
   if {[string match ICG* $master]} { dict incr counts clock_gates }
   if {[regexp {^(BUF|INV)} $master]} { dict incr counts buffers_and_inverters }
@@ -104,6 +107,41 @@ set channel [open $report a]
 puts $channel [format "\ncell area %.1f um2, core less tiles %.1f um2, utilization %.1f%%" [cell_area $block] \
   $free [expr {100 * [cell_area $block] / $free}]]
 dict for {key value} $counts { puts $channel "$key $value" }
+puts $channel "\ncells and area by unit"
+foreach unit [lsort [dict keys $unit_area]] {
+  puts $channel [format "%-20s %7d %9.1f um2" $unit [dict get $counts unit_$unit] \
+    [expr {[dict get $unit_area $unit] / double([$block getDbUnitsPerMicron]) ** 2}]]
+}
+close $channel
+
+# utilization of each fence, its rows less the taps
+set channel [open $report a]
+puts $channel "\nfence utilization"
+puts $channel [format "%-12s %8s %8s %7s %10s %11s" fence width height cells cell_um2 utilization]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set group [lindex [$region getGroups] 0]
+  set area 0
+  set taps 0
+  set count 0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    incr count
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set tap [$inst getBBox]
+    if {[$tap xMin] >= [$box xMin] && [$tap xMax] <= [$box xMax] && [$tap yMin] >= [$box yMin] && [$tap yMax] <= [$box yMax]} {
+      set taps [expr {$taps + double([$tap getDX]) * [$tap getDY]}]
+    }
+  }
+  set free [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) - $taps}]
+  set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  puts $channel [format "%-12s %8.1f %8.1f %7d %10.1f %10.1f%%" [$region getName] \
+    [expr {([$box xMax] - [$box xMin]) / sqrt($dbu2)}] [expr {([$box yMax] - [$box yMin]) / sqrt($dbu2)}] \
+    $count [expr {$area / $dbu2}] [expr {100 * $area / $free}]]
+}
 close $channel
 report_design_area >> $report
 puts "report written to $report"
