@@ -184,8 +184,8 @@ $(TOP)/platform.tcl: $(call stamp,flow/fre_top/config.mk $(TILE_VIEWS)) build/st
 	echo 'append env(WC_NLDM_LIB_FILES) " $(CURDIR)/$(TILE)/fre_tile_slow.lib"' >> $@
 	echo 'append env(BC_NLDM_LIB_FILES) " $(CURDIR)/$(TILE)/fre_tile_fast.lib"' >> $@
 
-TOP_COMMON := flow/scripts/common.tcl flow/scripts/top_fences.tcl flow/fre_top/settings.tcl \
-              constraints/fre_top_func.sdc $(TOP)/platform.tcl
+TOP_COMMON := flow/scripts/common.tcl flow/fre_top/settings.tcl constraints/fre_top_func.sdc \
+              $(TOP)/platform.tcl
 top_stage = $(call stamp,$(1) $(2) $(TOP_COMMON))
 
 define run_top_stage
@@ -195,7 +195,7 @@ define run_top_stage
 	@echo "$(notdir $@): $$(cat $(TOP)/logs/$(basename $(notdir $@)).time)"
 endef
 
-$(TOP)/2_1_floorplan.odb: $(call top_stage,$(TOP)/1_synth.v,flow/fre_top/floorplan.tcl)
+$(TOP)/2_1_floorplan.odb: $(call top_stage,$(TOP)/1_synth.v,flow/fre_top/floorplan.tcl flow/scripts/top_fences.tcl)
 	$(call run_top_stage,flow/fre_top/floorplan.tcl)
 
 $(TOP)/2_2_scan_swap.odb: $(call top_stage,$(TOP)/2_1_floorplan.odb,flow/scripts/top_scan_swap.tcl)
@@ -210,13 +210,17 @@ $(TOP)/2_4_taps.odb: $(call top_stage,$(TOP)/2_3_pdn.odb,flow/scripts/top_taps.t
 $(TOP)/2_5_pins.odb: $(call top_stage,$(TOP)/2_4_taps.odb,flow/fre_top/pins.tcl)
 	$(call run_top_stage,flow/fre_top/pins.tcl)
 
-$(TOP)/3_1_global_place.odb: $(call top_stage,$(TOP)/2_5_pins.odb,flow/scripts/top_global_place.tcl)
+$(TOP)/3_1_global_place.odb: $(call top_stage,$(TOP)/2_5_pins.odb,flow/scripts/top_global_place.tcl flow/scripts/top_fences.tcl)
 	$(call run_top_stage,flow/scripts/top_global_place.tcl)
 
-$(TOP)/3_3_repair.odb: $(call top_stage,$(TOP)/3_1_global_place.odb,flow/scripts/top_repair.tcl)
+$(TOP)/3_2_scan_stitch.odb: $(call top_stage,$(TOP)/3_1_global_place.odb,flow/scripts/top_scan_stitch.tcl \
+                             $(TILE)/reports/scan_chains.txt)
+	$(call run_top_stage,flow/scripts/top_scan_stitch.tcl)
+
+$(TOP)/3_3_repair.odb: $(call top_stage,$(TOP)/3_2_scan_stitch.odb,flow/scripts/top_repair.tcl flow/scripts/top_fences.tcl)
 	$(call run_top_stage,flow/scripts/top_repair.tcl)
 
-$(TOP)/3_4_place.odb: $(call top_stage,$(TOP)/3_3_repair.odb,flow/scripts/top_detail_place.tcl)
+$(TOP)/3_4_place.odb: $(call top_stage,$(TOP)/3_3_repair.odb,flow/scripts/top_detail_place.tcl flow/scripts/top_fences.tcl)
 	$(call run_top_stage,flow/scripts/top_detail_place.tcl)
 
 # reports by path class, checks and a picture
@@ -236,14 +240,14 @@ top-place: $(TOP)/reports/3_4_place_func.rpt $(TOP)/reports/3_4_place_shift.rpt 
 top-check:
 	LEVEL=fre_top PLACED=$(TOP)/3_4_place.odb $(OPENROAD) scripts/check_top_floorplan.tcl
 
-# CI runs the top through global placement, where the constraints, the tiles' placement and
-# the supplies are checked as in ci-tile.
-ci-top: $(TOP)/3_1_global_place.odb $(call stamp,constraints/fre_top_shift.sdc)
+# CI runs the top through global placement and the stitch that follows it, where the
+# constraints, the tiles' placement and the supplies are checked as in ci-tile.
+ci-top: $(TOP)/3_2_scan_stitch.odb $(call stamp,constraints/fre_top_shift.sdc)
 	for mode in func shift; do \
-	  LEVEL=fre_top BUILD_DIR=$(TOP) STAGE=3_1_global_place MODE=$$mode \
+	  LEVEL=fre_top BUILD_DIR=$(TOP) STAGE=3_2_scan_stitch MODE=$$mode \
 	    $(OPENROAD) -log $(TOP)/logs/ci_$$mode.log flow/scripts/ci_checks.tcl; \
 	done
-	LEVEL=fre_top PLACED=$(TOP)/3_1_global_place.odb $(OPENROAD) scripts/check_top_floorplan.tcl
+	LEVEL=fre_top PLACED=$(TOP)/3_2_scan_stitch.odb $(OPENROAD) scripts/check_top_floorplan.tcl
 
 clean-top:
 	rm -rf $(TOP) build/stamps/build/fre_top

@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+source flow/scripts/top_fences.tcl
 
 load_libraries
 load_lefs
@@ -112,10 +113,11 @@ set strips [list \
   west $west_units [list [$core xMin] [$core yMin] [expr {$west_x - $halo}] [$core yMax]] \
   east $east_units [list [expr {$east_x + $halo}] [$core yMin] [$core xMax] [$core yMax]] \
   south $south_units [list $west_x [$core yMin] $first_column_x [expr {$south_y - $halo}]]]
+set middle_channel_cells [concat {*}[dict values [column_cells]]]
 foreach {strip units box} $strips {
   set area 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^([^/]+)/} [$inst getName] -> unit] || $unit ni $units} continue
+  foreach inst [cells_of_units $units] {
+    if {$inst in $middle_channel_cells} continue
     set master [[$inst getMaster] getName]
     set twin [scan_twin $master]
     if {[llength $twin] && ![string match u_reset_sync/* [$inst getName]]} {

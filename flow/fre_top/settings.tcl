@@ -59,11 +59,18 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 
-# scan, the last chain on hclk
+# scan, the last chain on hclk, stitched in upright bands
 set scan_chains 16
+set scan_band 4.0
+set tile_scan_report build/fre_tile/reports/scan_chains.txt
 
-# placement
+# placement, and how near a fence a free repair buffer joins it
 set place_density 0.65
+set join_reach 5.0
+
+# detailed placement, farthest move in um
+set legal_reach 40
 
 # repair, in ps
-set setup_margin 0
+# Legalization took up to 44 ps of the slack that repair had left, so repair aims higher.
+set setup_margin 30

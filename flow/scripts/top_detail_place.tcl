@@ -6,7 +6,8 @@ load_stage $build/3_3_repair.odb
 set block [ord::get_db_block]
 join_fences
 
-detailed_placement
+# A repair buffer left over a tile must reach a channel, up to half a tile side away.
+detailed_placement -max_displacement [list $legal_reach $legal_reach]
 optimize_mirroring
 check_placement -verbose
 

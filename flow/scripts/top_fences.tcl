@@ -90,7 +90,7 @@ proc region_at {x y} {
 # one joins the fence of the cells on its nets where they all share one, else the fence it
 # stands in, else the nearest of its nets' fences, and is moved inside it.
 proc join_fences {} {
-  global block
+  global block join_reach
   set core [$block getCoreArea]
   set joined 0
   set moved 0
@@ -117,7 +117,10 @@ proc join_fences {} {
     } elseif {$region ne ""} {
       set group [lindex [$region getGroups] 0]
     } elseif {[llength $groups]} {
+      # a cell between strips, a repeater of the bus for one, stays free unless it stands
+      # next to one of its fences
       set group [lindex [lsort -command [list nearer $x $y] $groups] 0]
+      if {[distance_to [region_box [$group getRegion]] $x $y] > $join_reach * [$block getDbUnitsPerMicron]} continue
     } else {
       continue
     }
@@ -146,6 +149,31 @@ proc column_cells {} {
       foreach cell [driving_cells $iterm] {
         if {[string match u_control_fanout/* [$cell getName]]} { dict lappend cells $column $cell }
       }
+    }
+  }
+
+  # and the gates between two column registers go with the one they feed
+  set column_of [dict create]
+  dict for {column insts} $cells { foreach inst $insts { dict set column_of $inst $column } }
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst [$block getInsts] {
+      if {![string match u_control_fanout/* [$inst getName]] || [dict exists $column_of $inst]} continue
+      if {[is_flop [[$inst getMaster] getName]] || ![is_logic $inst]} continue
+      set columns {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getInst] eq $inst} continue
+          lappend columns [expr {[dict exists $column_of [$load getInst]] ? [dict get $column_of [$load getInst]] : "none"}]
+        }
+      }
+      set columns [lsort -unique $columns]
+      if {[llength $columns] != 1 || $columns eq "none"} continue
+      dict set column_of $inst $columns
+      dict lappend cells $columns $inst
+      set added 1
     }
   }
   return $cells

@@ -1,7 +1,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/top_fences.tcl
 
-load_stage $build/3_1_global_place.odb
+load_stage $build/3_2_scan_stitch.odb
 routing_layers
 estimate_parasitics -placement
 report_worst_slack -max
