@@ -360,26 +360,123 @@ Floorplan
      - square of side T, set for 60% starting utilization
      - one stage
    * - tile array
-     - 6 columns by 2 rows, 10 um column channels, 12 um middle channel
-     - twelve tiles
+     - 6 columns by 2 rows, 10 um column channels, 9.8 um middle channel
+     - twelve tiles, and the column registers of the control fan-out in
+       the middle channel above their column
    * - west strip
-     - 25 um wide, full height
+     - 34 um wide, full height
      - input registers, square-root tables, output registers, residual
        monitor, pass-through stage 1
    * - east strip
-     - 12 um wide
+     - 12 um wide, full height
      - pass-through stage 2, the chain's turn
    * - south strip
-     - 14 um tall, full width
-     - register block and crossings (west end), reset synchroniser, clock
-       entry, scan fan-in and fan-out
+     - 14 um tall, between the west and east strips
+     - register block, crossings and working copies (west end, below
+       column 0), reset synchroniser, clock entry, scan fan-in and fan-out
    * - north margin
      - 4 um
      -
 
-The die is 25 + 6T + 5·10 + 12 = 6T + 87 um wide and 14 + 2T + 12 + 4 =
-2T + 30 um tall, which gives 537 by 180 um (2.98:1) at T = 75 um. T is
-fixed at RTL freeze from the tile's synthesised area.
+The die is 34 + 6T + 5·10 + 12 = 6T + 96 um wide and 14 + 2T + 9.8 + 4 =
+2T + 27.8 um tall. T is read from the tile's abstract, and at T = 62.37 um
+(LANES = 4) the die is 470.2 by 152.5 um (3.08:1).
+
+Strip sizes
+~~~~~~~~~~~
+
+A strip is sized from the cell area of its units after the scan swap, with
+every flip-flop counted as its scan twin. The rows of a full-height strip
+are the die height less the 1.08 um core margin at both ends, 150.1 um at
+T = 62.37 um, and a strip beside the tiles loses a further 0.54 um of tile
+halo in width.
+
+.. list-table:: Units by strip after the scan swap (LANES = 4)
+   :header-rows: 1
+
+   * - unit
+     - strip
+     - cells
+     - area (um2)
+   * - residual monitor
+     - west
+     - 14,021
+     - 1,974.5
+   * - pass-through stage 1
+     - west
+     - 1,061
+     - 218.4
+   * - initial-estimate unit
+     - west
+     - 1,352
+     - 155.2
+   * - output registers
+     - west
+     - 337
+     - 56.1
+   * - pass-through stage 2
+     - east
+     - 1,061
+     - 218.4
+   * - register block
+     - south
+     - 1,314
+     - 187.3
+   * - control fan-out, working copies and crossings
+     - south
+     - 437
+     - 62.4
+   * - reset synchroniser
+     - south
+     - 7
+     - 1.4
+   * - control fan-out, column registers
+     - middle channel
+     - 494
+     - 92.7
+
+The west strip holds 2,404.1 um2. It is sized for a starting density of
+50%, which leaves room for the port buffers and the repair, which add
+about 8% of area in this strip, and lets legalization stay inside it.
+That takes 2,404.1 / (0.5 · 150.1) = 32.0 um of rows, and with the core
+margin and the halo 33.6 um, which is rounded up to 34 um. The strip then
+starts at 49.3%. A 25 um strip has 23.4 um of rows, in which the same
+cells start at 67%, and such a strip could not be legalized once repair
+had added its buffers. The floorplan stops if any strip starts above 55%,
+which a larger netlist reaches first in the west strip. At LANES = 5 the
+monitor, the tables and the output registers grow by about a quarter and
+the strip by the height of the larger tiles, and the same derivation gives
+about 39 um.
+
+The east strip keeps its 12 um. Stage 2 fills 14% of its rows, and the
+width is set by the chain's turn from tile 5 to tile 6 and by the port
+buffers of ``pt_out_*``. The south strip keeps its 14 um, which leaves
+11.3 um of rows below column 0. The register block, the working copies,
+the crossings into ``clk`` and the reset synchroniser start there at 35%
+of 62.4 by 11.3 um. The column registers fill about 3% of the middle
+channel.
+
+The monitor reads the output registers, and tile 11 delivers its outputs
+at the west edge of the north row, beside the ``fld_*`` pins. The output
+registers are therefore placed in the north half of the west strip, and
+the monitor below them, so that its pipeline runs from the output
+registers south towards the accumulator and the crossing into the
+register block at the south-west corner. The initial-estimate unit sits
+beside tile 0 and the ``smp_*`` pins in the south half, and stage 1 of the
+pass-through bus in a column along the west edge, beside its pins.
+
+Tile placement grid
+~~~~~~~~~~~~~~~~~~~
+
+A tile's corner must lie on the placement grid (0.054 um by 0.27 um), and
+the tile may only move by whole track pitches (0.048 um on M4 and M5) from
+the spot where its pins are on the tracks. The corners that meet both lie
+on a lattice of 0.432 um in x and 2.16 um in y. Each tile is placed at the
+lattice point nearest its planned corner, so it stands at most 0.216 um
+off in x and 1.08 um off in y. The south row is planned at y = 14 um and
+lands at 12.96 um at T = 62.37 um. Two rows placed this way can widen the
+middle channel by up to 2.16 um, so it is planned at 9.8 um to stay within
+the limit of 12 um for every channel. It is 10.26 um at T = 62.37 um.
 
 South-row tiles are placed R0 with inputs on the west edge and outputs on
 the east edge. North-row tiles are placed R180, so their inputs face east.
@@ -402,11 +499,12 @@ M7, and M8 and M9 carry the grid.
        ``rst_n`` at the centre, ``scan_*`` spread along the edge
 
 The pass-through bus runs on M6 across both rows. Stage 1 to stage 2 is
-about 530 um, cut into three segments of about 177 um by repeater banks in
-the column channels between columns 1 and 2 and between columns 3 and 4.
-At an estimated 470 ps including the stage 1 flop's drive it fits in one
-cycle. The tile chain crosses the column channels on M4 and turns on M5 and
-M7 in the east strip.
+about 440 um at T = 62.37 um. Repair drives it from the east edge of the
+west strip and places repeater banks in the column channels, between
+columns 0 and 1 and between columns 3 and 4 in the placed design, and the
+bus then arrives within 800 ps of the clock, with at least 134 ps of slack
+on the estimated wires. The tile chain crosses the column channels on M4
+and turns on M5 and M7 in the east strip.
 
 Power grid and IR drop
 ----------------------
