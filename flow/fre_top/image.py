@@ -55,10 +55,23 @@ for name, master, x, y, orient in placed.findall(components):
             cell.shapes(layers[index]).insert(box)
             break
 
+# legend below the die, one swatch and name a unit
+legend = layout.layer(101, 0)
+step = (die[2] - die[0]) // 5
+size = 3 * units
+for index, (_, label, _) in enumerate(UNITS):
+    x = die[0] + (index % 5) * step
+    y = die[1] - (2 + index // 5) * 2 * size
+    cell.shapes(layers[index]).insert(pya.Box(x, y, x + size, y + size))
+    cell.shapes(legend).insert(pya.Text(label, pya.Trans(x + 2 * size, y)))
+
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", "2.5")
+view.set_config("text-font", "0")
 view.clear_layers()
 for index, (_, label, colour) in enumerate(UNITS):
     properties = pya.LayerPropertiesNode()
@@ -69,6 +82,10 @@ for index, (_, label, colour) in enumerate(UNITS):
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 properties = pya.LayerPropertiesNode()
+properties.source = "101/0"
+properties.frame_color = 0x000000
+view.insert_layer(view.end_layers(), properties)
+properties = pya.LayerPropertiesNode()
 properties.source = "100/0"
 properties.frame_color = 0x000000
 properties.dither_pattern = 1
@@ -77,7 +94,8 @@ view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
 width = 1600
-height = int(width * (die[3] - die[1]) / (die[2] - die[0]))
+box = cell.bbox()
+height = int(width * box.height() / box.width())
 view.save_image(png_file, width, height)
 print("saved", png_file)
 print("colours:", ", ".join(f"{label} #{colour:06x}" for _, label, colour in UNITS))
