@@ -213,6 +213,10 @@ $(TOP)/2_5_pins.odb: $(call top_stage,$(TOP)/2_4_taps.odb,flow/fre_top/pins.tcl)
 $(TOP)/3_1_global_place.odb: $(call top_stage,$(TOP)/2_5_pins.odb,flow/scripts/top_global_place.tcl flow/scripts/top_fences.tcl)
 	$(call run_top_stage,flow/scripts/top_global_place.tcl)
 
+# the tile's chains, as its own stitch listed them
+$(TILE)/reports/scan_chains.txt: $(TILE)/3_2_scan_stitch.odb
+	test -s $@
+
 $(TOP)/3_2_scan_stitch.odb: $(call top_stage,$(TOP)/3_1_global_place.odb,flow/scripts/top_scan_stitch.tcl \
                              $(TILE)/reports/scan_chains.txt)
 	$(call run_top_stage,flow/scripts/top_scan_stitch.tcl)

@@ -213,5 +213,33 @@ foreach flop [scan_flops $block] {
 }
 if {$loose} { error "$loose scan flops are on no chain" }
 
+# each chain traced back from scan_in to scan_out, with the tile chains at their listed length
+set lengths [dict create {*}$tile_chains]
+set traced 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {![llength [lsearch -all -inline -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"]]} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$pin eq "SI"} {
+        set next [[$inst findITerm QN] getNet]
+        incr length
+      } elseif {[regexp {^scan_in\[([0-9]+)\]$} $pin -> index] && [[$inst getMaster] isBlock]} {
+        set next [[$inst findITerm "scan_out\[$index\]"] getNet]
+        incr length [dict get $lengths $index]
+      } elseif {$pin eq "A" && [string match scan_out_buffer_* [$inst getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} { error "chain $chain breaks after $length flops at [$net getName]" }
+    set net $next
+  }
+  incr traced $length
+}
+puts "chains traced: $traced flops from scan_in to scan_out"
+
 connect_supplies
 save_stage 3_2_scan_stitch
