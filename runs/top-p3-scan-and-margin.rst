@@ -18,8 +18,10 @@ walk the top's clk flops and the 48 tile chains (541 or 542 flops each)
 in upright bands of 4 um, and the walk is cut where the longest chain is
 shortest. Because a tile chain cannot be cut, 15 chains come out between
 1,629 and 2,169 flops (three or four tile chains each), and chain 15 holds
-258. No chain ends on the first flop of a synchroniser. CI now runs on the
-stitched database and passes in both modes.
+258. No chain ends on the first flop of a synchroniser, and the stage
+traces every chain from its scan_in to its scan_out port (28,558 flops).
+CI now runs on the stitched database and passes in both modes. The chains
+were not flushed in simulation.
 
 Detailed placement took 5 to 44 ps of the slack that repair had left, on
 the monitor's error square, where an INVx1 fans out to 19 gates at 277 ps
