@@ -99,3 +99,33 @@ which no run has reached yet.
      - not run
      - core 65.88 um square, 17,662 cells synthesised, 2,428 um2
      - tile-p4-five-lanes.rst
+   * - top-p1
+     - fre_top, LANES = 4
+     - global placement and repair
+     - -79.2
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - die 470.2 x 152.5 um, west strip 34 um
+     - top-p1-strip-sizing.rst
+   * - top-p2
+     - fre_top, LANES = 4
+     - detailed placement, legal
+     - -31.6
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - die 470.2 x 152.5 um
+     - top-p2-fences.rst
+   * - top-p3
+     - fre_top, LANES = 4
+     - detailed placement with the scan stitch
+     - +28.1
+     - 0
+     - +3.1
+     - not run
+     - not run
+     - die 470.2 x 152.5 um, 20,565 top cells
+     - top-p3-scan-stitch.rst
