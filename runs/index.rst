@@ -128,4 +128,4 @@ which no run has reached yet.
      - not run
      - not run
      - die 470.2 x 152.5 um, 20,565 top cells
-     - top-p3-scan-stitch.rst
+     - top-p3-scan-and-margin.rst

@@ -8,7 +8,7 @@ set sdc_shift constraints/fre_top_shift.sdc
 set tile_master fre_tile
 set tile_count 12
 set tile_columns 6
-set west_strip 34
+set west_strip 38
 set east_strip 12
 set south_strip 14
 set north_margin 4
