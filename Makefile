@@ -139,7 +139,7 @@ signoff-ci-%:
 early-fre_tile: ci-tile
 	signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_2_scan_stitch.odb --out build/signoff/early_fre_tile
 
-ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile early-fre_top xcheck scan-tile
+ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile ci-top early-fre_top xcheck scan-tile
 
 clean-tile:
 	rm -rf $(TILE) build/stamps/build/fre_tile
@@ -261,9 +261,9 @@ ci-top: $(TOP)/3_2_scan_stitch.odb $(call stamp,constraints/fre_top_shift.sdc)
 clean-top:
 	rm -rf $(TOP) build/stamps/build/fre_top
 
-# The top is judged early on its synthesized netlist, with the tile's views from its placement.
-early-fre_top: $(TOP)/1_synth.v
-	signoff run signoff/fre_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_synth.v --out build/signoff/early_fre_top
+# The top is judged early on its stitched placement, with the tile's views from its own.
+early-fre_top: ci-top
+	signoff run signoff/fre_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/3_2_scan_stitch.odb --out build/signoff/early_fre_top
 
 # four-state simulation of the synthesized netlists, control outputs known after reset
 .PHONY: xcheck

@@ -364,7 +364,7 @@ Floorplan
      - twelve tiles, and the column registers of the control fan-out in
        the middle channel above their column
    * - west strip
-     - 34 um wide, full height
+     - 38 um wide at LANES = 5, full height
      - input registers, square-root tables, output registers, residual
        monitor, pass-through stage 1
    * - east strip
@@ -378,17 +378,17 @@ Floorplan
      - 4 um
      -
 
-The die is 34 + 6T + 5·10 + 12 = 6T + 96 um wide and 14 + 2T + 9.8 + 4 =
-2T + 27.8 um tall. T is read from the tile's abstract, and at T = 62.37 um
-(LANES = 4) the die is 470.2 by 152.5 um (3.08:1).
+The die is 38 + 6T + 5·10 + 12 = 6T + 100 um wide and 14 + 2T + 9.8 + 4 =
+2T + 27.8 um tall. T is read from the tile's abstract, and at T = 68.04 um
+(LANES = 5) the die is 508.2 by 163.9 um (3.10:1).
 
 Strip sizes
 ~~~~~~~~~~~
 
 A strip is sized from the cell area of its units after the scan swap, with
 every flip-flop counted as its scan twin. The rows of a full-height strip
-are the die height less the 1.08 um core margin at both ends, 150.1 um at
-T = 62.37 um, and a strip beside the tiles loses a further 0.54 um of tile
+are the die height less the 1.08 um core margin at both ends, 161.5 um at
+T = 68.04 um (150.1 um at T = 62.37 um), and a strip beside the tiles loses a further 0.54 um of tile
 halo in width.
 
 .. list-table:: Units by strip after the scan swap (LANES = 4)
@@ -435,18 +435,16 @@ halo in width.
      - 494
      - 92.7
 
-The west strip holds 2,404.1 um2. It is sized for a starting density of
-50%, which leaves room for the port buffers and the repair, which add
-about 8% of area in this strip, and lets legalization stay inside it.
-That takes 2,404.1 / (0.5 · 150.1) = 32.0 um of rows, and with the core
-margin and the halo 33.6 um, which is rounded up to 34 um. The strip then
-starts at 49.3%. A 25 um strip has 23.4 um of rows, in which the same
-cells start at 67%, and such a strip could not be legalized once repair
-had added its buffers. The floorplan stops if any strip starts above 55%,
-which a larger netlist reaches first in the west strip. At LANES = 5 the
-monitor, the tables and the output registers grow by about a quarter and
-the strip by the height of the larger tiles, and the same derivation gives
-about 39 um.
+At LANES = 5 the west strip holds 2,909.8 um2 and its rows are 161.5 um
+tall. It is sized for a starting density of 50%, which leaves room for the
+port buffers and the repair, which add about 8% of area in this strip, and
+lets legalization stay inside it. That takes 2,909.8 / (0.5 · 161.5) =
+36.0 um of rows, and with the core margin and the halo 37.6 um, which is
+rounded up to 38 um. The strip then starts at 49.5%. A 25 um strip would
+start near 70%, and such a strip could not be legalized once repair had
+added its buffers. The floorplan stops if any strip starts above 55%,
+which a larger netlist reaches first in the west strip. The table above
+gives the units at LANES = 4, where the same rule gave 34 um.
 
 The east strip keeps its 12 um. Stage 2 fills 14% of its rows, and the
 width is set by the chain's turn from tile 5 to tile 6 and by the port
@@ -476,7 +474,8 @@ lattice point nearest its planned corner, so it stands at most 0.216 um
 off in x and 1.08 um off in y. The south row is planned at y = 14 um and
 lands at 12.96 um at T = 62.37 um. Two rows placed this way can widen the
 middle channel by up to 2.16 um, so it is planned at 9.8 um to stay within
-the limit of 12 um for every channel. It is 10.26 um at T = 62.37 um.
+the limit of 12 um for every channel. It is 11.88 um at T = 68.04 um
+(10.26 um at T = 62.37 um).
 
 South-row tiles are placed R0 with inputs on the west edge and outputs on
 the east edge. North-row tiles are placed R180, so their inputs face east.
@@ -499,11 +498,11 @@ M7, and M8 and M9 carry the grid.
        ``rst_n`` at the centre, ``scan_*`` spread along the edge
 
 The pass-through bus runs on M6 across both rows. Stage 1 to stage 2 is
-about 440 um at T = 62.37 um. Repair drives it from the east edge of the
+about 474 um at T = 68.04 um (440 um at T = 62.37 um). Repair drives it from the east edge of the
 west strip and places repeater banks in the column channels, between
 columns 0 and 1 and between columns 3 and 4 in the placed design, and the
 bus then arrives within 800 ps of the clock, with at least 134 ps of slack
-on the estimated wires. The tile chain crosses the column channels on M4
+on the estimated wires at LANES = 4 (run top-p3). The tile chain crosses the column channels on M4
 and turns on M5 and M7 in the east strip.
 
 Power grid and IR drop

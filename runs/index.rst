@@ -129,3 +129,13 @@ which no run has reached yet.
      - not run
      - die 470.2 x 152.5 um, 20,565 top cells
      - top-p3-scan-and-margin.rst
+   * - top-p4
+     - fre_top, LANES = 5
+     - detailed placement with the scan stitch
+     - -165.8
+     - -29,876
+     - +1.9
+     - not run
+     - not run
+     - die 508.2 x 163.9 um, 24,331 top cells
+     - top-p4-five-lanes.rst
