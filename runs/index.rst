@@ -139,3 +139,13 @@ which no run has reached yet.
      - not run
      - die 508.2 x 163.9 um, 24,331 top cells
      - top-p4-five-lanes.rst
+   * - check-f2
+     - fre_top, LANES = 5
+     - top floorplan check on a database with one tile turned
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - check failed on that tile, as it must
+     - check-f2-bad-tile.rst
