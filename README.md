@@ -9,11 +9,13 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/fre_tile_place.png" width="320" alt="fre_tile after detailed placement, run tile-p4: flops blue, clock gates red, logic grey, taps green">
+<img src="runs/top-p4_place.png" width="640" alt="fre_top after detailed placement, run top-p4: twelve tiles in grey, monitor red, tables green, pass-through stages blue and cyan, register block orange">
 
-*fre_tile after detailed placement (run tile-p4, LANES = 5): flops blue, clock gates
-red, other cells grey, tap columns green. Inputs enter on the west edge and
-outputs leave on the east edge.*
+*fre_top after detailed placement (run top-p4, LANES = 5): the twelve tiles
+in grey, the west strip with the monitor (red), the tables (green) and
+pass-through stage 1 (blue), stage 2 in the east strip (cyan), the register
+block in the south strip (orange), port and repair buffers black. The placed
+tile is drawn in `runs/fre_tile_place.png`.*
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -38,9 +40,11 @@ named in the table. `runs/index.rst` lists every run.
 | tile hold after placement (FF, ideal clocks) | no miss | -0.65 ps (scan inputs) | tile-p4 |
 | tile starting utilization | 60% | 60.22% (core 65.88 um square, die 68.04 um) | tile-p4 |
 | tile size | about 22,000 cells | 17,662 synthesised at LANES = 5 (14,469 at LANES = 4) | tile-p4, tile-s2 |
-| top setup after placement | WNS no worse than -50 ps | not legally placed yet | |
-| top cells | about 12,000 (limit 24,000, synthesis at most 1.5 times that) | 23,737 synthesised, 17,233 of them in the monitor | `make top-synth` at this commit |
-| constraints, early check | sdc, constrained, exceptions pass | pass at both levels (tile on its stitched placement, top on its netlist) | `make ci` |
+| top setup after placement (SS, 5% OCV, 30 ps, ideal clocks) | WNS no worse than -50 ps | -165.8 ps, TNS -29,876 ps at LANES = 5 (+28.1 ps, TNS 0 at LANES = 4, run top-p3) | top-p4 |
+| top hold after placement (FF, ideal clocks) | no miss | +1.9 ps | top-p4 |
+| top die | derived from the tile side | 508.2 x 163.9 um (3.10:1), west strip 38 um | top-p4 |
+| top cells | about 12,000 (the specification's 24,000, synthesis at most 1.5 times that) | 23,737 synthesised (17,233 in the monitor), 24,331 placed | top-p4 |
+| constraints, early check | sdc, constrained, exceptions pass | pass at both levels, each on its stitched placement | `make ci` |
 | Vt mix, leakage, IR drop, DRC, LVS, routing | requirements 6 and 7 | not run | |
 
 Closed:
@@ -54,19 +58,21 @@ Closed:
 - the tile flow through detailed placement with scan swapped and stitched,
   within the placement target, and a scan shift simulation of its four
   chains (run scan-t1);
-- a four-state simulation of the synthesized netlists (run xcheck-g1);
+- the top floorplan with strips sized from their cells, legal placement and
+  sixteen scan chains through the tiles (runs top-p1 to top-p4);
+- a four-state simulation of the synthesized netlists (run xcheck-g1), and
+  both floorplan checks seen to fail on a bad input (check-f1, check-f2);
 - CI: `make ci` from a clean checkout with an empty HOME took 22 min 50 s
   at LANES = 5, with other runs beside it.
 
 Open:
-- The top placement. Global placement runs, but the west-strip units do not
-  fit the 25 um strip, so detailed placement fails (DPL-0036) and timing is
-  far from the target.
+- The top's placed timing at LANES = 5 (run top-p4). The scan_en tree to
+  the far tiles arrives 166 ps late, because each tile's own scan-enable tree
+  grew with its 2,556 scan flops, and the monitor's lane squares miss by
+  69 ps. At LANES = 4 the same flow met the target (+28.1 ps, run top-p3).
 - The top's size. The monitor alone synthesises to 17,233 cells against the
   plan's 6,000, because its squares are kept at full width, so the top is
   about twice its estimate of 12,000.
-- The top's floorplan check has not yet been seen to fail on a bad input
-  (the tile's has, run check-f1).
 - Clock trees, routing, GDS, hand-off views, full sign-off runs, gate-level
   simulation, the Vt recovery and RTL freeze.
 
@@ -77,6 +83,10 @@ Known weaknesses:
 - Verilator's random start state may leave some flops unrandomised where
   modules are inlined, so the random-start runs cover R7 less fully than
   they appear to.
+- The monitor's 53-bit sum has under one bit of margin at five lanes over
+  the longest window.
+- The four-state and scan shift simulations have run on the synthesized
+  and placed netlists only, and the scan shift not yet on the top.
 - The platform's fast-corner Liberty for the SIMPLE cells (RVT) carries a
   different date from the slow one, and OpenSTA warns (STA-1111) of arcs of
   XOR, XNOR and half-adder cells that differ between the two.
@@ -92,13 +102,19 @@ Python module (for the layout pictures), GNU make and Python 3 with NumPy.
 
     make ci
 
-runs the model tests; the sign-off command's lock, design, bench, mutants and
-coverage checks at both levels; the tile flow through global placement with its scan
-stitch (failing on an unconstrained endpoint, a constraint that matches
-nothing or an unconnected supply) and the floorplan and scan check of the
-stitched tile; `signoff run --early` on the stitched tile; and, after the tile
-is placed and its views written, `signoff run --early` on the top's
-synthesized netlist. `make tile-place` takes the tile through detailed
+runs, two jobs at a time:
+- the model tests;
+- the sign-off command's lock, design, bench, mutants and coverage checks
+  at both levels;
+- the tile flow through global placement and its scan stitch, and the top
+  flow through its own, each failing on an unconstrained endpoint, a
+  constraint that matches nothing, an illegal macro or an unconnected
+  supply, with the floorplan and scan check of each level;
+- `signoff run --early` on both stitched databases;
+- the four-state simulation of the synthesized netlists (`make xcheck`) and
+  the scan shift simulation of the placed tile (`make scan-tile`).
+
+`make tile-place` and `make top-place` take each level through detailed
 placement with its reports and picture.
 
 ## Layout of the repository
