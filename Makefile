@@ -118,6 +118,50 @@ tile-place: $(TILE)/reports/3_4_place_func.rpt $(TILE)/reports/3_4_place_shift.r
 tile-check:
 	LEVEL=fre_tile PLACED=$(TILE)/3_4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# fre_tile clock tree to GDS
+.PHONY: tile-final
+$(TILE)/4_1_cts.odb: $(call tile_stage,$(TILE)/3_4_place.odb,flow/scripts/cts.tcl)
+	$(call run_stage,flow/scripts/cts.tcl)
+
+$(TILE)/5_1_grt.odb: $(call tile_stage,$(TILE)/4_1_cts.odb,flow/scripts/global_route.tcl)
+	$(call run_stage,flow/scripts/global_route.tcl)
+
+$(TILE)/5_2_route.odb: $(call tile_stage,$(TILE)/5_1_grt.odb,flow/scripts/detail_route.tcl)
+	$(call run_stage,flow/scripts/detail_route.tcl)
+
+$(TILE)/6_1_fill.odb: $(call tile_stage,$(TILE)/5_2_route.odb,flow/scripts/fill.tcl)
+	$(call run_stage,flow/scripts/fill.tcl)
+
+# The final stage also writes the DEF, the netlist, the extracted parasitics and the list of
+# LEF and GDS files that the stream needs.
+$(TILE)/6_final.odb: $(call tile_stage,$(TILE)/6_1_fill.odb,flow/scripts/final.tcl)
+	$(call run_stage,flow/scripts/final.tcl)
+
+$(TILE)/6_final.def $(TILE)/6_final.spef $(TILE)/6_final.views: $(TILE)/6_final.odb
+	test -s $@
+
+$(TILE)/6_final.gds: $(call stamp,$(TILE)/6_final.def $(TILE)/6_final.views flow/scripts/stream_gds.py)
+	/usr/bin/time -f '%e s, %M kB' -o $(TILE)/logs/6_2_gds.time \
+	  $${PYTHON_EXE:-python3} flow/scripts/stream_gds.py $(TILE)/6_final.def $@ $$(cat $(TILE)/6_final.views) \
+	  > $(TILE)/logs/6_2_gds.log
+	@echo "$(notdir $@): $$(tail -1 $(TILE)/logs/6_2_gds.log), $$(cat $(TILE)/logs/6_2_gds.time)"
+
+# reports on the extracted parasitics, both corners in one session
+$(TILE)/reports/6_final_%.rpt: $(call tile_stage,$(TILE)/6_final.odb,flow/scripts/final_report.tcl constraints/fre_tile_shift.sdc) \
+                               $(call stamp,$(TILE)/6_final.spef)
+	mkdir -p $(TILE)/reports $(TILE)/logs
+	LEVEL=fre_tile BUILD_DIR=$(TILE) MODE=$* \
+	  $(OPENROAD) -log $(TILE)/logs/6_3_report_$*.log flow/scripts/final_report.tcl
+
+# picture of the routed tile, signal wires on M2 to M5
+$(TILE)/6_final.png: $(call stamp,$(TILE)/6_final.def $(TILE)/6_final.views flow/scripts/route_image.py)
+	$${PYTHON_EXE:-python3} flow/scripts/route_image.py $(TILE)/6_final.def $@ $$(cat $(TILE)/6_final.views) \
+	  > $(TILE)/logs/6_4_image.log 2>&1
+
+tile-final: $(TILE)/reports/6_final_func.rpt $(TILE)/reports/6_final_shift.rpt $(TILE)/6_final.gds $(TILE)/6_final.png
+	LEVEL=fre_tile PLACED=$(TILE)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@cat $(TILE)/logs/*.time | paste -d' ' <(ls $(TILE)/logs/*.time | xargs -n1 basename) -
+
 # CI runs the flow through global placement and the stitch that follows it. Any object that
 # an SDC names and the design lacks stops the stage that reads it.
 ci-tile: $(TILE)/3_2_scan_stitch.odb $(call stamp,constraints/fre_tile_shift.sdc)

@@ -36,3 +36,21 @@ set place_density 0.65
 
 # repair, in ps
 set setup_margin 0
+
+# clock tree
+set clock_wire_layer M5
+set clock_vt SL
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set hold_margin 6
+
+# global route
+set congestion_iterations 30
+
+# detailed route
+set route_iterations 64
+set antenna_rounds 5
+
+# fill
+set fill_cells {}
+foreach vt {R L SL} { lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }

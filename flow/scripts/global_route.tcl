@@ -1,0 +1,33 @@
+source flow/scripts/common.tcl
+
+set ::clock_tree_built 1
+load_stage $build/4_1_cts.odb
+routing_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# global route
+pin_access
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file [report_file 5_1_grt_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+read_constraints $sdc_func
+report_worst_slack -max
+report_worst_slack -min
+
+# setup and hold on the routed estimates
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file 5_1_grt_congestion_repair.rpt]
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+save_stage 5_1_grt
