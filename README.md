@@ -22,9 +22,9 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-The design is **not signed off**: no level has been routed, and no full
-`signoff run` has been made. Figures come from commit `d94cd7b` and the runs
-named in the table. `runs/index.rst` lists every run.
+The design is **not signed off**: no routed level is recorded, and no full
+`signoff run` has been made. Figures come from the runs named in the table,
+made at commit `487a624` (LANES = 5) unless the run says otherwise. `runs/index.rst` lists every run.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -73,8 +73,12 @@ Open:
 - The top's size. The monitor alone synthesises to 17,233 cells against the
   plan's 6,000, because its squares are kept at full width, so the top is
   about twice its estimate of 12,000.
-- Clock trees, routing, GDS, hand-off views, full sign-off runs, gate-level
-  simulation, the Vt recovery and RTL freeze.
+- The tile's stages from clock tree to GDS are scripted (`make tile-final`:
+  tree, global and detailed route, fill, extraction, stream, final reports
+  at both corners), but no run of them at LANES = 5 is recorded yet, and the
+  top has no stage after placement.
+- Hand-off views from the routed databases, full sign-off runs, `make
+  signoff`, gate-level simulation, the Vt recovery and RTL freeze.
 
 Known weaknesses:
 - The reset synchroniser has no mutants (top-m1), and two of the top's reset
