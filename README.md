@@ -62,8 +62,8 @@ Closed:
   sixteen scan chains through the tiles (runs top-p1 to top-p4);
 - a four-state simulation of the synthesized netlists (run xcheck-g1), and
   both floorplan checks seen to fail on a bad input (check-f1, check-f2);
-- CI: `make ci` from a clean checkout with an empty HOME took 22 min 50 s
-  at LANES = 5, with other runs beside it.
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 20 min
+  35 s at commit `4e7c019`, with other runs beside it.
 
 Open:
 - The top's placed timing at LANES = 5 (run top-p4). The scan_en tree to
