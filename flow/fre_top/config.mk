@@ -28,21 +28,22 @@ export SYNTH_HIERARCHICAL = 1
 
 # Units keep their hierarchy, so that cells can be counted and placed by unit, and so do the
 # synchronisers, whose first flops the scan stitch finds by name. Modules are named as the
-# slang frontend elaborates them, one per instance.
-export SYNTH_KEEP_MODULES = fre_ahb_registers$$fre_top.u_registers \
-                            fre_control_fanout$$fre_top.u_control_fanout \
-                            fre_initial_estimate$$fre_top.u_initial_estimate \
-                            fre_monitor$$fre_top.u_monitor \
-                            fre_passthrough_stage$$fre_top.u_passthrough_west \
-                            fre_passthrough_stage$$fre_top.u_passthrough_east \
-                            fre_reset_sync$$fre_top.u_reset_sync \
-                            fre_top_output$$fre_top.u_output \
-                            fre_sync$$fre_top.u_registers.u_acknowledge_sync \
-                            fre_sync$$fre_top.u_registers.u_core_reset_sync \
-                            fre_sync$$fre_top.u_registers.u_result_sync \
-                            fre_sync$$fre_top.u_control_fanout.u_request_sync \
-                            fre_sync$$fre_top.u_control_fanout.u_fabric_reset_sync \
-                            fre_sync$$fre_top.u_monitor.u_acknowledge_sync
+# slang frontend elaborates them, one per instance. The backslash keeps Tcl from reading the
+# '$' as a variable where the flow writes its settings out as a script.
+export SYNTH_KEEP_MODULES = fre_ahb_registers\$$fre_top.u_registers \
+                            fre_control_fanout\$$fre_top.u_control_fanout \
+                            fre_initial_estimate\$$fre_top.u_initial_estimate \
+                            fre_monitor\$$fre_top.u_monitor \
+                            fre_passthrough_stage\$$fre_top.u_passthrough_west \
+                            fre_passthrough_stage\$$fre_top.u_passthrough_east \
+                            fre_reset_sync\$$fre_top.u_reset_sync \
+                            fre_top_output\$$fre_top.u_output \
+                            fre_sync\$$fre_top.u_registers.u_acknowledge_sync \
+                            fre_sync\$$fre_top.u_registers.u_core_reset_sync \
+                            fre_sync\$$fre_top.u_registers.u_result_sync \
+                            fre_sync\$$fre_top.u_control_fanout.u_request_sync \
+                            fre_sync\$$fre_top.u_control_fanout.u_fabric_reset_sync \
+                            fre_sync\$$fre_top.u_monitor.u_acknowledge_sync
 
 # With a threshold of 0 the flow keeps every module. Yosys weighs nothing inside a module that
 # is already kept, so with any other threshold all modules below the listed ones are flattened
