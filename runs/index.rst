@@ -270,3 +270,13 @@ deck.
      - not run
      - register skew 437 ps at SS, tile pins within -29 to +15 ps of target
      - top-r2-tree.rst
+   * - top-p6
+     - fre_top, LANES = 5, tile-r3's views, monitor flattened
+     - detailed placement, legal
+     - +31.3
+     - 0
+     - +3.6
+     - not run
+     - not run
+     - die 508.2 x 163.9 um, 20,890 cells and 53 tie cells, monitor 11,849
+     - top-p6-monitor-constants.rst
