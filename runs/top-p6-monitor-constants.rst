@@ -196,6 +196,13 @@ The RTL checks read the sources, which this run leaves as they were, so
 they show that the design's description still holds and say nothing of
 the new netlist.
 
+As a comparison of the two netlists, the bench was also built with
+Verilator on the top's synthesized netlist, its cells modelled from the
+TT Liberty files and the project's zero-delay flop and clock-gate models,
+with the tiles as RTL. On top-p5's netlist this build fails 7 of the 11
+runs of the bench (4 pass), so it is no test of function. The netlist of
+top-p6 printed the same lines as top-p5's in every run.
+
 Open
 ----
 
@@ -204,5 +211,6 @@ plan's figure or the monitor's arithmetic must still change. The west
 strip keeps its 38 um, although the units now hold 2,112.1 um2 after the
 scan swap, for which the sizing rule of the specification (section
 Floorplan, Strip sizes) gives 28 um. Not run on this netlist: the clock
-tree and later stages, gate-level simulation, the four-state and scan
-shift simulations, and the equivalence checks.
+tree and later stages, the sign-off's gate-level simulation and
+equivalence checks, and the four-state and scan shift simulations. The
+33 registers that synthesis drops are argued above, not proved.
