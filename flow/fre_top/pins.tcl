@@ -104,8 +104,9 @@ set pass_out [concat pt_out_valid [ports pt_out_data*]]
 place_edge $pass_out east $east_layer [spread [llength $pass_out] [$core yMin] [$core yMax]]
 
 # south edge
-# hclk and hresetn at the west end with the bus beside them, clk and rst_n at the centre,
-# and the scan ports spread along the edge.
+# hclk and hresetn at the west end with the bus beside them, clk, rst_n and scan_en at the
+# centre, where the trunk and the scan enable's spine start, and the scan chains' ports
+# spread along the edge.
 set step [expr {round(2.0 * $dbu)}]
 set west_end [expr {[$core xMin] + $step}]
 set ahb [concat hclk hresetn hsel [ports haddr*] [ports htrans*] hwrite [ports hsize*] \
@@ -116,9 +117,9 @@ for {set index 0} {$index < [llength $ahb]} {incr index} { lappend targets [expr
 place_edge $ahb south $south_layer $targets
 
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-place_edge {clk rst_n} south $south_layer [list $middle [expr {$middle + $step}]]
+place_edge {clk rst_n scan_en} south $south_layer [list $middle [expr {$middle + $step}] [expr {$middle - $step}]]
 
-set scan [list scan_en]
+set scan {}
 foreach chain [lsort -integer [lmap port [ports scan_in*] {regsub {.*\[([0-9]+)\]} $port {\1}}]] {
   lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }

@@ -92,6 +92,15 @@ set clock_wire_layer M5
 set clock_vt SL
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set tile_clock_buffer BUFx24_ASAP7_75t_SL
+set spine_buffer BUFx24_ASAP7_75t_SL
+set pad_buffer BUFx4_ASAP7_75t_SL
+set max_pad_rounds 12
+
+# scan enable tree of the fabric registers
+set scan_enable_buffer BUFx16f_ASAP7_75t_SL
+set scan_enable_leaf BUFx8_ASAP7_75t_SL
+set scan_enable_fanout 24
+set repeater_pitch 80
 set tile_report build/fre_tile/reports/6_final_func.rpt
 set tree_level_delay 30
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}

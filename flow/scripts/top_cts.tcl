@@ -18,10 +18,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# trunk
-# clk enters at the middle of the south edge. A root buffer beside the pin drives the wire
-# up the central column channel to a buffer in the middle channel, and the tree is built
-# below that buffer.
+# trunk and spine
+# clk enters at the middle of the south edge. A root buffer beside the pin drives the trunk up
+# the central column channel to the centre buffer in the middle channel. From there a spine
+# runs west and east along the middle channel with one buffer in each column channel and one
+# in each strip, so that the two strips sit at equal distance from the root.
 set columns {}
 set rows {}
 foreach inst [block_insts $block] {
@@ -31,17 +32,21 @@ foreach inst [block_insts $block] {
 }
 set columns [lsort -integer -index 0 -unique $columns]
 set rows [lsort -integer -index 0 -unique $rows]
-set west_column [lindex $columns [expr {$tile_columns / 2 - 1}]]
-set east_column [lindex $columns [expr {$tile_columns / 2}]]
-set channel_x [expr {([lindex $west_column 1] + [lindex $east_column 0]) / 2}]
 set channel_low [lindex $rows 0 1]
 set channel_high [lindex $rows end 0]
 set channel_y [expr {($channel_low + $channel_high) / 2}]
+set core [$block getCoreArea]
+
+set spine_x [list [expr {([$core xMin] + [lindex $columns 0 0]) / 2}]]
+for {set column 1} {$column < [llength $columns]} {incr column} {
+  lappend spine_x [expr {([lindex $columns [expr {$column - 1}] 1] + [lindex $columns $column 0]) / 2}]
+}
+lappend spine_x [expr {([lindex $columns end 1] + [$core xMax]) / 2}]
+set centre_point [expr {[llength $spine_x] / 2}]
 
 set clock_port [$block findBTerm $clock_port_name]
 set clock_net [$clock_port getNet]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round($tile_halo * $dbu)}]
 
@@ -50,6 +55,8 @@ proc clock_buffer {name master x y} {
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
+  set region [region_at $x $y]
+  if {$region ne ""} { [lindex [$region getGroups] 0] addInst $inst }
   return $inst
 }
 
@@ -59,114 +66,297 @@ proc clock_net {name} {
   return $net
 }
 
+# a buffer from net to a new net of its own
+proc clock_stage {name master x y input} {
+  set inst [clock_buffer $name $master $x $y]
+  set net [clock_net $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} { lappend sinks $iterm }
 }
-set root [clock_buffer clk_trunk_root $clock_root_buffer \
-  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + $row_height}]]
-set centre [clock_buffer clk_trunk_centre $clock_root_buffer $channel_x $channel_y]
-set trunk [clock_net clk_trunk]
-set leaves [clock_net clk_tree]
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $leaves
+foreach iterm $sinks { $iterm disconnect }
+set fixed [clock_stage clk_trunk_root $clock_root_buffer \
+  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + $row_height}] $clock_net]
+set centre_x [lindex $spine_x $centre_point]
+lappend fixed [clock_stage clk_spine_$centre_point $spine_buffer $centre_x $channel_y \
+  [[[lindex $fixed 0] findITerm Y] getNet]]
+set spine_net($centre_point) [[[lindex $fixed end] findITerm Y] getNet]
+foreach step {-1 1} {
+  for {set point [expr {$centre_point + $step}]} {$point >= 0 && $point < [llength $spine_x]} {incr point $step} {
+    set buffer [clock_stage clk_spine_$point $spine_buffer [lindex $spine_x $point] $channel_y \
+      $spine_net([expr {$point - $step}])]
+    lappend fixed $buffer
+    set spine_net($point) [[$buffer findITerm Y] getNet]
+  }
 }
-[$root findITerm A] connect $clock_net
-[$root findITerm Y] connect $trunk
-[$centre findITerm A] connect $trunk
-[$centre findITerm Y] connect $leaves
-puts [format "trunk: %d sinks below the centre buffer at %.2f %.2f um" [llength $sinks] \
-  [expr {double($channel_x) / $dbu}] [expr {double($channel_y) / $dbu}]]
+
+proc nearest_point {x y} {
+  global spine_x channel_y
+  set best ""
+  set index 0
+  foreach point_x $spine_x {
+    set distance [expr {abs($x - $point_x) + abs($y - $channel_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index] }
+    incr index
+  }
+  return [lindex $best 1]
+}
+
+# groups
+# Every top register and clock gate goes to the nearest spine point, the gates and the
+# registers apart, and each group gets a root buffer there whose net the tree builder
+# buffers. Trees are built on those nets and on the gated nets only, so the spine stays as it
+# is placed, and each group is then balanced on its own.
+set groups {}
+set tile_pins {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend tile_pins $iterm
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
+  dict lappend groups [nearest_point $x $y]_$kind $iterm
+}
+set group_roots {}
+set tree_nets {}
+foreach name [lsort [dict keys $groups]] {
+  set point [lindex [split $name _] 0]
+  set root [clock_stage clk_group_$name $clock_root_buffer [lindex $spine_x $point] $channel_y \
+    $spine_net($point)]
+  foreach iterm [dict get $groups $name] { $iterm connect [[$root findITerm Y] getNet] }
+  lappend fixed $root
+  dict set group_roots $name $root
+  lappend tree_nets [[$root findITerm Y] getNet]
+  puts [format "group %s: %d sinks below the spine at %.1f um" $name [llength [dict get $groups $name]] \
+    [expr {double([lindex $spine_x $point]) / $dbu}]]
+}
 
 # tile clock pins
 # A tile's view gives its clock pin the load of its whole unbuffered clock net (about 230 fF),
-# and the tree builder clusters such pins with registers behind small buffers. Each pin is
-# therefore driven by a buffer of its own in the middle channel beside it, kept off the tree
-# while it is built and then hung on the tree beside the nearest leaf buffer, so that it is
-# one buffer below the same node as the registers around it. The views time the tile's
-# registers at its clock pin, so the clock tree path that they carry is not allowed for.
+# so each pin is driven by a buffer of its own in the middle channel beside it, hung on the
+# nearest spine point and kept off the tree builder.
 set tile_drivers {}
-foreach inst [block_insts $block] {
-  set iterm [$inst findITerm $clock_port_name]
+foreach iterm $tile_pins {
+  set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
   set y [expr {$y < $channel_y ? $channel_low + $halo + $row_height : $channel_high - $halo - $row_height}]
-  set driver [clock_buffer clk_[$inst getName] $tile_clock_buffer $x $y]
-  set region [region_at $x $y]
-  if {$region ne ""} { [lindex [$region getGroups] 0] addInst $driver }
-  set net [clock_net clk_[$inst getName]]
-  $iterm disconnect
-  $iterm connect $net
-  [$driver findITerm Y] connect $net
+  set driver [clock_stage clk_[$inst getName] $tile_clock_buffer $x $y $spine_net([nearest_point $x $channel_y])]
+  $iterm connect [[$driver findITerm Y] getNet]
   lappend tile_drivers $driver
+  lappend fixed $driver
 }
 detailed_placement -max_displacement [list $legal_reach $legal_reach]
-foreach inst [list $root $centre {*}$tile_drivers] { $inst setPlacementStatus FIRM }
+foreach inst $fixed { $inst setPlacementStatus FIRM }
 connect_supplies
 estimate_parasitics -placement
 
 # clock tree
-repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -repair_clock_nets
-
-# leaf buffers of the register tree, those that drive register clock pins
-# The tree builder puts the clock gates on a tree of their own, which it balances against
-# the registers' tree, so the tile pins go with the registers.
-set leaf_buffers {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_*_clk_tree_regs [$inst getName]]} continue
-  foreach load [[[$inst getFirstOutput] getNet] getITerms] {
-    if {[$load isInputSignal] && [regexp {^(SDF|DFF|ASYNC)} [[[$load getInst] getMaster] getName]]} {
-      lappend leaf_buffers $inst
-      break
-    }
-  }
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend tree_nets [[$inst findITerm GCLK] getNet] }
 }
-foreach driver $tile_drivers {
-  set box [$driver getBBox]
-  set nearest ""
-  foreach leaf $leaf_buffers {
-    set leaf_box [$leaf getBBox]
-    set distance [expr {abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin])}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
-  }
-  lassign $nearest distance leaf
-  [$driver findITerm A] connect [[$leaf findITerm A] getNet]
-}
+lappend tree_nets [[$block findBTerm hclk] getNet]
+repair_clock_inverters
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }]] -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
 
-# The tile's views carry its own tree in their arcs, so a tile pin is due one tile insertion
-# delay ahead of the top registers' mean, and a pin that comes later than that by more than
-# half a tree level moves up one level. The tile's mean arrival at the slow corner is read
-# from its final report.
+# balance
+# Each group's registers and each tile's clock pin plus the tile's insertion delay (read from
+# the tile's final report at the slow corner) are brought up to the latest of them by delay
+# buffers in front of the group's root or the tile's driver, one a round. The latest is fixed
+# at the start so that an overshoot does not raise it.
 set channel [open $tile_report]
 regexp {clock tree at slow, mean arrival ([0-9.]+) ps} [read $channel] -> tile_insertion
 close $channel
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc_func
-proc pin_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $arrivals clk $corner]]
+
+proc pin_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
 }
-set mean [mean_clock_arrival clk slow]
-set target [expr {$mean - $tile_insertion}]
-foreach driver $tile_drivers {
-  set pin [string range [$driver getName] 4 end]/$clock_port_name
-  set arrival [pin_arrival $pin slow]
-  while {$arrival - $target > $tree_level_delay / 2} {
-    set upper [[[$driver findITerm A] getNet] getFirstOutput]
-    if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} break
-    set input [[[$upper getInst] findITerm A] getNet]
-    if {[$input getSigType] ne "CLOCK" || [$input getName] in {clk clk_trunk}} break
-    [$driver findITerm A] connect $input
-    estimate_parasitics -placement
-    set arrival [pin_arrival $pin slow]
+
+# group of a register: the first group root above its clock pin
+proc group_of {inst} {
+  while {1} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {^clk_group_(\S+)$} [$inst getName] -> name]} { return $name }
   }
-  puts [format "%s on %s, %.1f ps against %.1f ps, the registers' mean of %.1f ps less %.1f ps" $pin \
-    [[[$driver findITerm A] getNet] getName] $arrival $target $mean $tile_insertion]
 }
+
+set register_groups {}
+lassign [::clock_arrival::measure clk] name pins means
+dict for {pin corners} $pins {
+  set group [group_of [sta::sta_to_db_inst [$pin instance]]]
+  if {$group ne ""} { dict lappend register_groups $group $pin }
+}
+
+proc branch_arrivals {} {
+  global register_groups tile_drivers tile_insertion clock_port_name
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {group pins} $register_groups {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin]}] }
+    dict set arrivals $group [expr {$sum / [llength $pins]}]
+  }
+  foreach driver $tile_drivers {
+    set pin [get_pins [string range [$driver getName] 4 end]/$clock_port_name]
+    dict set arrivals [$driver getName] [expr {[pin_arrival $pin] + $tile_insertion}]
+  }
+  return $arrivals
+}
+
+proc branch_root {branch} {
+  global block
+  set name [expr {[string match clk_u_tile_* $branch] ? $branch : "clk_group_$branch"}]
+  return [$block findInst $name]
+}
+
+estimate_parasitics -placement
+set arrivals [branch_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set pads {}
+for {set round 0} {$round < $max_pad_rounds} {incr round} {
+  set padded 0
+  dict for {branch arrival} $arrivals {
+    if {$arrival >= $latest - $tree_level_delay / 2} continue
+    set root [branch_root $branch]
+    set box [$root getBBox]
+    set pad [clock_stage clk_pad_${branch}_$round $pad_buffer \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [[$root findITerm A] getNet]]
+    [$root findITerm A] connect [[$pad findITerm Y] getNet]
+    dict incr pads $branch
+    incr padded
+  }
+  if {!$padded} break
+  estimate_parasitics -placement
+  set arrivals [branch_arrivals]
+}
+dict for {branch arrival} $arrivals {
+  puts [format "branch %-24s %6.1f ps at slow against %6.1f ps, %d delay buffers" $branch $arrival $latest \
+    [expr {[dict exists $pads $branch] ? [dict get $pads $branch] : 0}]]
+}
+# scan enable
+# scan_en enters beside clk at the middle of the south edge. Port budgets count from the core
+# registers' mean clock arrival, and with the tree built that leaves two groups of its loads
+# short: the tiles, whose clock pins come one tile insertion delay ahead of the mean, and
+# the hclk registers, whose crossing bound ignores only the fabric clock's latency.
+# repair_design chains a net's loads through slew buffers (13 deep to the far tiles, five to
+# the fabric registers), so both groups get buffers of their own, placed along their routes.
+proc clock_source {inst} {
+  while {1} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+  }
+}
+
+# a buffer on a new net of its own, signal type
+proc signal_stage {name master x y input} {
+  set inst [clock_buffer $name $master $x $y]
+  set net [odb::dbNet_create $::block $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+set port_buffer ""
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {[string match input* [[$iterm getInst] getName]]} { set port_buffer [$iterm getInst] }
+}
+set port_net [[$port_buffer findITerm Y] getNet]
+lassign [[$port_buffer findITerm Y] getAvgXY] found port_x port_y
+
+# fabric registers: repeaters along the south strip, then a root among the registers and a
+# leaf buffer for each slice of them along x
+set enables {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SE]
+  if {$enable eq "NULL" || ![is_flop [[$inst getMaster] getName]]} continue
+  if {[clock_source $inst] ne "hclk"} continue
+  lassign [$enable getAvgXY] found x y
+  lappend enables [list $x $y $enable]
+}
+set enables [lsort -integer -index 0 $enables]
+set count [llength $enables]
+set root_x [expr {[tcl::mathop::+ {*}[lmap enable $enables { lindex $enable 0 }]] / $count}]
+set root_y [expr {[tcl::mathop::+ {*}[lmap enable $enables { lindex $enable 1 }]] / $count}]
+foreach enable $enables { [lindex $enable 2] disconnect }
+set hops [expr {max(1, int(ceil(abs($port_x - $root_x) / double($repeater_pitch * $dbu))))}]
+set input $port_net
+for {set hop 1} {$hop < $hops} {incr hop} {
+  set x [expr {$port_x + ($root_x - $port_x) * $hop / $hops}]
+  set input [signal_stage scan_en_fabric_repeater_$hop $scan_enable_buffer $x $root_y $input]
+}
+set root_net [signal_stage scan_en_fabric $scan_enable_buffer $root_x $root_y $input]
+set leaves 0
+for {set first 0} {$first < $count} {incr first $scan_enable_fanout} {
+  set slice [lrange $enables $first [expr {$first + $scan_enable_fanout - 1}]]
+  set x [expr {([lindex $slice 0 0] + [lindex $slice end 0]) / 2}]
+  set y [expr {[tcl::mathop::+ {*}[lmap enable $slice { lindex $enable 1 }]] / [llength $slice]}]
+  set net [signal_stage scan_en_fabric_$leaves $scan_enable_leaf $x $y $root_net]
+  foreach enable $slice { [lindex $enable 2] connect $net }
+  incr leaves
+}
+puts "scan_en: $count fabric SE pins on $leaves leaf buffers, [expr {$hops - 1}] repeaters"
+
+# tiles: up the central column channel and out along the middle channel both ways, a buffer
+# at each point of the clock's spine and each tile's pin on the nearest
+set tile_enables {}
+foreach inst [block_insts $block] {
+  set enable [$inst findITerm scan_en]
+  lassign [$enable getAvgXY] found x y
+  dict lappend tile_enables [nearest_point $x $channel_y] $enable
+  $enable disconnect
+}
+set spine_y [expr {$channel_y + $row_height}]
+set enable_net($centre_point) [signal_stage scan_en_spine_$centre_point $scan_enable_buffer \
+  [lindex $spine_x $centre_point] $spine_y $port_net]
+foreach step {-1 1} {
+  for {set point [expr {$centre_point + $step}]} {$point >= 0 && $point < [llength $spine_x]} {incr point $step} {
+    set enable_net($point) [signal_stage scan_en_spine_$point $scan_enable_buffer [lindex $spine_x $point] \
+      $spine_y $enable_net([expr {$point - $step}])]
+  }
+}
+dict for {point pins} $tile_enables {
+  foreach enable $pins { $enable connect $enable_net($point) }
+}
+
+# buffers of the old chain, now without loads
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+puts "scan_en: $removed buffers of the old chains removed"
+
 estimate_parasitics -placement
 join_fences
 
@@ -176,7 +366,7 @@ join_fences
 set reach [expr {$join_reach * $dbu}]
 set joined 0
 foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || ![is_logic $inst]} continue
+  if {[$inst getGroup] ne "NULL" || ![is_logic $inst] || [$inst getPlacementStatus] eq "FIRM"} continue
   if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
   set clocked 0
   foreach iterm [$inst getITerms] {
