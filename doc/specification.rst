@@ -338,6 +338,28 @@ tile's clock pin is a sink with the tile's own insertion delay, and the
 top's tree is balanced against it. ``hclk`` enters at the west end of the
 south edge and clocks only the register block and its side of the crossings.
 
+The top's tree is built in three parts. A root buffer beside the pin drives
+the trunk to a buffer in the middle channel at the central column channel,
+and from there a spine of buffers runs along the middle channel, one in each
+column channel and one in each strip. Every top register and clock gate
+belongs to the nearest spine point, gates and registers apart, and each such
+group has a root buffer below which the tree builder works on that group
+alone. The registers behind a gate form a tree of their own below it. Each
+tile's clock pin is driven by a buffer of its own beside it on the nearest
+spine point. Delay buffers in front of the group roots and the tile drivers
+then bring every group's mean arrival, and every tile pin's arrival plus the
+tile's insertion delay, to the latest of them at SS, within half a buffer
+level (15 ps). The tile's registers are then clocked at the top registers'
+mean.
+
+``scan_en`` enters beside ``clk``. Two groups of its loads are short of time
+once the tree is built. The tiles' ``scan_en`` pins are due one tile
+insertion delay ahead of the top registers' mean, and the ``hclk`` registers
+are bounded by the crossing's 1 ns, counted from the input's 200 ps after
+that mean. The tiles are therefore fed by a spine of buffers along the
+middle channel beside the clock's, and the ``hclk`` registers by a tree of
+their own with repeaters along the south strip.
+
 Clock gates are ICGx1 cells behind the wrapper ``fre_clock_gate``, with the
 test enable driven by ``scan_en``. In each tile the error and gradient
 registers are gated by the carried valid and enable, and the filter history
@@ -502,8 +524,9 @@ M7, and M8 and M9 carry the grid.
    * - east
      - ``pt_out_*``
    * - south
-     - AHB-Lite, ``hclk`` and ``hresetn`` at the west end, ``clk`` and
-       ``rst_n`` at the centre, ``scan_*`` spread along the edge
+     - AHB-Lite, ``hclk`` and ``hresetn`` at the west end, ``clk``,
+       ``rst_n`` and ``scan_en`` at the centre, ``scan_in*`` and
+       ``scan_out*`` spread along the edge
 
 The pass-through bus runs on M6 across both rows. Stage 1 to stage 2 is
 about 474 um at T = 68.04 um. Each bit is driven out of the west strip by a
