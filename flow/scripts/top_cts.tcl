@@ -250,12 +250,12 @@ dict for {branch arrival} $arrivals {
     [expr {[dict exists $pads $branch] ? [dict get $pads $branch] : 0}]]
 }
 # scan enable
-# scan_en enters beside clk at the middle of the south edge. Port budgets count from the core
-# registers' mean clock arrival, and with the tree built that leaves two groups of its loads
-# short: the tiles, whose clock pins come one tile insertion delay ahead of the mean, and
-# the hclk registers, whose crossing bound ignores only the fabric clock's latency.
-# repair_design chains a net's loads through slew buffers (13 deep to the far tiles, five to
-# the fabric registers), so both groups get buffers of their own, placed along their routes.
+# scan_en enters beside clk at the middle of the south edge, and its budgets count from the
+# core registers' mean clock arrival. Once the tree is built, the tiles' pins are due one
+# tile insertion delay ahead of that mean, the clock gates' SE about 100 ps ahead of it, and
+# the hclk registers within the crossing's 1 ns bound. repair_design chains a net's loads
+# through slew buffers (13 deep to the far tiles, 14 to the west strip's gates, 480 to 680 ps
+# at SS), so the whole net is rebuilt here along the routes of the clock.
 proc clock_source {inst} {
   while {1} {
     set input [$inst findITerm CLK]
@@ -278,55 +278,94 @@ proc signal_stage {name master x y input} {
   return $net
 }
 
+# a tree from input to pins, each pin as {x y iterm}: buffers for slices of at most
+# scan_enable_fanout pins along the longer side, then for slices of those buffers, up to one
+# root
+proc enable_tree {name input pins} {
+  global scan_enable_fanout scan_enable_leaf scan_enable_buffer
+  set level 0
+  set master $scan_enable_leaf
+  while {1} {
+    set xs [lmap pin $pins { lindex $pin 0 }]
+    set ys [lmap pin $pins { lindex $pin 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set pins [lsort -integer -index [expr {$wide ? 0 : 1}] $pins]
+    set drivers {}
+    for {set first 0} {$first < [llength $pins]} {incr first $scan_enable_fanout} {
+      set slice [lrange $pins $first [expr {$first + $scan_enable_fanout - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $slice { lindex $pin 0 }]] / [llength $slice]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap pin $slice { lindex $pin 1 }]] / [llength $slice]}]
+      set buffer [clock_buffer ${name}_${level}_[llength $drivers] $master $x $y]
+      set net [odb::dbNet_create $::block [$buffer getName]]
+      [$buffer findITerm Y] connect $net
+      foreach pin $slice { [lindex $pin 2] connect $net }
+      lappend drivers [list $x $y [$buffer findITerm A]]
+    }
+    set pins $drivers
+    set master $scan_enable_buffer
+    incr level
+    if {[llength $pins] == 1} break
+  }
+  [lindex $pins 0 2] connect $input
+  return $level
+}
+
+# loads of scan_en, through the port buffer and repair_design's buffers
 set port_buffer ""
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   if {[string match input* [[$iterm getInst] getName]]} { set port_buffer [$iterm getInst] }
 }
 set port_net [[$port_buffer findITerm Y] getNet]
 lassign [[$port_buffer findITerm Y] getAvgXY] found port_x port_y
-
-# fabric registers: repeaters along the south strip, then a root among the registers and a
-# leaf buffer for each slice of them along x
-set enables {}
-foreach inst [$block getInsts] {
-  set enable [$inst findITerm SE]
-  if {$enable eq "NULL" || ![is_flop [[$inst getMaster] getName]]} continue
-  if {[clock_source $inst] ne "hclk"} continue
-  lassign [$enable getAvgXY] found x y
-  lappend enables [list $x $y $enable]
+set loads {}
+set front [list [[$block findBTerm scan_en] getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  set front $next
 }
-set enables [lsort -integer -index 0 $enables]
-set count [llength $enables]
-set root_x [expr {[tcl::mathop::+ {*}[lmap enable $enables { lindex $enable 0 }]] / $count}]
-set root_y [expr {[tcl::mathop::+ {*}[lmap enable $enables { lindex $enable 1 }]] / $count}]
-foreach enable $enables { [lindex $enable 2] disconnect }
+set fabric {}
+set tile_enables {}
+set groups {}
+foreach iterm $loads {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend tile_enables [nearest_point $x $channel_y] $iterm
+  } elseif {[is_flop [[$inst getMaster] getName]] && [clock_source $inst] eq "hclk"} {
+    lappend fabric [list $x $y $iterm]
+  } else {
+    dict lappend groups [nearest_point $x $y] [list $x $y $iterm]
+  }
+  $iterm disconnect
+}
+
+# fabric registers: repeaters along the south strip to a tree among the registers
+set count [llength $fabric]
+set root_x [expr {[tcl::mathop::+ {*}[lmap enable $fabric { lindex $enable 0 }]] / $count}]
+set root_y [expr {[tcl::mathop::+ {*}[lmap enable $fabric { lindex $enable 1 }]] / $count}]
 set hops [expr {max(1, int(ceil(abs($port_x - $root_x) / double($repeater_pitch * $dbu))))}]
 set input $port_net
 for {set hop 1} {$hop < $hops} {incr hop} {
   set x [expr {$port_x + ($root_x - $port_x) * $hop / $hops}]
   set input [signal_stage scan_en_fabric_repeater_$hop $scan_enable_buffer $x $root_y $input]
 }
-set root_net [signal_stage scan_en_fabric $scan_enable_buffer $root_x $root_y $input]
-set leaves 0
-for {set first 0} {$first < $count} {incr first $scan_enable_fanout} {
-  set slice [lrange $enables $first [expr {$first + $scan_enable_fanout - 1}]]
-  set x [expr {([lindex $slice 0 0] + [lindex $slice end 0]) / 2}]
-  set y [expr {[tcl::mathop::+ {*}[lmap enable $slice { lindex $enable 1 }]] / [llength $slice]}]
-  set net [signal_stage scan_en_fabric_$leaves $scan_enable_leaf $x $y $root_net]
-  foreach enable $slice { [lindex $enable 2] connect $net }
-  incr leaves
-}
-puts "scan_en: $count fabric SE pins on $leaves leaf buffers, [expr {$hops - 1}] repeaters"
+set levels [enable_tree scan_en_fabric $input $fabric]
+puts "scan_en: $count fabric SE pins, [expr {$hops - 1}] repeaters and $levels levels"
 
-# tiles: up the central column channel and out along the middle channel both ways, a buffer
-# at each point of the clock's spine and each tile's pin on the nearest
-set tile_enables {}
-foreach inst [block_insts $block] {
-  set enable [$inst findITerm scan_en]
-  lassign [$enable getAvgXY] found x y
-  dict lappend tile_enables [nearest_point $x $channel_y] $enable
-  $enable disconnect
-}
+# tiles and the rest: a spine up the central column channel and out along the middle channel
+# both ways, a buffer at each point of the clock's spine, each tile's pin on the nearest, and
+# a tree below each point for the top's own loads nearest to it
 set spine_y [expr {$channel_y + $row_height}]
 set enable_net($centre_point) [signal_stage scan_en_spine_$centre_point $scan_enable_buffer \
   [lindex $spine_x $centre_point] $spine_y $port_net]
@@ -338,6 +377,10 @@ foreach step {-1 1} {
 }
 dict for {point pins} $tile_enables {
   foreach enable $pins { $enable connect $enable_net($point) }
+}
+dict for {point pins} $groups {
+  set levels [enable_tree scan_en_group_$point $enable_net($point) $pins]
+  puts "scan_en: [llength $pins] loads below spine point $point in $levels levels"
 }
 
 # buffers of the old chain, now without loads
