@@ -7,7 +7,8 @@ puts $channel "\nclock arrival at the tile pins (ps)"
 puts $channel [format "%-10s %8s %8s %10s %10s" tile corner arrival top_mean difference]
 foreach corner {slow fast} {
   set mean [mean_clock_arrival clk $corner]
-  foreach pin [lsort -dictionary [get_full_name [get_pins -of_objects [get_cells -filter "ref_name == $tile_master" *] -filter "name == clk"]]] {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_master" *] -filter "name == clk"]
+  foreach pin [lsort -dictionary [lmap pin $pins { get_full_name $pin }]] {
     set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
     set arrival [sta::time_sta_ui [dict get $arrivals clk $corner]]
     puts $channel [format "%-10s %8s %8.1f %10.1f %10.1f" [file dirname $pin] $corner $arrival $mean [expr {$arrival - $mean}]]
