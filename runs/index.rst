@@ -280,3 +280,13 @@ deck.
      - not run
      - die 508.2 x 163.9 um, 20,890 cells and 53 tie cells, monitor 11,849
      - top-p6-monitor-constants.rst
+   * - top-r3
+     - fre_top, LANES = 5, scan_en at the centre, clock spine and groups, netlist of top-p5
+     - GDS, extracted timing
+     - -20.4
+     - -500.0
+     - -24.2
+     - 0
+     - 0 router markers
+     - 27,079 cells, 4,036.7 um2, registers' clock 383.7 to 418.9 ps at SS before routing
+     - top-r3-tree-route.rst

@@ -60,8 +60,9 @@ proc clock_buffer {name master x y} {
   return $inst
 }
 
+# A net and a cell may not share a name in the written netlist, so nets take a suffix.
 proc clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   return $net
 }
@@ -272,7 +273,7 @@ proc clock_source {inst} {
 # a buffer on a new net of its own, signal type
 proc signal_stage {name master x y input} {
   set inst [clock_buffer $name $master $x $y]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   return $net
@@ -296,7 +297,7 @@ proc enable_tree {name input pins} {
       set x [expr {[tcl::mathop::+ {*}[lmap pin $slice { lindex $pin 0 }]] / [llength $slice]}]
       set y [expr {[tcl::mathop::+ {*}[lmap pin $slice { lindex $pin 1 }]] / [llength $slice]}]
       set buffer [clock_buffer ${name}_${level}_[llength $drivers] $master $x $y]
-      set net [odb::dbNet_create $::block [$buffer getName]]
+      set net [odb::dbNet_create $::block [$buffer getName]_out]
       [$buffer findITerm Y] connect $net
       foreach pin $slice { [lindex $pin 2] connect $net }
       lappend drivers [list $x $y [$buffer findITerm A]]

@@ -9,14 +9,11 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-p5_place.png" width="640" alt="fre_top after detailed placement, run top-p5: twelve tiles in grey, monitor red, tables green, pass-through stages blue and cyan, register block orange, bus repeater banks black">
+<img src="runs/top-r3_route.png" width="640" alt="fre_top after detailed routing, run top-r3">
 
-*fre_top after detailed placement (run top-p5, LANES = 5): the twelve tiles
-in grey, the west strip with the monitor (red), the tables (green) and
-pass-through stage 1 (blue), stage 2 in the east strip (cyan), the register
-block in the south strip (orange), port, repair and bus repeaters black
-(the two banks in the channels after columns 1 and 3). The routed,
-signed-off tile is drawn in `runs/tile-r3_route.png`.*
+*fre_top after detailed routing (run top-r3, LANES = 5): the twelve routed
+tiles under the top's own wiring on M2 to M7. The routed, signed-off tile
+is drawn in `runs/tile-r3_route.png`.*
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
@@ -24,10 +21,20 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Status
 
 `fre_tile` is signed off: `signoff run signoff/fre_tile.toml` ends SIGNOFF
-PASS on its routed database and GDS (run tile-r3). `fre_top` is placed
-within the timing target but not routed, so the macro is **not signed
-off**. Figures come from the runs named in the table, made at commit
-`a479abd` unless the run says otherwise; `runs/index.rst` lists every run.
+PASS on its routed database and GDS (run tile-r3). `fre_top` is routed to
+GDS with 0 router markers (run top-r3) but misses setup by 20.4 ps and hold
+by 24.2 ps on its extracted parasitics, and its sign-off run stops on the
+written netlist, so the macro is **not signed off**. Figures come from the
+runs named in the table. The tile's were made at commit `a479abd`, top-r3's
+at commit `6cd23fe` (whose clock tree names some nets like their cells,
+which the sign-off's netlist reader refuses; fixed after it), and top-p6's
+at `a321173`. `runs/index.rst` lists every run.
+
+RTL freeze is declared at commit `9deb287`, the last change of `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test.
+The outlines are fixed with it: the tile core is 65.88 um square at 60%
+starting utilization (die 68.04 um square, 4,629.4 um2), and the top die is
+508.2 x 163.9 um (83,294 um2), derived from the tile side.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -45,13 +52,16 @@ off**. Figures come from the runs named in the table, made at commit
 | tile Vt mix | RVT at least 35%, SLVT at most 25% | RVT 93.1%, LVT 4.1%, SLVT 2.8% of 18,535 cells; TT leakage 22.2 uW | tile-r3 (`make vt-mix`) |
 | tile clock | | mean arrival 164.5 ps SS, skew 49.9 ps, port registers 10.2 ps from the mean | tile-r3 (sign-off, `make clock-figures`) |
 | tile size | about 22,000 cells | 17,662 synthesised, 18,537 placed | tile-r3 |
-| top setup after placement (SS, ideal clocks) | WNS no worse than -50 ps | -8.1 ps, TNS -16.1 ps (`scan_en` at the two far tiles) | top-p5 |
-| top hold after placement (FF, ideal clocks) | no miss | +3.2 ps | top-p5 |
+| top setup after placement (SS, ideal clocks) | WNS no worse than -50 ps | +8.6 ps with the top-p5 netlist; +31.3 ps with the monitor flattened | top-r3, top-p6 |
+| top hold after placement (FF, ideal clocks) | no miss | +3.2 ps; +3.6 ps | top-r3, top-p6 |
 | top die | derived from the tile side | 508.2 x 163.9 um, west strip 38 um | top-p5 |
-| top cells | 24,000 planned (synthesis at most 1.5 times) | 23,858 placed in the units, and 3,638 tie cells | top-p5 |
-| top clock tree | balanced against the tiles' insertion delay | tile pins within -29 to +15 ps of target, registers spread over 437 ps; setup -112.8 ps, hold -90.4 ps after repair | top-r2 |
-| top routing, GDS, IR drop | requirements 6 and 7 | not reached | top-r1, top-r2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: every layout check in error on the missing routed database; lock, size, design, bench, coverage, mutants and goals pass | top-r2 |
+| top cells | 24,000 planned (synthesis at most 1.5 times) | 27,079 placed with clock, hold and repair buffers (top-r3, top-p5 netlist); 20,890 and 53 tie cells placed with the monitor flattened (top-p6) | top-r3, top-p6 |
+| top clock tree | balanced against the tiles' insertion delay | registers 383.7 to 418.9 ps at SS, tile pins -10.7 to +5.9 ps of target on placement estimates; extracted, the tile pins are 9.8 to 70.2 ps late and column registers 80 ps late | top-r3 |
+| top setup after routing (SS, 5% OCV) | no miss | -20.4 ps, TNS -500.0 ps (reset synchroniser to the output registers) | top-r3 |
+| top hold after routing | no miss | -24.2 ps func, -15.2 ps shift | top-r3 |
+| top routing, DRC | no marker | 0 router markers, 0 antenna violations; 263 pins over the 320 ps slew limit | top-r3 |
+| top IR drop, GDS | requirement 7 | GDS streamed with the tile's; IR drop not measured | top-r3 |
+| top sign-off | SIGNOFF PASS | FAIL: the netlist reader stops on nets named like cells (top-r3) | top-r3 |
 
 Closed:
 - the specification and interface, the review table (R1 to R12, and S1 to S3
@@ -82,24 +92,23 @@ Closed:
   16 s at commit `cce51ae` (see Test).
 
 Open:
-- The top after placement. Its stages from clock tree to GDS are scripted
-  (`make top-final`) and ran through global routing on the older top-p4
-  placement (top-r1, where detailed routing did not finish in 36 minutes on
-  four threads). On top-p5 the clock tree (top-r2) puts the tile pins on
-  target but spreads the top's registers over 437 ps at SS, which leaves
-  setup at -112.8 ps and hold at -90.4 ps after repair; the register tree
-  must be balanced along the planned trunk before routing. A full top
-  sign-off run on that state ends SIGNOFF FAIL with every layout check in
-  error on the missing routed database (top-r2); its lock, size, design,
-  bench, coverage, mutants and goals pass. No top is routed, so the top has no GDS, no extracted timing,
-  no IR drop, no hand-off views (`make top-views`) and no full sign-off run;
-  flat timing, the clock figures and the scan and four-state simulations
-  have not run on final netlists, and `make signoff` has not run end to end.
-- RTL freeze is not declared: the monitor's squares pad their compressor
-  rows with constant zeros across a kept module boundary, so each lane has
-  tie cells driving 381 and 130 inputs and the monitor is 14,878 cells
-  against the plan's 6,000 (top-p5). That calls for an RTL or synthesis
-  change before freeze.
+- The top's closure. Run top-r3 routed the top with the hand-built clock
+  spine and the rebuilt scan enable, but was balanced on placement
+  estimates: extracted, it misses setup by 20.4 ps (a chain of long-wire
+  buffers on the core reset to the west strip) and hold by 24.2 ps (column
+  registers 80 ps late), with 263 slew misses on the bus's second segments
+  and long-wire buffers. The next run balances the tree on global-route
+  estimates, gives the core reset a tree of its own, and repairs slew after
+  routing by an ECO stage.
+- The flattened monitor (top-p6) is merged but not yet routed; top-r3 used
+  top-p5's netlist. Synthesis now drops 33 monitor registers that are only
+  ever loaded with zero; the argument that they are read only after a load
+  is not proved.
+- No top sign-off has run to its end: on top-r3 the netlist reader stopped
+  on nets that had the names of their driving cells (fixed in the tree
+  stage, not rerun). The top's hand-off views, flat timing, the clock
+  figures, IR drop and the scan and four-state simulations have not run on
+  a final top netlist, and `make signoff` has not run end to end.
 - The Vt recovery has not been run; both levels are far above the RVT floor.
 - The tile's hold ECO stage stopped twice in detailed routing on DRT-1231
   (tile-r2) and is kept out of the chain to GDS (`make tile-eco`).
@@ -107,7 +116,8 @@ Open:
 Known weaknesses:
 - The tile meets hold at FF by 0.011 ps, so it has none of the 4 to 6 ps
   margin that flat timing has been seen to need inside a block.
-- `repair_tie_fanout -max_fanout 16` gave every tied input its own tie cell.
+- `repair_tie_fanout -max_fanout 16` gave every tied input its own tie cell
+  (53 tie cells remain with the monitor flattened).
 - The reset synchroniser has no mutants (top-m1), and two of the top's reset
   protections rest on a timing argument in the specification rather than on
   a failing test.
