@@ -172,3 +172,28 @@ top-views``), flat timing, the clock figures, the scan and four-state
 simulations of the final netlist, IR drop outside sign-off, and an ECO for
 the misses above. The top's sign-off run on it is recorded below if it
 ended in time.
+
+Sign-off
+--------
+
+``signoff run signoff/fre_top.toml -j 6`` on this database, from a
+checkout of the run's commit, had not ended when this record was written.
+Its lines until then agree with the final report::
+
+   FAIL  slack        29 of 36 items passed, 210 s
+           fail setup/func/SS: -0.020383 ns (at least 0), u_reset_sync/core_rst_n$_DFF_P_/QN to u_output/fld_re[8]$_SDFF_PP0_/D; 41 of 10067 endpoints miss, by 0.5 ns in all
+           fail hold/func/SS: -0.024655 ns (at least 0), scan_in[5] to u_control_fanout/column_1_shift[30]$_DFF_P_/SI; 43 of 9803 endpoints miss, by 0.5876 ns in all
+   FAIL  electrical   7 of 13 items passed, 209 s
+           fail slew/func/SS: 263 pins over; worst wire17903/A 0.4904 ns (at most 0.32), wire17909/A 0.4768 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed, 719 s
+           fail port_skew/func/SS/clk: 0.075346 ns (at most 0.05), u_control_fanout/column_3_enable[6]$_DFF_P_/CLK at 0.3615, mean 0.2861; 118 of 2500 port registers over
+   FAIL  parasitics   0 of 3 items passed, 209 s
+           fail SS: 254 of 32780 loaded nets have no or partial parasitics (unrouted or open?): clk_trunk_root, clk_spine_3, clk_spine_2, clk_spine_1, clk_spine_0 and 249 more
+
+The parasitics failure and the netlist reader's stop (``Cannot add cell
+`\clk_group_0_gates' because a signal with the same name was already
+created``, in gatesim) share one cause: the tree stage gave its nets the
+names of the cells that drive them. It is fixed in the stage, not rerun.
+Passed by then: lock, size, design, bench, coverage, corners, placement,
+grid, macros, routing, exceptions, constrained, sdc and lvs. Each miss
+stands in ``signoff/pending``.

@@ -61,7 +61,7 @@ starting utilization (die 68.04 um square, 4,629.4 um2), and the top die is
 | top hold after routing | no miss | -24.2 ps func, -15.2 ps shift | top-r3 |
 | top routing, DRC | no marker | 0 router markers, 0 antenna violations; 263 pins over the 320 ps slew limit | top-r3 |
 | top IR drop, GDS | requirement 7 | GDS streamed with the tile's; IR drop not measured | top-r3 |
-| top sign-off | SIGNOFF PASS | FAIL: the netlist reader stops on nets named like cells (top-r3) | top-r3 |
+| top sign-off | SIGNOFF PASS | not ended at landing; slack, electrical, clocks (port skew 75.3 ps) and parasitics fail, the netlist reader stops on nets named like cells; lock, size, design, bench, coverage, corners, placement, grid, macros, routing, exceptions, constrained, sdc and lvs pass | top-r3 |
 
 Closed:
 - the specification and interface, the review table (R1 to R12, and S1 to S3
@@ -88,8 +88,8 @@ Closed:
   and top floorplan checks (check-f1, check-f2), flat timing (check-t1), Vt
   mix and leakage (check-v1), clock figures (check-c1), IR feed points under
   the bumps written into the top's sign-off configuration (check-i1);
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 20 min
-  16 s at commit `cce51ae` (see Test).
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 23 min
+  15 s at commit `e4161da` (see Test).
 
 Open:
 - The top's closure. Run top-r3 routed the top with the hand-built clock
