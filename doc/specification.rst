@@ -360,6 +360,12 @@ that mean. The tiles are therefore fed by a spine of buffers along the
 middle channel beside the clock's, and the ``hclk`` registers by a tree of
 their own with repeaters along the south strip.
 
+The core reset leaves the reset synchroniser at the middle of the south
+strip for every unit of the top, most of its loads in the west strip. It is
+distributed in the same way as ``scan_en``: a spine of buffers along the
+middle channel, and below each spine point a tree to the loads nearest to
+it, at most 24 loads a leaf buffer.
+
 Clock gates are ICGx1 cells behind the wrapper ``fre_clock_gate``, with the
 test enable driven by ``scan_en``. In each tile the error and gradient
 registers are gated by the carried valid and enable, and the filter history
@@ -534,7 +540,12 @@ repeater at its east edge and passes one repeater in each of two banks, in
 the column channels between columns 1 and 2 and between columns 3 and 4, so
 no segment is longer than about 160 um. The flow places the banks by script
 ahead of repair, because the wire buffers that repair strings on a 474 um
-net land over tiles and cannot all be legalized into the channels. The tile
+net land over tiles and cannot all be legalized into the channels. Every bit
+keeps one height from the west strip's repeater to the second bank, and the
+heights are spread evenly over the two tile rows in the order of the bits,
+so each segment crosses the tiles straight on M6. A bit at the height of a
+strip or of the middle channel would be routed there on M2 or M4, at about
+twice the resistance. The tile
 chain crosses the column channels on M4 and turns on M5 and M7 in the east
 strip.
 

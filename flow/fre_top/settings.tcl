@@ -96,7 +96,8 @@ set spine_buffer BUFx24_ASAP7_75t_SL
 set pad_buffer BUFx4_ASAP7_75t_SL
 set max_pad_rounds 12
 
-# scan enable tree of the fabric registers
+# scan enable and core reset trees
+set reset_net core_rst_n
 set scan_enable_buffer BUFx16f_ASAP7_75t_SL
 set scan_enable_leaf BUFx8_ASAP7_75t_SL
 set scan_enable_fanout 24
@@ -109,6 +110,10 @@ set hold_margin 6
 # global route, and the share of failing endpoints that setup repair takes on there
 set congestion_iterations 30
 set route_repair_tns 0
+
+# Extraction read long nets' capacitance about a fifth above the global-route estimate
+# (top-r3), so slew repair there aims that much lower.
+set route_slew_margin 20
 set route_legal_reach 70
 
 # detailed route

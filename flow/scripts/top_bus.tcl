@@ -2,9 +2,14 @@
 # Stage 1 in the west strip drives stage 2 in the east strip across every column. repair_design
 # strings four buffers on each bit that land over tiles, and legalization cannot bring them
 # all into the channels, so each bit gets one repeater in each bank channel instead, in the
-# order of the columns, at the height midway between its two flops. A first repeater at the
-# east edge of the west strip drives the bit out of it, since the stage's own inverter, left
-# to drive the first segment, was given wire buffers that stand over column 0.
+# order of the columns. A first repeater at the east edge of the west strip drives the bit out
+# of it, since the stage's own inverter, left to drive the first segment, was given wire
+# buffers that stand over column 0.
+#
+# Every bit runs straight across at one height within a tile row, so that its segments can
+# only take M6 over the tiles. Bits at the height of the south strip, the middle channel or
+# the north margin were routed there on M2 and M4 (top-r3), and those segments read up to
+# 490 ps of slew once extracted.
 proc bank_bus {} {
   global block bus_banks bank_buffer
   set units [$block getDbUnitsPerMicron]
@@ -24,7 +29,16 @@ proc bank_bus {} {
   }
   puts "bus banks at x = $channels um"
 
-  set banked 0
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend rows [list [$box yMin] [$box yMax]]
+  }
+  set rows [lsort -integer -index 0 -unique $rows]
+  set halo [expr {round($::tile_halo * $units)}]
+
+  set bits {}
   foreach inst [$block getInsts] {
     if {![string match u_passthrough_east/* [$inst getName]] || ![is_flop [[$inst getMaster] getName]]} continue
     set load [$inst findITerm D]
@@ -36,19 +50,76 @@ proc bank_bus {} {
       if {[string match BUF* [[$cell getMaster] getName]]} { lappend buffers [$cell getName] }
     }
     if {[llength $buffers]} { remove_buffers {*}$buffers }
-    set y [expr {([lindex [$source getLocation] 1] + [lindex [$inst getLocation] 1]) / 2.0 / $units}]
+    set middle [expr {([lindex [$source getLocation] 1] + [lindex [$inst getLocation] 1]) / 2.0}]
+    lappend bits [list $middle $source $inst]
+  }
+  if {![llength $bits]} { error "no pass-through bit found between the two stages" }
+
+  # The mesh's stacks from the tiles' M5 straps up to M8 stand on M6 under every M8 strap, and
+  # the global router takes M6 as closed in every routing cell (0.57 um) that such a stack
+  # touches. 119 segments placed there overflowed and pushed their neighbours round through
+  # the channels, so bits keep a cell's height off each strap.
+  set bands {}
+  set gap [expr {round(0.6 * $units)}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+        lappend bands [list [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]]
+      }
+    }
+  }
+  set bands [lsort -integer -index 0 -unique $bands]
+
+  # heights in order of the bits' own, shared evenly between the free heights of the tile rows
+  set bits [lsort -real -index 0 $bits]
+  set heights {}
+  set per_row [expr {int(ceil([llength $bits] / double([llength $rows])))}]
+  foreach row $rows {
+    lassign $row low high
+    set free [list [list [expr {$low + $halo}] [expr {$high - $halo}]]]
+    foreach band $bands {
+      lassign $band band_low band_high
+      set next {}
+      foreach span $free {
+        lassign $span span_low span_high
+        if {$band_high <= $span_low || $band_low >= $span_high} {
+          lappend next $span
+          continue
+        }
+        if {$band_low > $span_low} { lappend next [list $span_low $band_low] }
+        if {$band_high < $span_high} { lappend next [list $band_high $span_high] }
+      }
+      set free $next
+    }
+    set length 0
+    foreach span $free { incr length [expr {[lindex $span 1] - [lindex $span 0]}] }
+    set count [expr {min($per_row, [llength $bits] - [llength $heights])}]
+    for {set index 0} {$index < $count} {incr index} {
+      set offset [expr {($index + 0.5) * $length / $count}]
+      foreach span $free {
+        lassign $span span_low span_high
+        if {$offset <= $span_high - $span_low} break
+        set offset [expr {$offset - ($span_high - $span_low)}]
+      }
+      lappend heights [expr {($span_low + $offset) / $units}]
+    }
+  }
+
+  set banked 0
+  foreach bit $bits y $heights {
+    lassign $bit middle source inst
     set pin [get_pins [string map {\\ {}} [$inst getName]]/D]
     set edge [expr {([lindex [region_box [[$source getGroup] getRegion]] 2] / double($units)) - 1.0}]
-    set start [expr {[lindex [$source getLocation] 1] / double($units)}]
     set bank 0
-    foreach x [linsert $channels 0 $edge] height [linsert [lrepeat [llength $channels] $y] 0 $start] {
+    foreach x [linsert $channels 0 $edge] {
       # without names of its own, insert_buffer crashes while naming the new cell
-      insert_buffer -buffer_cell $bank_buffer -load_pins $pin -location [list $x $height] \
+      insert_buffer -buffer_cell $bank_buffer -load_pins $pin -location [list $x $y] \
         -buffer_name bus_bank${bank}_$banked -net_name bus_bank${bank}_net$banked
       incr bank
     }
     incr banked
   }
-  if {!$banked} { error "no pass-through bit found between the two stages" }
   puts "$banked bus bits driven from the west strip and banked in [llength $channels] channels"
 }

@@ -311,30 +311,35 @@ proc enable_tree {name input pins} {
   return $level
 }
 
-# loads of scan_en, through the port buffer and repair_design's buffers
+# loads of a net, through the port buffer and repair_design's buffers
+proc tree_loads {net} {
+  set loads {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  return $loads
+}
+
 set port_buffer ""
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
   if {[string match input* [[$iterm getInst] getName]]} { set port_buffer [$iterm getInst] }
 }
 set port_net [[$port_buffer findITerm Y] getNet]
 lassign [[$port_buffer findITerm Y] getAvgXY] found port_x port_y
-set loads {}
-set front [list [[$block findBTerm scan_en] getNet]]
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend next [[$inst findITerm Y] getNet]
-      } else {
-        lappend loads $iterm
-      }
-    }
-  }
-  set front $next
-}
+set loads [tree_loads [[$block findBTerm scan_en] getNet]]
 set fabric {}
 set tile_enables {}
 set groups {}
@@ -384,7 +389,35 @@ dict for {point pins} $groups {
   puts "scan_en: [llength $pins] loads below spine point $point in $levels levels"
 }
 
-# buffers of the old chain, now without loads
+# core reset
+# The reset synchroniser sits by rst_n at the middle of the south edge, and its output goes to
+# every unit of the top. repair_design strung its loads in the west strip on a chain of wire
+# buffers of about 50 loads each, 130 to 160 ps a stage, which missed setup at the output
+# registers by 20 ps once extracted (top-r3). It gets the same structure as the scan enable:
+# a spine beside the clock's and a tree below each spine point.
+set reset_root [$block findNet $reset_net]
+if {$reset_root eq "NULL"} { error "no net $reset_net" }
+set reset_groups {}
+foreach iterm [tree_loads $reset_root] {
+  lassign [$iterm getAvgXY] found x y
+  dict lappend reset_groups [nearest_point $x $y] [list $x $y $iterm]
+  $iterm disconnect
+}
+set spine_y [expr {$channel_y - $row_height}]
+set reset_spine($centre_point) [signal_stage ${reset_net}_spine_$centre_point $scan_enable_buffer \
+  [lindex $spine_x $centre_point] $spine_y $reset_root]
+foreach step {-1 1} {
+  for {set point [expr {$centre_point + $step}]} {$point >= 0 && $point < [llength $spine_x]} {incr point $step} {
+    set reset_spine($point) [signal_stage ${reset_net}_spine_$point $scan_enable_buffer [lindex $spine_x $point] \
+      $spine_y $reset_spine([expr {$point - $step}])]
+  }
+}
+dict for {point pins} $reset_groups {
+  set levels [enable_tree ${reset_net}_group_$point $reset_spine($point) $pins]
+  puts "$reset_net: [llength $pins] loads below spine point $point in $levels levels"
+}
+
+# buffers of the old chains, now without loads
 set removed 0
 set found 1
 while {$found} {

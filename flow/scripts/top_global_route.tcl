@@ -4,6 +4,13 @@ source flow/scripts/top_fences.tcl
 set ::clock_tree_built 1
 load_stage $build/4_1_cts.odb
 routing_layers
+
+# Over the tiles M6 is the only horizontal layer, and the bus takes a third of it. Derated
+# like the others, it sent 937 of the bus's 1,539 segments round through the middle channel
+# and the strips on M2 and M4 (top-r4's first global route), so M6 and M7 keep their whole
+# capacity.
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
@@ -18,11 +25,18 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
+# The bus's segments keep their banks. A wire buffer that repair adds over a tile is legalized
+# into the middle channel, and the segment then runs there on M2 (top-r4's first global route:
+# 595 of 1,539 segments).
+set bus_nets [get_nets bus_bank*_net*]
+set_dont_touch $bus_nets
+puts "[llength $bus_nets] bus segments kept out of repair"
+
 # setup and hold on the routed estimates
 # Every repair here routes the nets it touches again, and on the scan enable misses, which
 # repair cannot close, a full pass ran for over 20 minutes. Setup repair therefore works on
 # the worst paths only.
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental

@@ -1,0 +1,86 @@
+source flow/scripts/common.tcl
+source flow/scripts/top_fences.tcl
+
+# repair on the routed top
+# Long nets read more capacitance once extracted than on the global routes, so slew, setup
+# and hold are repaired once more on the router's own wires. The routed database is timed on
+# the extraction written by the session before, since a session that extracts drops the
+# router's patches.
+set ::clock_tree_built 1
+load_stage $build/5_2_route.odb
+routing_layers
+read_spef -corner slow $build/5_3_extract.spef
+read_spef -corner fast $build/5_3_extract.spef
+read_constraints $sdc_func
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# margins in percent of the slew limit and in ps
+set eco_slew_margin 5
+set eco_hold_margin 4
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+join_fences
+
+# new and resized cells only
+# The other cells are locked while the changed ones are legalized, so that no wire loses its
+# pin.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement -max_displacement [list $legal_reach $legal_reach]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# The router found no access to a pin next to a new cell (DRT-1231) while that pin's wires
+# stood, so the nets of every cell within reach of a changed one are routed again too.
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+  }
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set around [$other getBBox]
+    if {[$around xMax] + $reach < [$box xMin] || [$around xMin] - $reach > [$box xMax]} continue
+    if {[$around yMax] + $reach < [$box yMin] || [$around yMin] - $reach > [$box yMax]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+global_route -end_incremental
+connect_supplies
+
+detailed_route -droute_end_iter $route_iterations -output_drc [report_file 5_4_eco_drc.rpt] -verbose 1
+check_antennas -report_file [report_file 5_4_eco_antennas.rpt]
+
+save_stage 5_4_eco
