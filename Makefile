@@ -498,14 +498,18 @@ $(TOP)/5_2_route.odb: $(call top_stage,$(TOP)/5_1_grt.odb,flow/scripts/detail_ro
 	$(call run_top_stage,flow/scripts/detail_route.tcl)
 
 # repair on the router's wires, timed on an extraction made in a session of its own
+# Its first run on the routed top had not ended when the chain to GDS was last run, so it
+# is not in that chain yet: make top-eco runs it on its own.
+.PHONY: top-eco
+top-eco: $(TOP)/5_4_eco.odb
+
 $(TOP)/5_3_extract.spef: $(call top_stage,$(TOP)/5_2_route.odb,flow/scripts/extract.tcl)
 	$(call run_top_stage,flow/scripts/extract.tcl)
 
 $(TOP)/5_4_eco.odb: $(call top_stage,$(TOP)/5_3_extract.spef,flow/scripts/top_eco.tcl flow/scripts/top_fences.tcl)
 	$(call run_top_stage,flow/scripts/top_eco.tcl)
 
-$(TOP)/6_1_fill.odb: export FILL_FROM := 5_4_eco
-$(TOP)/6_1_fill.odb: $(call top_stage,$(TOP)/5_4_eco.odb,flow/scripts/fill.tcl)
+$(TOP)/6_1_fill.odb: $(call top_stage,$(TOP)/5_2_route.odb,flow/scripts/fill.tcl)
 	$(call run_top_stage,flow/scripts/fill.tcl)
 
 # The stream takes the routed tile's GDS with the platform's cells.

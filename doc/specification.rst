@@ -543,7 +543,9 @@ ahead of repair, because the wire buffers that repair strings on a 474 um
 net land over tiles and cannot all be legalized into the channels. Every bit
 keeps one height from the west strip's repeater to the second bank, and the
 heights are spread evenly over the two tile rows in the order of the bits,
-so each segment crosses the tiles straight on M6. A bit at the height of a
+so each segment crosses the tiles straight on M6. Heights under the M8
+straps are left out, because the stacks to the tiles' straps close M6 there,
+and each repeater is fixed on a legal site of the row at its height. A bit at the height of a
 strip or of the middle channel would be routed there on M2 or M4, at about
 twice the resistance. The tile
 chain crosses the column channels on M4 and turns on M5 and M7 in the east

@@ -10,6 +10,41 @@
 # only take M6 over the tiles. Bits at the height of the south strip, the middle channel or
 # the north margin were routed there on M2 and M4 (top-r3), and those segments read up to
 # 490 ps of slew once extracted.
+
+# A repeater goes on a legal site of the row at its height, as near its column as the row
+# allows and beside the others already there, and is fixed, so that no later legalization
+# moves it onto a strap's height.
+proc place_bank {inst x y used} {
+  global bank_rows
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  foreach row $bank_rows {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    if {$x < [$box xMin] - $::bank_reach || $x > [$box xMax] + $::bank_reach} continue
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set left [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+    set start [expr {$origin + (($left - $origin) / $site) * $site}]
+    set taken [expr {[dict exists $used $row] ? [dict get $used $row] : {}}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+      set left [expr {$start + $step * ($width + $site)}]
+      if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+      set free 1
+      foreach span $taken {
+        if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} { set free 0 }
+      }
+      if {!$free} continue
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left [$box yMin]
+      $inst setPlacementStatus FIRM
+      dict lappend used $row [list $left [expr {$left + $width}]]
+      return $used
+    }
+  }
+  error "no site for [$inst getName] at $x $y"
+}
+
 proc bank_bus {} {
   global block bus_banks bank_buffer
   set units [$block getDbUnitsPerMicron]
@@ -107,6 +142,40 @@ proc bank_bus {} {
     }
   }
 
+  # rows through the banks' columns
+  set bank_xs {}
+  foreach bit [lrange $bits 0 0] {
+    set edge [lindex [region_box [[[lindex $bit 1] getGroup] getRegion]] 2]
+    lappend bank_xs [expr {$edge - $units}]
+  }
+  foreach x $channels { lappend bank_xs [expr {round($x * $units)}] }
+  set ::bank_reach [expr {3 * $units}]
+  set ::bank_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach x $bank_xs {
+      if {$x >= [$box xMin] - $::bank_reach && $x <= [$box xMax] + $::bank_reach} {
+        lappend ::bank_rows $row
+        break
+      }
+    }
+  }
+
+  # taps and end caps already fixed in those rows
+  set used {}
+  set by_height {}
+  foreach row $::bank_rows { dict lappend by_height [[$row getBBox] yMin] $row }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {![dict exists $by_height [$box yMin]]} continue
+    foreach row [dict get $by_height [$box yMin]] {
+      set row_box [$row getBBox]
+      if {[$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} continue
+      dict lappend used $row [list [$box xMin] [$box xMax]]
+    }
+  }
+
   set banked 0
   foreach bit $bits y $heights {
     lassign $bit middle source inst
@@ -117,6 +186,8 @@ proc bank_bus {} {
       # without names of its own, insert_buffer crashes while naming the new cell
       insert_buffer -buffer_cell $bank_buffer -load_pins $pin -location [list $x $y] \
         -buffer_name bus_bank${bank}_$banked -net_name bus_bank${bank}_net$banked
+      set buffer [[[[$inst findITerm D] getNet] getFirstOutput] getInst]
+      set used [place_bank $buffer [expr {round($x * $units)}] [expr {round($y * $units)}] $used]
       incr bank
     }
     incr banked
