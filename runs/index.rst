@@ -290,3 +290,33 @@ deck.
      - 0 router markers
      - 27,079 cells, 4,036.7 um2, registers' clock 383.7 to 418.9 ps at SS before routing
      - top-r3-tree-route.rst
+   * - top-r4
+     - fre_top, LANES = 5, netlist of top-p6, core reset tree, bus at tile-row heights, 20% slew margin at global route
+     - global route, stopped
+     - -75.2
+     - -121.7
+     - +3.1
+     - 0
+     - not run
+     - 595 wire buffers put on the bus by repair
+     - top-r6-bus-reset-route.rst
+   * - top-r5
+     - as top-r4, bus kept out of route repair, M6 and M7 not derated, bits off the M8 straps
+     - global route, stopped
+     - +6.8
+     - 0
+     - +5.7
+     - 0
+     - not run
+     - 528 of 1,539 bus segments off M6, 97 slew misses
+     - top-r6-bus-reset-route.rst
+   * - top-r6
+     - as top-r5, bus repeaters fixed on legal sites
+     - GDS, extracted timing, sign-off
+     - -73.7
+     - -136.9
+     - -8.1
+     - 0
+     - 0 router markers, 0 antenna
+     - registers' mean clock 359.9 ps at SS, 231 slew misses on the bus
+     - top-r6-bus-reset-route.rst

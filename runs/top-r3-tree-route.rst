@@ -197,3 +197,14 @@ names of the cells that drive them. It is fixed in the stage, not rerun.
 Passed by then: lock, size, design, bench, coverage, corners, placement,
 grid, macros, routing, exceptions, constrained, sdc and lvs. Each miss
 stands in ``signoff/pending``.
+
+Later reading
+-------------
+
+The first of the three causes above is wrong. The extraction itself had
+left the 254 nets that the tree stage named like their cells without
+parasitics, in the flow's own report as in sign-off's (``pin
+clk_spine_5:143 not found`` while the SPEF was read), so the tree's
+extracted figures here are those of a tree without most of its wires. On
+the global routes of this database the registers' mean at SS is 413 ps,
+near the placement estimate. See the record of top-r4 to top-r6.

@@ -9,10 +9,11 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-r3_route.png" width="640" alt="fre_top after detailed routing, run top-r3">
+<img src="runs/top-r6_route.png" width="640" alt="fre_top after detailed routing, run top-r6">
 
-*fre_top after detailed routing (run top-r3, LANES = 5): the twelve routed
-tiles under the top's own wiring on M2 to M7. The routed, signed-off tile
+*fre_top after detailed routing (run top-r6, LANES = 5): the twelve routed
+tiles under the top's own wiring on M2 to M7, the pass-through bus on M6
+across both rows. The routed, signed-off tile
 is drawn in `runs/tile-r3_route.png`.*
 
 The specification is `doc/specification.rst`, the ports and registers are in
@@ -21,14 +22,16 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Status
 
 `fre_tile` is signed off: `signoff run signoff/fre_tile.toml` ends SIGNOFF
-PASS on its routed database and GDS (run tile-r3). `fre_top` is routed to
-GDS with 0 router markers (run top-r3) but misses setup by 20.4 ps and hold
-by 24.2 ps on its extracted parasitics, and its sign-off run stops on the
-written netlist, so the macro is **not signed off**. Figures come from the
-runs named in the table. The tile's were made at commit `a479abd`, top-r3's
-at commit `6cd23fe` (whose clock tree names some nets like their cells,
-which the sign-off's netlist reader refuses; fixed after it), and top-p6's
-at `a321173`. `runs/index.rst` lists every run.
+PASS on its routed database and GDS (run tile-r3, and again with signoff
+1.6d in 1,099 s at four jobs, `runs/excerpts/tile-r3_signoff_1.6d.txt`).
+`fre_top` is routed to GDS with 0 router markers and 0 antenna violations
+(run top-r6), and its sign-off now reads the final netlist and its
+parasitics whole, but it misses setup by 73.7 ps and hold by 8.1 ps, 231
+pins break the slew limit, and crossings, the bench on the final netlist,
+structure and equivalence fail, so the macro is **not signed off**. Figures
+come from the runs named in the table. The tile's were made at commit
+`a479abd`, top-p6's at `a321173`, and top-r6's at `37bda63`.
+`runs/index.rst` lists every run.
 
 RTL freeze is declared at commit `9deb287`, the last change of `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -52,16 +55,16 @@ starting utilization (die 68.04 um square, 4,629.4 um2), and the top die is
 | tile Vt mix | RVT at least 35%, SLVT at most 25% | RVT 93.1%, LVT 4.1%, SLVT 2.8% of 18,535 cells; TT leakage 22.2 uW | tile-r3 (`make vt-mix`) |
 | tile clock | | mean arrival 164.5 ps SS, skew 49.9 ps, port registers 10.2 ps from the mean | tile-r3 (sign-off, `make clock-figures`) |
 | tile size | about 22,000 cells | 17,662 synthesised, 18,537 placed | tile-r3 |
-| top setup after placement (SS, ideal clocks) | WNS no worse than -50 ps | +8.6 ps with the top-p5 netlist; +31.3 ps with the monitor flattened | top-r3, top-p6 |
-| top hold after placement (FF, ideal clocks) | no miss | +3.2 ps; +3.6 ps | top-r3, top-p6 |
+| top setup after placement (SS, ideal clocks) | WNS no worse than -50 ps | +23.3 ps after repair (top-r6); +31.3 ps (top-p6) | top-r6, top-p6 |
+| top hold after placement (FF, ideal clocks) | no miss | +3.6 ps | top-p6 |
 | top die | derived from the tile side | 508.2 x 163.9 um, west strip 38 um | top-p5 |
-| top cells | 24,000 planned (synthesis at most 1.5 times) | 27,079 placed with clock, hold and repair buffers (top-r3, top-p5 netlist); 20,890 and 53 tie cells placed with the monitor flattened (top-p6) | top-r3, top-p6 |
-| top clock tree | balanced against the tiles' insertion delay | registers 383.7 to 418.9 ps at SS, tile pins -10.7 to +5.9 ps of target on placement estimates; extracted, the tile pins are 9.8 to 70.2 ps late and column registers 80 ps late | top-r3 |
-| top setup after routing (SS, 5% OCV) | no miss | -20.4 ps, TNS -500.0 ps (reset synchroniser to the output registers) | top-r3 |
-| top hold after routing | no miss | -24.2 ps func, -15.2 ps shift | top-r3 |
-| top routing, DRC | no marker | 0 router markers, 0 antenna violations; 263 pins over the 320 ps slew limit | top-r3 |
-| top IR drop, GDS | requirement 7 | GDS streamed with the tile's; IR drop not measured | top-r3 |
-| top sign-off | SIGNOFF PASS | not ended at landing; slack, electrical, clocks (port skew 75.3 ps) and parasitics fail, the netlist reader stops on nets named like cells; lock, size, design, bench, coverage, corners, placement, grid, macros, routing, exceptions, constrained, sdc and lvs pass | top-r3 |
+| top cells | 24,000 planned (synthesis at most 1.5 times) | 20,890 and 53 tie cells placed with the monitor flattened (top-p6), before the tree and hold buffers | top-p6 |
+| top clock tree | balanced against the tiles' insertion delay | registers' mean 359.9 ps at SS extracted; sign-off's clock checks pass, port-register skew within 50 ps | top-r6 |
+| top setup after routing (SS, 5% OCV) | no miss | -73.7 ps, TNS -136.9 ps, 5 bus endpoints | top-r6 |
+| top hold after routing | no miss | -8.1 ps at FF, one endpoint (scan_in[0]) in func and shift | top-r6 |
+| top routing, DRC | no marker | 0 router markers, 0 antenna violations; 231 pins over the 320 ps slew limit, all on the bus | top-r6 |
+| top IR drop, GDS | requirement 7 | GDS streamed with the tile's; IR drop not measured (sign-off's ir stops on the bench) | top-r6 |
+| top sign-off | SIGNOFF PASS | slack, electrical, crossings, gatesim, structure and equiv fail, power and ir stop on the bench's scan_out check; lock, size, design, bench, placement, parasitics, corners, grid, macros, routing, lvs, exceptions, clocks, constrained, coverage and sdc pass; the rest had not ended at landing | top-r6 |
 
 Closed:
 - the specification and interface, the review table (R1 to R12, and S1 to S3
@@ -88,27 +91,37 @@ Closed:
   and top floorplan checks (check-f1, check-f2), flat timing (check-t1), Vt
   mix and leakage (check-v1), clock figures (check-c1), IR feed points under
   the bumps written into the top's sign-off configuration (check-i1);
+- the top's core reset on a spine and trees of its own, and the tree
+  stage's nets named apart from their cells, so that the final netlist and
+  its parasitics are read whole (top-r6 sign-off: parasitics and clocks
+  pass);
 - CI: `.ci/run` from a clean checkout with an empty HOME passed in 23 min
   15 s at commit `e4161da` (see Test).
 
 Open:
-- The top's closure. Run top-r3 routed the top with the hand-built clock
-  spine and the rebuilt scan enable, but was balanced on placement
-  estimates: extracted, it misses setup by 20.4 ps (a chain of long-wire
-  buffers on the core reset to the west strip) and hold by 24.2 ps (column
-  registers 80 ps late), with 263 slew misses on the bus's second segments
-  and long-wire buffers. The next run balances the tree on global-route
-  estimates, gives the core reset a tree of its own, and repairs slew after
-  routing by an ECO stage.
-- The flattened monitor (top-p6) is merged but not yet routed; top-r3 used
-  top-p5's netlist. Synthesis now drops 33 monitor registers that are only
-  ever loaded with zero; the argument that they are read only after a load
-  is not proved.
-- No top sign-off has run to its end: on top-r3 the netlist reader stopped
-  on nets that had the names of their driving cells (fixed in the tree
-  stage, not rerun). The top's hand-off views, flat timing, the clock
-  figures, IR drop and the scan and four-state simulations have not run on
-  a final top netlist, and `make signoff` has not run end to end.
+- The top's closure (top-r6). The core reset now has a tree of its own,
+  and the tree's nets are extracted, which clears top-r3's reset miss, its
+  port-register skew and its parasitics failure. About a third of the
+  bus's 1,539 segments are still taken round the tiles through the strips
+  and the middle channel on M2 and M4 by the global router, although their
+  repeaters stand on fixed sites at one height clear of the M8 straps.
+  Those segments make the setup miss and all 231 slew misses. The cause in
+  the router is not found (probes in `runs/top-r6-bus-reset-route.rst`).
+- The top's sign-off configuration has no `[[crossing]]` entries (146
+  crossings unlisted), the top bench checks `scan_out` as 0, which the
+  stitched netlist does not hold, so the final-netlist simulations, power
+  and IR stop there, `htrans[0]` is unread and not allowed, and the tiles'
+  stitched `scan_in` pins are not declared as inserted. Each is a row in
+  `signoff/pending`.
+- The top's ECO stage (`make top-eco`, `flow/scripts/top_eco.tcl`) ran on
+  top-r6's routed database (22 cells added or resized, 363 nets routed
+  again) but had not ended when the chain to GDS was run, so it is not in
+  that chain. It cannot mend the bus, whose nets it leaves alone.
+- Synthesis drops 33 monitor registers that are only ever loaded with
+  zero; the argument that they are read only after a load is not proved.
+- The top's hand-off views, flat timing, the clock figures, IR drop and
+  the scan and four-state simulations have not run on a final top
+  netlist, and `make signoff` has not run end to end.
 - The Vt recovery has not been run; both levels are far above the RVT floor.
 - The tile's hold ECO stage stopped twice in detailed routing on DRT-1231
   (tile-r2) and is kept out of the chain to GDS (`make tile-eco`).
