@@ -498,8 +498,8 @@ $(TOP)/5_2_route.odb: $(call top_stage,$(TOP)/5_1_grt.odb,flow/scripts/detail_ro
 	$(call run_top_stage,flow/scripts/detail_route.tcl)
 
 # repair on the router's wires, timed on an extraction made in a session of its own
-# Its first run on the routed top had not ended when the chain to GDS was last run, so it
-# is not in that chain yet: make top-eco runs it on its own.
+# Its detailed route on top-r6 stopped on a pin without access (DRT-1231), as the tile's
+# did, so it is not in the chain to GDS: make top-eco runs it on its own.
 .PHONY: top-eco
 top-eco: $(TOP)/5_4_eco.odb
 

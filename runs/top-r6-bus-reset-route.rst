@@ -188,9 +188,13 @@ takes well under 100 ps::
 
 The ECO stage read top-r6's extraction (setup -73.7, hold -8.4), added or
 resized 22 cells for 11 slew misses off the bus, 5 setup endpoints and one
-hold endpoint, and routed 363 nets again. Its detailed route had not ended
-when this record was written, so it is kept out of the chain to GDS
-(``make top-eco``). A first run of the stage on top-r3's routed database
+hold endpoint, and routed 363 nets again. Its detailed route stopped
+after about half an hour::
+
+   [ERROR DRT-1231] Pin u_passthrough_west/g_group\[17\].data\[15\]$_DFF_P_/SI does not have access point
+
+so no ECO database was written, and the stage is kept out of the chain to
+GDS (``make top-eco``). The tile's ECO stopped the same way (tile-r2). A first run of the stage on top-r3's routed database
 reached its detailed route with 78 cells changed and 1,465 nets to route;
 it was stopped after 50 minutes at four threads.
 

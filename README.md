@@ -115,8 +115,10 @@ Open:
   `signoff/pending`.
 - The top's ECO stage (`make top-eco`, `flow/scripts/top_eco.tcl`) ran on
   top-r6's routed database (22 cells added or resized, 363 nets routed
-  again) but had not ended when the chain to GDS was run, so it is not in
-  that chain. It cannot mend the bus, whose nets it leaves alone.
+  again), and its detailed route stopped on DRT-1231, a pin without access
+  point (`u_passthrough_west/g_group[17].data[15]$_DFF_P_/SI`), as the
+  tile's did. It is kept out of the chain to GDS. It cannot mend the bus,
+  whose nets it leaves alone.
 - Synthesis drops 33 monitor registers that are only ever loaded with
   zero; the argument that they are read only after a load is not proved.
 - The top's hand-off views, flat timing, the clock figures, IR drop and
