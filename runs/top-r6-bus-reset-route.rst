@@ -242,9 +242,9 @@ The failures, each a row in ``signoff/pending``::
    fail unlisted/func: 146 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.release_n[1] (clk), u_control_fanout.acknowledge (clk) to u_registers.u_acknowledge_sync.firs
    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": htrans[0]
 
-The run had not ended when this record was written; the checks that are
-not listed above (among them drc and mutants) were still running, and
-their lines are not recorded here. The setup and slew misses come from the
+Later, ``PASS  mutants      3 of 3 items passed, 2646 s``. The run had not
+ended when this record was written: drc was still running, and its line
+is not recorded here. The setup and slew misses come from the
 bus's routes; the one hold miss is an input path that the ECO's hold
 repair takes up. The other failures concern the top's sign-off
 configuration and bench, which these checks reach now for the first time.

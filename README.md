@@ -64,7 +64,7 @@ starting utilization (die 68.04 um square, 4,629.4 um2), and the top die is
 | top hold after routing | no miss | -8.1 ps at FF, one endpoint (scan_in[0]) in func and shift | top-r6 |
 | top routing, DRC | no marker | 0 router markers, 0 antenna violations; 231 pins over the 320 ps slew limit, all on the bus | top-r6 |
 | top IR drop, GDS | requirement 7 | GDS streamed with the tile's; IR drop not measured (sign-off's ir stops on the bench) | top-r6 |
-| top sign-off | SIGNOFF PASS | slack, electrical, crossings, gatesim, structure and equiv fail, power and ir stop on the bench's scan_out check; lock, size, design, bench, placement, parasitics, corners, grid, macros, routing, lvs, exceptions, clocks, constrained, coverage and sdc pass; the rest had not ended at landing | top-r6 |
+| top sign-off | SIGNOFF PASS | slack, electrical, crossings, gatesim, structure, equiv and rtl fail, power and ir stop on the bench's scan_out check; lock, size, design, bench, placement, parasitics, corners, grid, macros, routing, lvs, exceptions, clocks, constrained, coverage, sdc and mutants pass; drc had not ended at landing | top-r6 |
 
 Closed:
 - the specification and interface, the review table (R1 to R12, and S1 to S3
@@ -95,8 +95,8 @@ Closed:
   stage's nets named apart from their cells, so that the final netlist and
   its parasitics are read whole (top-r6 sign-off: parasitics and clocks
   pass);
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 23 min
-  15 s at commit `e4161da` (see Test).
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 26 min
+  15 s at commit `8683559` (see Test).
 
 Open:
 - The top's closure (top-r6). The core reset now has a tree of its own,
