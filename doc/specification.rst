@@ -545,9 +545,12 @@ keeps one height from the west strip's repeater to the second bank, and the
 heights are spread evenly over the two tile rows in the order of the bits,
 so each segment crosses the tiles straight on M6. Heights under the M8
 straps are left out, because the stacks to the tiles' straps close M6 there,
-and each repeater is fixed on a legal site of the row at its height. A bit at the height of a
-strip or of the middle channel would be routed there on M2 or M4, at about
-twice the resistance. The tile
+and each repeater is fixed on a legal site of the row at its height. The
+global router still takes about a third of the segments round the tiles on M2
+or M4, at about twice the resistance, even when the bus is routed alone, so
+the flow replaces the global route of every segment that leaves a repeater by
+a guide on M6 along the driver's routing row, with a jog on M7 at the load's
+column where the two rows differ. The tile
 chain crosses the column channels on M4 and turns on M5 and M7 in the east
 strip.
 

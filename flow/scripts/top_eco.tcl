@@ -25,6 +25,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 # margins in percent of the slew limit and in ps
 set eco_slew_margin 5
 set eco_hold_margin 4
+set_dont_touch [get_nets bus_bank*_net*]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -43,7 +44,12 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+
+# The detailed route stopped on DRT-1231 at the scan input of a flip-flop beside a new cell
+# (top-r6), so new cells keep a site clear on each side.
+foreach inst $changed { dpl::set_padding_inst $inst 1 1 }
 detailed_placement -max_displacement [list $legal_reach $legal_reach]
+foreach inst $changed { dpl::set_padding_inst $inst 0 0 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED

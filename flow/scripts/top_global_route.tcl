@@ -1,5 +1,6 @@
 source flow/scripts/common.tcl
 source flow/scripts/top_fences.tcl
+source flow/scripts/top_bus_guides.tcl
 
 set ::clock_tree_built 1
 load_stage $build/4_1_cts.odb
@@ -48,6 +49,7 @@ detailed_placement -max_displacement [list $route_legal_reach $route_legal_reach
 global_route -end_incremental -congestion_report_file [report_file 5_1_grt_congestion_repair.rpt]
 check_placement -verbose
 connect_supplies
+guide_bus
 
 estimate_parasitics -global_routing
 report_clock_latency
