@@ -12,6 +12,8 @@ module fre_top_tb;
   localparam int PLAN_SIZE = 512;
   localparam int EDGE_SIZE = 32768;
   localparam int SLOTS = 4096;
+  localparam int PROBE_CYCLES = 576;
+  localparam int PROBE_LONGEST = PROBE_CYCLES - 64;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
@@ -167,6 +169,12 @@ module fre_top_tb;
   int worst_latency;
   bit previous_fld_valid;
 
+  // scan
+  int scan_seed;
+  bit probing;
+  int scan_out_edge;
+  logic [15:0] scan_out_first;
+
   // bus
   typedef struct {
     int kind;
@@ -316,6 +324,10 @@ module fre_top_tb;
     hwdata = 0;
     scan_en = 0;
     scan_in = 0;
+    scan_seed = 1;
+    probing = 0;
+    scan_out_edge = -1;
+    scan_out_first = 0;
     other_waiting = 0;
     edge_count = 0;
     hclk_count = 0;
@@ -512,7 +524,7 @@ module fre_top_tb;
   task automatic core_side();
     forever begin
       @(negedge clk);
-      core_cycle(edge_count);
+      if (!probing) core_cycle(edge_count);
     end
   endtask
 
@@ -524,7 +536,10 @@ module fre_top_tb;
         join_none
     if (now >= 4) check_field(now);
     if (now >= 6) check_passthrough(now);
-    if (now >= 1 && scan_out !== 16'h0) fail($sformatf("scan_out is %h, not 0", scan_out));
+    if (now >= 1 && scan_out !== 16'h0 && scan_out_edge < 0) begin
+      scan_out_edge = now;
+      scan_out_first = scan_out;
+    end
     record_term(now);
     figures(now);
     drive(now + 1);
@@ -546,6 +561,8 @@ module fre_top_tb;
     else word_valid = $urandom_range(0, 99) < (background ? 75 : 50);
     pt_in_valid = word_valid;
     pt_in_data = word;
+    // scan inputs must be ignored while scan_en is low
+    scan_in = 16'($random(scan_seed));
     pt_sent_valid[edge_number % 16] = word_valid;
     pt_sent_data[edge_number % 16] = word;
   endtask
@@ -787,6 +804,7 @@ module fre_top_tb;
     fabric_reset_left = 20;
     forever begin
       @(negedge hclk);
+      if (probing) continue;
 
       // the edge just passed
       if (!hresetn) begin
@@ -1958,8 +1976,75 @@ module fre_top_tb;
       if (worst_latency != LATENCY + 1) fail($sformatf("latency %0d cycles, expected %0d", worst_latency, LATENCY + 1));
       if (results_checked == 0) fail("no monitor result in the workload");
     end
+    scan_probe();
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // scan probe
+
+  // shift random bits in one clock's domain and look for a chain that returns them at scan_out a
+  // fixed number of cycles later, inverted or not. A chain longer than PROBE_LONGEST is not found.
+  task automatic probe_domain(input bit fabric, output int found_chain, output int found_length,
+                              output bit nonzero);
+    logic [15:0] sent [PROBE_CYCLES];
+    logic [15:0] seen [PROBE_CYCLES];
+    bit inverted;
+    bit same;
+    found_chain = -1;
+    found_length = 0;
+    nonzero = 0;
+    for (int cycle = 0; cycle < PROBE_CYCLES; cycle++) begin
+      if (fabric) @(negedge hclk);
+      else @(negedge clk);
+      seen[cycle] = scan_out;
+      if (scan_out !== 16'h0) nonzero = 1;
+      sent[cycle] = 16'($random(scan_seed));
+      scan_in = sent[cycle];
+    end
+    for (int chain = 0; chain < 16 && found_chain < 0; chain++)
+      for (int length = 1; length <= PROBE_LONGEST && found_chain < 0; length++) begin
+        inverted = seen[length][chain] ^ sent[0][chain];
+        same = 1;
+        for (int cycle = length; cycle < PROBE_CYCLES && same; cycle++)
+          same = (seen[cycle][chain] ^ inverted) == sent[cycle - length][chain];
+        if (same) begin
+          found_chain = chain;
+          found_length = length;
+        end
+      end
+  endtask
+
+  // the RTL and the synthesized netlist tie scan_out to 0, and the layout drives it from the
+  // chains. A run therefore ends with scan_en high, shifting in each domain. Where a chain
+  // shows, scan_out is left to the chains, otherwise it must have been 0 after every clk edge
+  // and while shifting. The functional checks stop first, because every flop of a stitched
+  // netlist shifts and every clock gate opens.
+  task automatic scan_probe();
+    int chain;
+    int length;
+    bit core_nonzero;
+    bit fabric_nonzero;
+    probing = 1;
+    @(negedge clk);
+    $display("FIGURE scan_probe_ns %0.3f", $realtime);
+    scan_en = 1;
+    // the clock gates' latches take the test enable while their clocks are low
+    repeat (4) @(negedge hclk);
+    probe_domain(0, chain, length, core_nonzero);
+    fabric_nonzero = 0;
+    if (chain >= 0) $display("scan chain %0d on clk returns its input after %0d shift cycles", chain, length);
+    else begin
+      probe_domain(1, chain, length, fabric_nonzero);
+      if (chain >= 0) $display("scan chain %0d on hclk returns its input after %0d shift cycles", chain, length);
+    end
+    scan_en = 0;
+    if (chain < 0) begin
+      if (scan_out_edge >= 0)
+        fail($sformatf("scan_out is %h, not 0, after clk edge %0d, and no scan chain shifts", scan_out_first, scan_out_edge));
+      if (core_nonzero || fabric_nonzero) fail("scan_out is not 0 while shifting, and no scan chain returns its input");
+      $display("no scan chain found, scan_out was 0 after every clk edge and while shifting");
+    end
   endtask
 
   initial begin
