@@ -42,11 +42,13 @@ if {[llength $spef_warnings]} {
   foreach line [lrange $spef_warnings 0 4] { puts "      $line" }
 }
 
-# A port that drives nothing has no parasitics to read and is not counted.
+# A port or pin that drives nothing has no parasitics to read and is not counted. The clock
+# tree's dummy loads (clkload*) are such cells, 2,572 of them in the routed top.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set unannotated 0
+set idle 0
 set partial 0
 set section ""
 foreach line [split $annotation \n] {
@@ -56,9 +58,18 @@ foreach line [split $annotation \n] {
   if {$name eq "" || $section ne "full"} continue
   set port [get_ports -quiet $name]
   if {[llength $port] && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+      incr idle
+      continue
+    }
+  }
   incr unannotated
   if {$unannotated <= 5} { puts "      unannotated: $name" }
 }
+if {$idle} { puts "      $idle drivers of no load, not counted" }
 if {$unannotated} { fail "$unannotated drivers without parasitics" }
 if {$partial} { fail "$partial drivers with partial parasitics" }
 
