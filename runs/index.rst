@@ -320,3 +320,23 @@ deck.
      - 0 router markers, 0 antenna
      - registers' mean clock 359.9 ps at SS, 231 slew misses on the bus
      - top-r6-bus-reset-route.rst
+   * - top-r7
+     - as top-r6, every bank segment of the bus on guides of its own (M6 along the driver's row, jogs on M7)
+     - GDS, extracted timing, sign-off
+     - +32.8 (sign-off: setup met)
+     - 0
+     - -8.4
+     - 0
+     - 0 router markers, 0 antenna
+     - 19 slew misses off the bus (column 0 configuration nets); IR drop 3.46% VDD, 2.43% VSS
+     - top-r7-bus-guides.rst
+   * - top-r8
+     - as top-r7, M8 straps at 12.5 um (IR drop)
+     - detailed route, killed for memory in its third iteration
+     - +15.9 (global route)
+     - 0
+     - +4.4 (global route)
+     - 0
+     - 1,044 router markers after two iterations
+     - not measured
+     - top-r7-bus-guides.rst

@@ -9,11 +9,11 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-r6_route.png" width="640" alt="fre_top after detailed routing, run top-r6">
+<img src="runs/top-r7_route.png" width="640" alt="fre_top after detailed routing, run top-r7">
 
-*fre_top after detailed routing (run top-r6, LANES = 5): the twelve routed
-tiles under the top's own wiring on M2 to M7, the pass-through bus on M6
-across both rows. The routed, signed-off tile
+*fre_top after detailed routing (run top-r7, LANES = 5): the twelve routed
+tiles under the top's own wiring on M2 to M7, the pass-through bus straight
+on M6 across both rows between the M8 straps. The routed, signed-off tile
 is drawn in `runs/tile-r3_route.png`.*
 
 The specification is `doc/specification.rst`, the ports and registers are in
@@ -25,12 +25,14 @@ The specification is `doc/specification.rst`, the ports and registers are in
 PASS on its routed database and GDS (run tile-r3, and again with signoff
 1.6d in 1,099 s at four jobs, `runs/excerpts/tile-r3_signoff_1.6d.txt`).
 `fre_top` is routed to GDS with 0 router markers and 0 antenna violations
-(run top-r6), and its sign-off now reads the final netlist and its
-parasitics whole, but it misses setup by 73.7 ps and hold by 8.1 ps, 231
-pins break the slew limit, and crossings, the bench on the final netlist,
-structure and equivalence fail, so the macro is **not signed off**. Figures
-come from the runs named in the table. The tile's were made at commit
-`a479abd`, top-p6's at `a321173`, and top-r6's at `37bda63`.
+(run top-r7), and its sign-off passes 24 checks, setup among them, but
+misses hold by 8.4 ps on one endpoint, 19 pins break the slew limit, the
+static IR drop is 3.46% on VDD against the top grid's 2.3%, and the deck
+finds 385 markers on the grid's stacks from M5 to M8, so the macro is
+**not signed off**. Figures come from the runs named in the table. The
+tile's were made at commit `a479abd`, top-p6's at `a321173`, top-r6's at
+`37bda63`, and top-r7's with the flow of `61cdc31` and the sign-off
+configuration of `b28699d`.
 `runs/index.rst` lists every run.
 
 RTL freeze is declared at commit `9deb287`, the last change of `rtl/`.
@@ -59,12 +61,12 @@ starting utilization (die 68.04 um square, 4,629.4 um2), and the top die is
 | top hold after placement (FF, ideal clocks) | no miss | +3.6 ps | top-p6 |
 | top die | derived from the tile side | 508.2 x 163.9 um, west strip 38 um | top-p5 |
 | top cells | 24,000 planned (synthesis at most 1.5 times) | 20,890 and 53 tie cells placed with the monitor flattened (top-p6), before the tree and hold buffers | top-p6 |
-| top clock tree | balanced against the tiles' insertion delay | registers' mean 359.9 ps at SS extracted; sign-off's clock checks pass, port-register skew within 50 ps | top-r6 |
-| top setup after routing (SS, 5% OCV) | no miss | -73.7 ps, TNS -136.9 ps, 5 bus endpoints | top-r6 |
-| top hold after routing | no miss | -8.1 ps at FF, one endpoint (scan_in[0]) in func and shift | top-r6 |
-| top routing, DRC | no marker | 0 router markers, 0 antenna violations; 231 pins over the 320 ps slew limit, all on the bus | top-r6 |
-| top IR drop, GDS | requirement 7 | GDS streamed with the tile's; IR drop not measured (sign-off's ir stops on the bench) | top-r6 |
-| top sign-off | SIGNOFF PASS | slack, electrical, crossings, gatesim, structure, equiv and rtl fail, power and ir stop on the bench's scan_out check; lock, size, design, bench, placement, parasitics, corners, grid, macros, routing, lvs, exceptions, clocks, constrained, coverage, sdc and mutants pass; drc had not ended at landing | top-r6 |
+| top clock tree | balanced against the tiles' insertion delay | registers' mean 359.9 ps at SS extracted (top-r6); sign-off's clock checks pass; port registers up to 31.8 ps from the mean at SS, over the plan's 30 ps (`make clock-figures`) | top-r6, top-r7 |
+| top setup after routing (SS, 5% OCV) | no miss | met in every mode and corner (final report +32.8 ps in func); top-r6 missed by 73.7 ps | top-r7 |
+| top hold after routing | no miss | -8.4 ps at FF, one endpoint (scan_in[0]) in func and shift | top-r7 |
+| top routing, DRC | no marker | 0 router markers, 0 antenna violations; deck: 300 M6.W.2 and 85 V7.M7.EN.1 markers on the grid's stacks (174 of 867 windows); 19 pins over the 320 ps slew limit, none on the bus | top-r7 |
+| top IR drop, GDS | 2.3% in the top grid | 3.46% VDD, 2.43% VSS (18.8 mW); GDS streamed with the tile's | top-r7 |
+| top sign-off | SIGNOFF PASS | 24 checks pass, setup, crossings, equiv, rtl, structure, bench, gatesim, power, lvs and mutants among them; slack (hold), electrical, ir, drc, levels and record fail | top-r7 |
 
 Closed:
 - the specification and interface, the review table (R1 to R12, and S1 to S3
@@ -95,34 +97,51 @@ Closed:
   stage's nets named apart from their cells, so that the final netlist and
   its parasitics are read whole (top-r6 sign-off: parasitics and clocks
   pass);
+- the pass-through bus: every segment from a repeater is guided straight on
+  M6 along its driver's row, which clears top-r6's 73.7 ps setup miss and
+  all 231 slew misses on the bus (top-r7, record
+  `runs/top-r7-bus-guides.rst`);
+- the top's sign-off configuration and bench: `[[crossing]]` entries for
+  every crossing (crossings pass), `htrans[0]` allowed as unread, the
+  tiles' rewired scan inputs held at 0 (equiv and rtl pass), and a bench
+  that judges `scan_out` by what drives it, with a scan probe at the end of
+  every run (bench, gatesim and power pass on the final netlist, mutants 3
+  of 3);
+- the top's hand-off views: LEF and Liberty at SS, TT and FF written by
+  `make top-views` from top-r7's final database;
+- flat timing and the clock figures run on a final top (top-r7), with their
+  misses listed under Open;
 - CI: `.ci/run` from a clean checkout with an empty HOME passed in 26 min
   15 s at commit `8683559` (see Test).
 
 Open:
-- The top's closure (top-r6). The core reset now has a tree of its own,
-  and the tree's nets are extracted, which clears top-r3's reset miss, its
-  port-register skew and its parasitics failure. About a third of the
-  bus's 1,539 segments are still taken round the tiles through the strips
-  and the middle channel on M2 and M4 by the global router, although their
-  repeaters stand on fixed sites at one height clear of the M8 straps.
-  Those segments make the setup miss and all 231 slew misses. The cause in
-  the router is not found (probes in `runs/top-r6-bus-reset-route.rst`).
-- The top's sign-off configuration has no `[[crossing]]` entries (146
-  crossings unlisted), the top bench checks `scan_out` as 0, which the
-  stitched netlist does not hold, so the final-netlist simulations, power
-  and IR stop there, `htrans[0]` is unread and not allowed, and the tiles'
-  stitched `scan_in` pins are not declared as inserted. Each is a row in
-  `signoff/pending`.
-- The top's ECO stage (`make top-eco`, `flow/scripts/top_eco.tcl`) ran on
-  top-r6's routed database (22 cells added or resized, 363 nets routed
-  again), and its detailed route stopped on DRT-1231, a pin without access
-  point (`u_passthrough_west/g_group[17].data[15]$_DFF_P_/SI`), as the
-  tile's did. It is kept out of the chain to GDS. It cannot mend the bus,
-  whose nets it leaves alone.
+- The top's closure (top-r7). Hold misses by 8.4 ps on one endpoint, the
+  path from `scan_in[0]` to a stage 1 flop's scan input, and 19 pins of the
+  configuration fan-out's nets to column 0 break the slew limit by up to
+  38 ps. Both are ECO-sized, but the ECO stage (`make top-eco`) stops in
+  its detailed route on DRT-1231 at a flop's scan input, on top-r6 and
+  again on top-r7 with new cells padded; the cause is not found, and the
+  stage is kept out of the chain to GDS.
+- Static IR drop: 3.46% on VDD and 2.43% on VSS against the top grid's
+  2.3% (top-r7), worst in the west strip. A grid probe puts the cause in
+  the M8 straps at 25 um and the M5 runs between them; M8 at 12.5 um cut
+  the drop to 41% there. top-r8, with that grid, was killed for memory in
+  its detailed route, so the change is not in the flow.
+- DRC: 300 M6.W.2 and 85 V7.M7.EN.1 markers on the grid's stacks from M5
+  to M8, whose M6 landings are as tall as the 1.6 um M8 straps (top-r7,
+  174 of 867 windows). The stacks need narrower landings or via arrays of
+  fewer rows.
+- Sign-off levels and record: top-r7's run found no sign-off run of the
+  tile in its build (the tile's run was started again on the same GDS),
+  and it was not started with `--record`, so `runs/signoff.csv` has no
+  row for the top.
+- Flat timing of top-r7 misses hold by 13.0 ps on the `scan_in[0]`
+  endpoint and by 4.4 ps on a path from a tile into
+  `u_control_fanout/tile_shift[35]`; the clock figures put port registers
+  31.8 ps from the mean at SS, over the plan's 30 ps.
 - Synthesis drops 33 monitor registers that are only ever loaded with
   zero; the argument that they are read only after a load is not proved.
-- The top's hand-off views, flat timing, the clock figures, IR drop and
-  the scan and four-state simulations have not run on a final top
+- The scan and four-state simulations have not run on a final top
   netlist, and `make signoff` has not run end to end.
 - The Vt recovery has not been run; both levels are far above the RVT floor.
 - The tile's hold ECO stage stopped twice in detailed routing on DRT-1231
@@ -147,7 +166,19 @@ Known weaknesses:
   different date from the slow one, and OpenSTA warns (STA-1111) of arcs of
   XOR, XNOR and half-adder cells that differ between the two.
 - The tile's LEF leaves its bottom 1.06 um open on M1 to M5, and nothing
-  checks the top's wires against the tile's there (top-r1).
+  checks the top's wires against the tile's there (top-r1). The global
+  router used that edge for bus segments (top-r7 probes).
+- The global route stage's repairs and reports still read the global
+  router's own routes of the bus, not its guides, so their bus figures are
+  pessimistic.
+- The top bench sees only the `hclk` scan chain end to end in its scan
+  probe, because the tiles run as RTL in the final-netlist simulations;
+  equiv and rtl compare the tiles' rewired scan inputs only at 0.
+- `gated_by` of a qualified crossing was not seen to matter to the
+  crossings check: runs with the names swapped, missing or wrong passed.
+- The two reset levels that cross between the clocks are listed under the
+  `reset` scheme, while the specification's table of crossings calls them
+  synchronisers.
 
 ## Tools
 
