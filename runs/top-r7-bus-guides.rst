@@ -189,8 +189,9 @@ mutants (3 of 3, 4,478 s), lvs, routing, clocks and parasitics. It fails:
   stacks. Rules that stock blocks break too (63,410 markers in 18 rules)
   are not judged;
 - levels: the build held no sign-off run of the tile (its folder was left
-  out when the build was copied from top-r6's); the tile's own run was
-  started again on the same GDS;
+  out when the build was copied from top-r6's). The tile's own run on the
+  same GDS then ended SIGNOFF PASS again (28 checks, 1,222 s at four jobs),
+  and ``--only levels`` on top-r7 passed after it;
 - record: no row for fre_top in ``runs/signoff.csv``, because the run was
   started without ``--record``.
 
@@ -204,8 +205,14 @@ the same pin::
 
    [ERROR DRT-1231] Pin u_passthrough_west/g_group\[17\].data\[15\]$_DFF_P_/SI does not have access point
 
-The padding did not help, and the cause is not found. The stage stays out
-of the chain to GDS.
+The padding did not help. A scratch session that repeated the stage up to
+its detailed route shows that the flop stands 63 um or more from every
+changed cell (the nearest is a hold buffer at 16.6, 36.7 um), keeps its
+placement, and that all its nets keep their wires. The router thus loses
+the access to a pin that nothing near it changed, most likely because its
+pin access is computed again with the routed wires of the neighbouring
+nets in place. That is not proved, and the stage stays out of the chain to
+GDS.
 
 Own checks on top-r7
 --------------------

@@ -66,7 +66,7 @@ starting utilization (die 68.04 um square, 4,629.4 um2), and the top die is
 | top hold after routing | no miss | -8.4 ps at FF, one endpoint (scan_in[0]) in func and shift | top-r7 |
 | top routing, DRC | no marker | 0 router markers, 0 antenna violations; deck: 300 M6.W.2 and 85 V7.M7.EN.1 markers on the grid's stacks (174 of 867 windows); 19 pins over the 320 ps slew limit, none on the bus | top-r7 |
 | top IR drop, GDS | 2.3% in the top grid | 3.46% VDD, 2.43% VSS (18.8 mW); GDS streamed with the tile's | top-r7 |
-| top sign-off | SIGNOFF PASS | 24 checks pass, setup, crossings, equiv, rtl, structure, bench, gatesim, power, lvs and mutants among them; slack (hold), electrical, ir, drc, levels and record fail | top-r7 |
+| top sign-off | SIGNOFF PASS | 24 checks pass, setup, crossings, equiv, rtl, structure, bench, gatesim, power, lvs and mutants among them; slack (hold), electrical, ir, drc, levels and record fail; levels passes once the tile's run is in the build | top-r7 |
 
 Closed:
 - the specification and interface, the review table (R1 to R12, and S1 to S3
@@ -131,10 +131,10 @@ Open:
   to M8, whose M6 landings are as tall as the 1.6 um M8 straps (top-r7,
   174 of 867 windows). The stacks need narrower landings or via arrays of
   fewer rows.
-- Sign-off levels and record: top-r7's run found no sign-off run of the
-  tile in its build (the tile's run was started again on the same GDS),
-  and it was not started with `--record`, so `runs/signoff.csv` has no
-  row for the top.
+- Sign-off record: top-r7's run was not started with `--record`, so
+  `runs/signoff.csv` has no row for the top. Its levels check failed only
+  because the build held no run of the tile; the tile's run on the same
+  GDS ended SIGNOFF PASS again, and `--only levels` then passed.
 - Flat timing of top-r7 misses hold by 13.0 ps on the `scan_in[0]`
   endpoint and by 4.4 ps on a path from a tile into
   `u_control_fanout/tile_shift[35]`; the clock figures put port registers
