@@ -230,5 +230,13 @@ Own checks on top-r7
 - ``make top-views`` wrote the top's LEF and its Liberty at SS, TT and FF
   from top-r7's final database, one corner a session.
 
-Not run on top-r7: the scan shift and four-state simulations of the final
-netlist, the Vt mix, and ``make signoff`` end to end.
+- ``make xcheck XCHECK_STAGE=6_final``: the four-state simulation of
+  top-r7's final netlist with the final tile's in all twelve places passed
+  (``XCHECK PASS: 600 clk cycles with every control output known``).
+
+- ``make scan-top SCAN_STAGE=6_final``: the flush pattern shifted through
+  all 16 chains of top-r7's final netlist with the final tile's
+  (``SCAN PASS: 16 chains shifted 2815 cycles``, 0 bits wrong, in about
+  30 minutes).
+
+Not run on top-r7: the Vt mix and ``make signoff`` end to end.

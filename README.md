@@ -110,9 +110,11 @@ Closed:
 - the top's hand-off views: LEF and Liberty at SS, TT and FF written by
   `make top-views` from top-r7's final database;
 - flat timing and the clock figures run on a final top (top-r7), with their
-  misses listed under Open;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 26 min
-  15 s at commit `8683559` (see Test).
+  misses listed under Open; the scan flush through all 16 chains and the
+  four-state simulation pass on top-r7's final netlist;
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 24 min
+  42 s at commit `6172807` (see Test); the commits after it change only
+  records and this file.
 
 Open:
 - The top's closure (top-r7). Hold misses by 8.4 ps on one endpoint, the
@@ -141,8 +143,7 @@ Open:
   31.8 ps from the mean at SS, over the plan's 30 ps.
 - Synthesis drops 33 monitor registers that are only ever loaded with
   zero; the argument that they are read only after a load is not proved.
-- The scan and four-state simulations have not run on a final top
-  netlist, and `make signoff` has not run end to end.
+- `make signoff` has not run end to end.
 - The Vt recovery has not been run; both levels are far above the RVT floor.
 - The tile's hold ECO stage stopped twice in detailed routing on DRT-1231
   (tile-r2) and is kept out of the chain to GDS (`make tile-eco`).
