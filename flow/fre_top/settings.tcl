@@ -39,6 +39,10 @@ set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 25.0
 set mesh_offset 5.0
+
+# The top grid's static drop sat in the M8 straps and the M5 runs between them (3.5% on VDD
+# at top-r6 against 2.3%), so M8 comes at half the M9 pitch.
+set m8_pitch 12.5
 set via_pitch_m6_m7 0.078
 set via_pitch_m8_m9 0.114
 set m8_resistance 8.4e-3
