@@ -565,6 +565,14 @@ grid, because the two drops add. The chip feeds the macro from bumps on a
 50 um pitch per rail, each landing on the M9 straps under a 16 um pad, and
 the IR analysis uses those points as sources.
 
+The M8 and M9 straps are 1.6 um wide, each rail's pair 3.2 um apart. M9
+runs at a 25 um pitch and M8 at 12.5 um. ASAP7's M8 and M9 have the sheet
+resistance of the lower layers (about 0.4 ohm per square), so the top
+grid's drop sits in the M8 straps and in the M5 runs between two of them,
+and the strips, which carry the monitor and the pass-through stages,
+draw the most current per area. With M8 at the M9 pitch the drop read 3.5%
+on VDD in the west strip (top-r6).
+
 Timing targets
 --------------
 
