@@ -573,6 +573,12 @@ and the strips, which carry the monitor and the pass-through stages,
 draw the most current per area. With M8 at the M9 pitch the drop read 3.5%
 on VDD in the west strip (top-r6).
 
+A stack from an M5 strap to an M8 strap has at most eight rows of cuts at a
+78 nm pitch, so its M6 landing is 600 nm tall, within the 640 nm that M6
+allows across its direction. Where the V7 array of a stack has more rows
+than the V6 array below it, the M7 landing is extended to 11 nm beyond the
+outer V7 cuts, the deck's enclosure.
+
 Timing targets
 --------------
 

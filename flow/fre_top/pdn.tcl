@@ -26,14 +26,58 @@ add_pdn_connect -grid core -layers [list M2 $strap_layer]
 
 # The stacks from M5 to M8 land on M6 and M7. Vias at the stock pitch break the V6 spacing
 # rule, and those between M8 and M9 the GDS wires check, so both get a wider cut pitch.
-add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch $via_pitch_m6_m7
+# A stack as tall as the M8 strap leaves an M6 landing over the 640 nm that M6 allows across
+# its direction and the end cuts of V7 without enclosure (top-r7), so a stack has fewer rows.
+add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch $via_pitch_m6_m7 \
+  -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_pitch_m8_m9
 
 # tiles, by their M5 straps
 define_pdn_grid -name tiles -macro -cells $tile_master -halo [list $tile_halo $tile_halo] \
   -grid_over_boundary
-add_pdn_connect -grid tiles -layers [list $strap_layer M8] -cut_pitch $via_pitch_m6_m7
+add_pdn_connect -grid tiles -layers [list $strap_layer M8] -cut_pitch $via_pitch_m6_m7 \
+  -max_rows $stack_rows
 
 pdngen
+
+# V7 end cuts
+# Where a V7 array has more rows than the V6 array below it, pdngen's M7 landing ends flush
+# with the outer V7 cuts, short of the 11 nm enclosure that the deck wants (top-r7,
+# V7.M7.EN.1). Each such landing gets an M7 piece of its own width over the cuts and the
+# enclosure.
+set block [ord::get_db_block]
+set enclosure [expr {round($v7_m7_enclosure * [$block getDbUnitsPerMicron])}]
+set m7 [[ord::get_db_tech] findLayer M7]
+set landings 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M7"} continue
+      set via_x {}
+      set via_y {}
+      set cut_y {}
+      foreach box [$via getBoxes] {
+        lappend via_x [$box xMin]
+        lappend via_y [$box yMin]
+        set layer [$box getTechLayer]
+        if {[$layer getName] eq "M7"} { set metal [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        if {[$layer getType] eq "CUT"} { lappend cut_y [$box yMin] [$box yMax] }
+      }
+      set x [expr {[$sbox xMin] - [tcl::mathfunc::min {*}$via_x]}]
+      set y [expr {[$sbox yMin] - [tcl::mathfunc::min {*}$via_y]}]
+      lassign $metal metal_x1 metal_y1 metal_x2 metal_y2
+      set low [expr {min($metal_y1, [tcl::mathfunc::min {*}$cut_y] - $enclosure)}]
+      set high [expr {max($metal_y2, [tcl::mathfunc::max {*}$cut_y] + $enclosure)}]
+      if {$low < $metal_y1 || $high > $metal_y2} {
+        odb::dbSBox_create $swire $m7 [expr {$x + $metal_x1}] [expr {$y + $low}] \
+          [expr {$x + $metal_x2}] [expr {$y + $high}] STRIPE
+        incr landings
+      }
+    }
+  }
+}
+puts "$landings M7 landings extended over their V7 end cuts"
 
 save_stage 2_3_pdn

@@ -45,6 +45,8 @@ set mesh_offset 5.0
 set m8_pitch 12.5
 set via_pitch_m6_m7 0.078
 set via_pitch_m8_m9 0.114
+set stack_rows 8
+set v7_m7_enclosure 0.011
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
@@ -110,6 +112,11 @@ set tile_report build/fre_tile/reports/6_final_func.rpt
 set tree_level_delay 30
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set hold_margin 6
+
+# hold margins of the boundary paths, in ps: the inputs' early delay, and the hold uncertainty
+# of the registers behind a tile, 8 ps of the constraints and 10 more
+set port_hold_extra 15
+set tile_hold_uncertainty 18
 
 # global route, and the share of failing endpoints that setup repair takes on there
 set congestion_iterations 30
