@@ -1,5 +1,6 @@
 source flow/scripts/common.tcl
 source flow/scripts/top_fences.tcl
+source flow/scripts/top_hold.tcl
 
 load_stage $build/3_4_place.odb
 routing_layers
@@ -485,6 +486,7 @@ report_tns -min
 # setup, then hold, at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 join_fences
+hold_margins
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 join_fences
 

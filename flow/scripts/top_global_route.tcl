@@ -1,6 +1,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/top_fences.tcl
 source flow/scripts/top_bus_guides.tcl
+source flow/scripts/top_hold.tcl
 
 set ::clock_tree_built 1
 load_stage $build/4_1_cts.odb
@@ -39,6 +40,7 @@ puts "[llength $bus_nets] bus segments kept out of repair"
 # the worst paths only.
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns
+hold_margins
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 join_fences
