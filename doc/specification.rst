@@ -610,6 +610,14 @@ hold also at FF.
    * - static IR drop
      - 0.7% in a tile, 2.3% in the top grid
 
+The top repairs hold with more margin at its boundary than the targets
+give. The data inputs' minimum input delays are taken 15 ps earlier,
+because hold on an input path was read up to 21 ps worse once extracted
+than on the global routes, and the registers behind a tile's outputs get
+18 ps of hold uncertainty in place of 8 ps, because flat timing reads those
+paths about 10 ps worse than the tile's timing view does. Sign-off and the
+hand-off views use the targets alone.
+
 Vt plan
 -------
 
