@@ -14,6 +14,12 @@ routing_layers
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0
 set_wire_rc -clock -layer $clock_wire_layer
+
+# A top net over a tile runs on M7 between the bus on M6 and the M8 straps, where extraction
+# read 0.26 fF/um (top-r9: 21.7 fF on working_shift[38], 78 um of it on M7, an INVx1 net 35 ps over
+# the slew limit) against the platform's 0.147, so repair here takes the extracted figure.
+set_layer_rc -layer M7 -capacitance 0.26
+
 set block [ord::get_db_block]
 
 # global route
