@@ -340,3 +340,23 @@ deck.
      - 1,044 router markers after two iterations
      - not measured
      - top-r7-bus-guides.rst
+   * - top-r9
+     - as top-r8, stacks of eight cut rows with extended M7 landings, hold margins on the boundary paths
+     - GDS, extracted timing, sign-off, own checks
+     - +39.2 (sign-off +39.2)
+     - 0
+     - +1.6 (sign-off +2.1)
+     - 0
+     - 0 router markers, 0 antenna; deck: none of top-r7's grid-stack markers
+     - cells 3,412.9 um2; 15 slew misses; IR drop 4.09% VDD, 4.42% VSS with the tiles' power counted
+     - top-r9-grid-hold.rst
+   * - top-r10
+     - as top-r9, global route repair with M7 at 0.26 fF/um
+     - GDS, extracted timing, sign-off, own checks
+     - +39.0 (sign-off +39.0)
+     - 0
+     - +1.4 (sign-off +4.7)
+     - 0
+     - 0 router markers, 0 antenna; deck clean
+     - cells 3,420.1 um2; 6 slew misses; IR drop as top-r9; sign-off OPEN (ir, electrical)
+     - top-r9-grid-hold.rst

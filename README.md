@@ -9,9 +9,9 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-r7_route.png" width="640" alt="fre_top after detailed routing, run top-r7">
+<img src="runs/top-r10_route.png" width="640" alt="fre_top after detailed routing, run top-r10">
 
-*fre_top after detailed routing (run top-r7, LANES = 5): the twelve routed
+*fre_top after detailed routing (run top-r10, LANES = 5): the twelve routed
 tiles under the top's own wiring on M2 to M7, the pass-through bus straight
 on M6 across both rows between the M8 straps. The routed, signed-off tile
 is drawn in `runs/tile-r3_route.png`.*
@@ -25,14 +25,17 @@ The specification is `doc/specification.rst`, the ports and registers are in
 PASS on its routed database and GDS (run tile-r3, and again with signoff
 1.6d in 1,099 s at four jobs, `runs/excerpts/tile-r3_signoff_1.6d.txt`).
 `fre_top` is routed to GDS with 0 router markers and 0 antenna violations
-(run top-r7), and its sign-off passes 24 checks, setup among them, but
-misses hold by 8.4 ps on one endpoint, 19 pins break the slew limit, the
-static IR drop is 3.46% on VDD against the top grid's 2.3%, and the deck
-finds 385 markers on the grid's stacks from M5 to M8, so the macro is
-**not signed off**. Figures come from the runs named in the table. The
-tile's were made at commit `a479abd`, top-p6's at `a321173`, top-r6's at
-`37bda63`, and top-r7's with the flow of `61cdc31` and the sign-off
-configuration of `b28699d`.
+(runs top-r9 and top-r10). Its sign-off meets setup and hold in every mode
+and corner, and the deck finds none of the markers that the grid's stacks
+had on top-r7, but the static IR drop is 4.09% on VDD and 4.42% on VSS
+against the top grid's 2.3% now that the tiles' own power is counted, and
+6 pins break the slew limit: its last run ends SIGNOFF OPEN (top-r10), and
+the macro is **not signed off**. Flat timing across the hierarchy is clean. Figures come
+from the runs named in the table. The tile's were made at commit
+`a479abd`, top-p6's at `a321173`, top-r6's at `37bda63`, top-r7's with the
+flow of `61cdc31` and the sign-off configuration of `b28699d`, top-r9's
+with the flow of `80c71a5`, and top-r10's with the flow of `a973bb3` and
+the configuration of `0ac51a1`.
 `runs/index.rst` lists every run.
 
 RTL freeze is declared at commit `9deb287`, the last change of `rtl/`.
@@ -61,12 +64,14 @@ starting utilization (die 68.04 um square, 4,629.4 um2), and the top die is
 | top hold after placement (FF, ideal clocks) | no miss | +3.6 ps | top-p6 |
 | top die | derived from the tile side | 508.2 x 163.9 um, west strip 38 um | top-p5 |
 | top cells | 24,000 planned (synthesis at most 1.5 times) | 20,890 and 53 tie cells placed with the monitor flattened (top-p6), before the tree and hold buffers | top-p6 |
-| top clock tree | balanced against the tiles' insertion delay | registers' mean 359.9 ps at SS extracted (top-r6); sign-off's clock checks pass; port registers up to 31.8 ps from the mean at SS, over the plan's 30 ps (`make clock-figures`) | top-r6, top-r7 |
-| top setup after routing (SS, 5% OCV) | no miss | met in every mode and corner (final report +32.8 ps in func); top-r6 missed by 73.7 ps | top-r7 |
-| top hold after routing | no miss | -8.4 ps at FF, one endpoint (scan_in[0]) in func and shift | top-r7 |
-| top routing, DRC | no marker | 0 router markers, 0 antenna violations; deck: 300 M6.W.2 and 85 V7.M7.EN.1 markers on the grid's stacks (174 of 867 windows); 19 pins over the 320 ps slew limit, none on the bus | top-r7 |
-| top IR drop, GDS | 2.3% in the top grid | 3.46% VDD, 2.43% VSS (18.8 mW); GDS streamed with the tile's | top-r7 |
-| top sign-off | SIGNOFF PASS | 24 checks pass, setup, crossings, equiv, rtl, structure, bench, gatesim, power, lvs and mutants among them; slack (hold), electrical, ir, drc, levels and record fail; levels passes once the tile's run is in the build | top-r7 |
+| top clock tree | balanced against the tiles' insertion delay | registers' mean 359.3 ps at SS extracted; sign-off's clock checks pass; port registers up to 27.8 ps from the mean at SS, within the plan's 30 ps (`make clock-figures`) | top-r10 |
+| top setup after routing (SS, 5% OCV) | no miss | met in every mode and corner (sign-off +39.0 ps); top-r6 missed by 73.7 ps | top-r10 |
+| top hold after routing | no miss | met in every mode and corner (sign-off +4.7 ps); top-r7 missed by 8.4 ps | top-r10 |
+| flat timing across the hierarchy | no miss | setup +39.0 ps func, hold +3.46 ps func and +2.35 ps shift at FF (`make flat-timing`); top-r7 missed hold by 13.4 ps | top-r10 |
+| top routing, DRC | no marker | 0 router markers, 0 antenna violations; the deck's only markers are of the rules that stock blocks break too (174 of 867 windows); 6 pins over the 320 ps slew limit on the column 0 configuration nets, up to 344 ps | top-r10 |
+| top IR drop, GDS | 2.3% in the top grid | 4.09% VDD, 4.42% VSS at 188 mW, the tiles at 14.02 mW each (top-r7 read 3.46% with the tiles at none); GDS streamed with the tile's | top-r9, top-r10 |
+| top Vt mix | RVT at least 35%, SLVT at most 25% | RVT 87.4%, LVT 6.2%, SLVT 6.4% of 24,933 cells; TT leakage 43.0 uW (`make vt-mix`) | top-r10 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, setup, hold, drc, lvs, routing, crossings, equiv, bench, gatesim, power, mutants, coverage and levels among them; ir and electrical (slew) open (3,348 s at six jobs, `runs/excerpts/top-r10_signoff.txt`) | top-r10 |
 
 Closed:
 - the specification and interface, the review table (R1 to R12, and S1 to S3
@@ -108,39 +113,40 @@ Closed:
   every run (bench, gatesim and power pass on the final netlist, mutants 3
   of 3);
 - the top's hand-off views: LEF and Liberty at SS, TT and FF written by
-  `make top-views` from top-r7's final database;
-- flat timing and the clock figures run on a final top (top-r7), with their
-  misses listed under Open; the scan flush through all 16 chains and the
-  four-state simulation pass on top-r7's final netlist;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 24 min
-  42 s at commit `6172807` (see Test); the commits after it change only
-  records and this file.
+  `make top-views` from the final database (top-r9, top-r10);
+- the grid's stacks from M5 to M8 at eight cut rows, with M7 landings
+  extended over the outer V7 cuts, which clears top-r7's 300 M6.W.2 and 85
+  V7.M7.EN.1 markers (top-r9, record `runs/top-r9-grid-hold.rst`);
+- hold at the top's boundary: repair takes the data inputs' minimum delays
+  15 ps earlier and gives the registers behind a tile's outputs 18 ps of
+  hold uncertainty, so sign-off hold, flat timing and the port-register
+  skew are met on top-r9;
+- the scan flush through all 16 chains (SCAN PASS) and the four-state
+  simulation (XCHECK PASS) on the final netlists of top-r9 and top-r10;
+- the sign-off record of the top in `runs/signoff.csv` (top-r10, with
+  `--record`), and levels passing with the tile's run in the build;
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 19 min
+  26 s at commit `cd17748` (see Test); the commits after it change only
+  records, the pending list and this file.
 
 Open:
-- The top's closure (top-r7). Hold misses by 8.4 ps on one endpoint, the
-  path from `scan_in[0]` to a stage 1 flop's scan input, and 19 pins of the
-  configuration fan-out's nets to column 0 break the slew limit by up to
-  38 ps. Both are ECO-sized, but the ECO stage (`make top-eco`) stops in
-  its detailed route on DRT-1231 at a flop's scan input, on top-r6 and
-  again on top-r7 with new cells padded; the cause is not found, and the
-  stage is kept out of the chain to GDS.
-- Static IR drop: 3.46% on VDD and 2.43% on VSS against the top grid's
-  2.3% (top-r7), worst in the west strip. A grid probe puts the cause in
-  the M8 straps at 25 um and the M5 runs between them; M8 at 12.5 um cut
-  the drop to 41% there. top-r8, with that grid, was killed for memory in
-  its detailed route, so the change is not in the flow.
-- DRC: 300 M6.W.2 and 85 V7.M7.EN.1 markers on the grid's stacks from M5
-  to M8, whose M6 landings are as tall as the 1.6 um M8 straps (top-r7,
-  174 of 867 windows). The stacks need narrower landings or via arrays of
-  fewer rows.
-- Sign-off record: top-r7's run was not started with `--record`, so
-  `runs/signoff.csv` has no row for the top. Its levels check failed only
-  because the build held no run of the tile; the tile's run on the same
-  GDS ended SIGNOFF PASS again, and `--only levels` then passed.
-- Flat timing of top-r7 misses hold by 13.0 ps on the `scan_in[0]`
-  endpoint and by 4.4 ps on a path from a tile into
-  `u_control_fanout/tile_shift[35]`; the clock figures put port registers
-  31.8 ps from the mean at SS, over the plan's 30 ps.
+- Static IR drop: 4.09% on VDD and 4.42% on VSS against the top grid's
+  2.3% (top-r9), worst at the north row's tiles and in the west strip.
+  top-r9's build was the first to hold the tile's own run, so the sign-off
+  counted each tile at its 14.02 mW; top-r7's 3.46% counted them at none.
+  Grid probes fed with sign-off's own powers (`runs/top-r9-grid-hold.rst`)
+  put M8 at 7.2 um and M9 at 12.5 um, both 2.0 um wide, at 2.25% on VDD,
+  just inside the limit; two stacks at each crossing and the VSS rail are
+  still to be probed before that grid is run.
+- Slew: 6 pins of the configuration fan-out's nets to column 0 break the
+  320 ps limit, up to 344 ps (top-r10), each an INVx1 driving 78 um of M7 over tile
+  0, which the global route estimate reads under the limit even with the
+  extracted M7 capacitance. Sizing the drivers of long nets over the tiles
+  before repair, or the ECO, is next.
+- The ECO stage (`make top-eco`, not in the chain to GDS) retries its
+  detailed route after DRT-1231 with the failing cell's nets taken up; the
+  retry has not yet run (a first test failed to find the cell by name, the
+  second was stopped), and each attempt takes about an hour at the top.
 - Synthesis drops 33 monitor registers that are only ever loaded with
   zero; the argument that they are read only after a load is not proved.
 - `make signoff` has not run end to end.
@@ -180,6 +186,13 @@ Known weaknesses:
 - The two reset levels that cross between the clocks are listed under the
   `reset` scheme, while the specification's table of crossings calls them
   synchronisers.
+- The top's sign-off counts each tile at the power of the tile's own run
+  in `build/signoff/fre_tile`; a top run without it reads the tiles at no
+  power and a far lower IR drop (top-r7).
+- The boundary hold margins cost 877 more hold buffers at the tree stage
+  (3,056 on top-r9 against 2,179 on top-r7).
+- The ECO stage's retry reads the failing pin from the router's own output
+  (`tee -file`), so a change of that message's wording stops it.
 
 ## Tools
 
