@@ -360,3 +360,13 @@ deck.
      - 0 router markers, 0 antenna; deck clean
      - cells 3,420.1 um2; 6 slew misses; IR drop as top-r9; sign-off OPEN (ir, electrical)
      - top-r9-grid-hold.rst
+   * - top-r11
+     - as top-r10, M8 and M9 straps at 2.0 um, M8 at 7.2 um, M9 at 12.5 um
+     - stopped in the repair stage: no site for a bus bank repeater
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - grid built (4,440 M7 landings extended)
+     - top-r9-grid-hold.rst

@@ -190,6 +190,26 @@ grid is M8 and M9 at 2.0 um, M8 at 7.2 um and M9 at 12.5 um, which the
 probes put at 2.25% on VDD and 2.09% on VSS, close to the limit; the bus's
 M6 rows under the extra stacks are to be judged at global route.
 
+top-r11, the denser grid
+------------------------
+
+top-r11 (six threads) ran that grid from the floorplan, with
+``mesh_width`` 2.0, ``mesh_pitch`` 12.5 and ``m8_pitch`` 7.2 in the top's
+settings; the change is not in the flow. At an offset of 5.0 um pdngen left the tiles' M5 straps at
+the north edge unjoined and stopped (PDN-0179); at 4.4 um the grid was
+built, with 4,440 M7 landings extended. The run then stopped at the bus
+banks in the repair stage::
+
+   Error: top_repair.tcl, 14 no site for bus_bank0_510240 at 36476 14443
+
+The bus bits keep 0.6 um off every M8 strap, because the global router
+takes M6 as closed in each routing cell that a stack touches (top-r3). With
+2.0 um straps of both rails every 7.2 um, 6.4 um of every 7.2 um is kept
+clear, so the bits crowd onto the few free heights and a bank finds no
+free site within its reach. The IR fix and the bus's M6 plan therefore
+have to be settled together: denser M8 over the strips only, or bits under
+the straps where no stack stands.
+
 ECO stage
 ---------
 

@@ -135,9 +135,11 @@ Open:
   top-r9's build was the first to hold the tile's own run, so the sign-off
   counted each tile at its 14.02 mW; top-r7's 3.46% counted them at none.
   Grid probes fed with sign-off's own powers (`runs/top-r9-grid-hold.rst`)
-  put M8 at 7.2 um and M9 at 12.5 um, both 2.0 um wide, at 2.25% on VDD,
-  just inside the limit; two stacks at each crossing and the VSS rail are
-  still to be probed before that grid is run.
+  put M8 at 7.2 um and M9 at 12.5 um, both 2.0 um wide, at 2.25% on VDD
+  and 2.09% on VSS, just inside the limit. A run with that grid (top-r11)
+  stopped at the bus banks: the bus bits keep off every M8 strap, and that
+  grid leaves them almost no free height, so the grid and the bus's M6
+  plan must be settled together.
 - Slew: 6 pins of the configuration fan-out's nets to column 0 break the
   320 ps limit, up to 344 ps (top-r10), each an INVx1 driving 78 um of M7 over tile
   0, which the global route estimate reads under the limit even with the
