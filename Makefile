@@ -492,7 +492,8 @@ $(TOP)/4_1_cts.odb: $(call top_stage,$(TOP)/3_4_place.odb,flow/scripts/top_cts.t
 	$(call run_top_stage,flow/scripts/top_cts.tcl)
 
 $(TOP)/5_1_grt.odb: $(call top_stage,$(TOP)/4_1_cts.odb,flow/scripts/top_global_route.tcl flow/scripts/top_fences.tcl \
-                     flow/scripts/top_bus_guides.tcl flow/scripts/top_hold.tcl)
+                     flow/scripts/top_bus_guides.tcl flow/scripts/top_hold.tcl \
+                     flow/scripts/top_drivers.tcl)
 	$(call run_top_stage,flow/scripts/top_global_route.tcl)
 
 $(TOP)/5_2_route.odb: $(call top_stage,$(TOP)/5_1_grt.odb,flow/scripts/detail_route.tcl)

@@ -49,33 +49,64 @@ foreach net {VDD VSS} {
 }
 
 # pad columns
-# Each rail's pads sit on every second strap of that rail, 50 um apart when the straps are
-# 25 um apart. VDD takes the half whose middle is nearest the die's, and VSS the half that
-# lies farthest from the VDD columns, so that the two rails alternate.
+# Each rail's pads stand in columns 50 um apart, VSS half a pitch off VDD, so that the two rails
+# alternate across the die. The VDD columns are centred on a VDD strap, and of all such sets
+# within the straps' span the one whose middle lies nearest the die's is taken. A VSS column
+# stands 25 um either side of each VDD column and is kept where a VSS strap lies under its pad.
+# With straps 25 um apart this puts each pad on every second strap of its rail.
 set die_middle [expr {$upright ? ([$die xMin] + [$die xMax]) / 2 / $dbu : ([$die yMin] + [$die yMax]) / 2 / $dbu}]
-proc every_second {straps start} {
+proc centres {net} {
+  set values {}
+  foreach strap [dict get $::straps $net] { lappend values [lindex $strap 0] }
+  return $values
+}
+# centres of the net's straps under a pad centred at across
+proc under_pad {net across} {
   set picked {}
-  for {set index $start} {$index < [llength $straps]} {incr index 2} { lappend picked [lindex $straps $index 0] }
+  foreach centre [centres $net] {
+    if {abs($centre - $across) <= $::pad_side / 2 + 1e-6} { lappend picked $centre }
+  }
   return $picked
 }
-proc middle_of {values} { return [expr {([lindex $values 0] + [lindex $values end]) / 2}] }
-proc nearest {value values} {
-  set best Inf
-  foreach other $values { set best [expr {min($best, abs($other - $value))}] }
-  return $best
-}
 
-set strap_pitch [expr {[lindex [dict get $straps VDD] 1 0] - [lindex [dict get $straps VDD] 0 0]}]
-if {abs(2 * $strap_pitch - $bump_pitch) > 0.5} {
-  puts [format "FAIL  VDD straps on %s are %.2f um apart, the bump plan needs %.1f um" $layer $strap_pitch [expr {$bump_pitch / 2}]]
+set vdd [centres VDD]
+set strap_pitch [expr {[lindex $vdd 1] - [lindex $vdd 0]}]
+if {$strap_pitch > $bump_pitch / 2 + 0.5} {
+  puts [format "FAIL  VDD straps on %s are %.2f um apart, more than the %.1f um that puts a strap under every pad" \
+    $layer $strap_pitch [expr {$bump_pitch / 2}]]
   exit 1
 }
-set even [every_second [dict get $straps VDD] 0]
-set odd [every_second [dict get $straps VDD] 1]
-set columns(VDD) [expr {abs([middle_of $even] - $die_middle) <= abs([middle_of $odd] - $die_middle) ? $even : $odd}]
-set even [every_second [dict get $straps VSS] 0]
-set odd [every_second [dict get $straps VSS] 1]
-set columns(VSS) [expr {[nearest [lindex $even 0] $columns(VDD)] >= [nearest [lindex $odd 0] $columns(VDD)] ? $even : $odd}]
+set best Inf
+foreach anchor $vdd {
+  set first [expr {$anchor - floor(($anchor - [lindex $vdd 0]) / $bump_pitch + 1e-9) * $bump_pitch}]
+  set candidates {}
+  for {set across $first} {$across <= [lindex $vdd end] + 1e-6} {set across [expr {$across + $bump_pitch}]} {
+    lappend candidates $across
+  }
+  set off [expr {abs(([lindex $candidates 0] + [lindex $candidates end]) / 2 - $die_middle)}]
+  if {$off < $best - 1e-6} {
+    set best $off
+    set columns(VDD) $candidates
+  }
+}
+set columns(VSS) {}
+foreach across $columns(VDD) {
+  foreach side {-1 1} {
+    set candidate [format %.3f [expr {$across + $side * $bump_pitch / 2}]]
+    if {[llength [under_pad VSS $candidate]] && [lsearch -exact $columns(VSS) $candidate] < 0} {
+      lappend columns(VSS) $candidate
+    }
+  }
+}
+set columns(VSS) [lsort -real $columns(VSS)]
+foreach net {VDD VSS} {
+  foreach across $columns($net) {
+    if {![llength [under_pad $net $across]]} {
+      puts [format "FAIL  no %s strap on %s under the pad column at %.2f um" $net $layer $across]
+      exit 1
+    }
+  }
+}
 
 # pad rows
 # Rows step half a bump pitch and alternate between the rails, centred on the straps' common
@@ -106,14 +137,16 @@ for {set row 0} {$row < $row_count} {incr row} {
 set points [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
   set pads 0
-  foreach across $columns($net) {
+  foreach column $columns($net) {
     foreach along $rows($net) {
       incr pads
       set steps [expr {int(round($pad_side / $point_step))}]
-      for {set step 0} {$step <= $steps} {incr step} {
-        set position [expr {$along - $pad_side / 2 + $step * $point_step}]
-        set point [expr {$upright ? [list $across $position] : [list $position $across]}]
-        dict lappend points $net [format {["%s", %.3f, %.3f]} $layer {*}$point]
+      foreach across [under_pad $net $column] {
+        for {set step 0} {$step <= $steps} {incr step} {
+          set position [expr {$along - $pad_side / 2 + $step * $point_step}]
+          set point [expr {$upright ? [list $across $position] : [list $position $across]}]
+          dict lappend points $net [format {["%s", %.3f, %.3f]} $layer {*}$point]
+        }
       }
     }
   }
@@ -145,7 +178,7 @@ while {[llength $lines] && [lindex $lines end] eq ""} { set lines [lrange $lines
 lappend lines "" "$marker from [file tail $database] of [$block getName]; do not edit by hand"
 lappend lines [format "# Bumps %.0f um apart on each rail with %.0f um pads on the %s straps, VSS rows a half pitch off VDD." \
   $bump_pitch $pad_side $layer]
-lappend lines [format "# VDD %d pads and VSS %d pads, with a feed point every %.0f um along the strap under each pad." \
+lappend lines [format "# VDD %d pads and VSS %d pads, with a feed point every %.0f um along each of its straps under each pad." \
   $pad_count(VDD) $pad_count(VSS) $point_step]
 if {$own_header} {
   lappend lines {[power]}

@@ -35,14 +35,20 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
-set mesh_width 1.6
+set mesh_width 2.0
 set mesh_spacing 1.6
-set mesh_pitch 25.0
-set mesh_offset 5.0
+# At 5.0 um the last M8 straps at 7.2 um left the tiles' M5 straps at the north edge unjoined,
+# which pdngen could not repair (PDN-0179, top-r11).
+set mesh_offset 4.4
 
-# The top grid's static drop sat in the M8 straps and the M5 runs between them (3.5% on VDD
-# at top-r6 against 2.3%), so M8 comes at half the M9 pitch.
-set m8_pitch 12.5
+# With each tile counted at its own 14 mW the top grid's static drop read 4.09% on VDD and
+# 4.42% on VSS (top-r9: M8 at 12.5 um and M9 at 25 um, both 1.6 um wide) against 2.3%. Grid
+# probes put the drop in the number of stacks and the M8 metal: M8 and M9 at 2.0 um, M8 at
+# 7.2 um and M9 at 12.5 um read 2.25% on VDD, close to the limit, and M9 at 25 um 2.63%.
+# Both layers therefore run at 7.2 um, the least pitch for their widest straps, which also
+# puts two or three straps of a rail under each bump's 16 um pad.
+set m8_pitch 7.2
+set mesh_pitch 7.2
 set via_pitch_m6_m7 0.078
 set via_pitch_m8_m9 0.114
 set stack_rows 8
@@ -125,6 +131,11 @@ set route_repair_tns 0
 # Extraction read long nets' capacitance about a fifth above the global-route estimate
 # (top-r3), so slew repair there aims that much lower.
 set route_slew_margin 20
+
+# Drivers of one or two folds on nets whose pins span this far, in um, are made four- or
+# three-fold before repair: an INVx1 over 78 um of M7 read 344 ps of slew (top-r10).
+set long_net_span 50
+set long_net_drives {4 3}
 set route_legal_reach 70
 
 # detailed route

@@ -45,6 +45,45 @@ proc place_bank {inst x y used} {
   error "no site for [$inst getName] at $x $y"
 }
 
+# heights (y low and high, database units) of the supply nets' shapes on a horizontal layer,
+# vias' metal included
+proc supply_spans {layer_name} {
+  set spans {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] eq $layer_name} { lappend spans [list [$box yMin] [$box yMax]] }
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} continue
+        }
+        # each via's spans on the layer, counted from its lowest box
+        if {![info exists own($via)]} {
+          set low {}
+          set own($via) {}
+          foreach part [$via getBoxes] {
+            lappend low [$part yMin]
+            set layer [$part getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+            lappend own($via) [list [$part yMin] [$part yMax]]
+          }
+          set base($via) [tcl::mathfunc::min {*}$low]
+        }
+        set shift [expr {[$box yMin] - $base($via)}]
+        foreach part $own($via) {
+          lappend spans [list [expr {[lindex $part 0] + $shift}] [expr {[lindex $part 1] + $shift}]]
+        }
+      }
+    }
+  }
+  return [lsort -integer -index 0 -unique $spans]
+}
+
 proc bank_bus {} {
   global block bus_banks bank_buffer
   set units [$block getDbUnitsPerMicron]
@@ -90,21 +129,18 @@ proc bank_bus {} {
   }
   if {![llength $bits]} { error "no pass-through bit found between the two stages" }
 
-  # The mesh's stacks from the tiles' M5 straps up to M8 stand on M6 under every M8 strap, and
+  # The mesh's stacks from the tiles' M5 straps up to M8 stand on M6 under the M8 straps, and
   # the global router takes M6 as closed in every routing cell (0.57 um) that such a stack
   # touches. 119 segments placed there overflowed and pushed their neighbours round through
-  # the channels, so bits keep a cell's height off each strap.
+  # the channels, so bits keep a cell's height off each stack's M6 landing. Kept off the
+  # whole M8 strap instead, the bits found almost no free height once M8 ran at 7.2 um with
+  # 2.0 um straps (top-r11).
   set bands {}
   set gap [expr {round(0.6 * $units)}]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
-        lappend bands [list [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]]
-      }
-    }
+  foreach span [supply_spans M6] {
+    lappend bands [list [expr {[lindex $span 0] - $gap}] [expr {[lindex $span 1] + $gap}]]
   }
+  if {![llength $bands]} { error "no supply shape on M6: the grid's stacks are missing" }
   set bands [lsort -integer -index 0 -unique $bands]
 
   # heights in order of the bits' own, shared evenly between the free heights of the tile rows

@@ -2,6 +2,7 @@ source flow/scripts/common.tcl
 source flow/scripts/top_fences.tcl
 source flow/scripts/top_bus_guides.tcl
 source flow/scripts/top_hold.tcl
+source flow/scripts/top_drivers.tcl
 
 set ::clock_tree_built 1
 load_stage $build/4_1_cts.odb
@@ -44,6 +45,7 @@ puts "[llength $bus_nets] bus segments kept out of repair"
 # Every repair here routes the nets it touches again, and on the scan enable misses, which
 # repair cannot close, a full pass ran for over 20 minutes. Setup repair therefore works on
 # the worst paths only.
+size_long_net_drivers $long_net_span $long_net_drives
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns
 hold_margins
