@@ -4,23 +4,23 @@
 # global route estimate read those nets under repair_design's aim even with the extracted M7
 # capacitance (228 ps where extraction gave 358 ps), so repair never touched them. Before
 # repair, each signal net whose pins span at least long_net_span um (half-perimeter) and
-# whose driver is a one- or two-fold cell therefore gets the same function at the first of
+# whose driver is a one- or two-fold gate therefore gets the same function at the first of
 # the drive strengths in long_net_drives that the libraries hold. Clock, supply and
-# dont-touch nets and fixed cells are left alone.
+# dont-touch nets, registers and fixed cells are left alone.
 
 proc drive_of {master_name} {
   if {[regexp {x(\d+)_ASAP7} $master_name -> drive]} { return $drive }
   return 0
 }
 
-proc pin_xy {object} {
-  lassign [$object getAvgXY] found x y
-  if {!$found} {
-    set box [$object getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
+proc box_middle {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} { return [list $x $y] }
+  return [box_middle [$iterm getBBox]]
 }
 
 proc size_long_net_drivers {min_span drives} {
@@ -35,12 +35,12 @@ proc size_long_net_drivers {min_span drives} {
     set ys {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
-      lassign [pin_xy $iterm] x y
+      lassign [iterm_xy $iterm] x y
       lappend xs $x
       lappend ys $y
     }
     foreach bterm [$net getBTerms] {
-      lassign [pin_xy $bterm] x y
+      lassign [box_middle [$bterm getBBox]] x y
       lappend xs $x
       lappend ys $y
     }
@@ -52,6 +52,7 @@ proc size_long_net_drivers {min_span drives} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
     set name [$master getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} continue
     set drive [drive_of $name]
     if {$drive < 1 || $drive > 2} continue
     foreach stronger $drives {
