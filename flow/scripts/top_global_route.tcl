@@ -23,6 +23,10 @@ set_layer_rc -layer M7 -capacitance 0.26
 
 set block [ord::get_db_block]
 
+# Resized after the estimate, the drivers left the parasitics inconsistent (EST-0104), so they
+# change before the route, and the repair's legalization places them.
+size_long_net_drivers $long_net_span $long_net_drives
+
 # global route
 pin_access
 global_route -congestion_iterations $congestion_iterations \
@@ -45,7 +49,6 @@ puts "[llength $bus_nets] bus segments kept out of repair"
 # Every repair here routes the nets it touches again, and on the scan enable misses, which
 # repair cannot close, a full pass ran for over 20 minutes. Setup repair therefore works on
 # the worst paths only.
-size_long_net_drivers $long_net_span $long_net_drives
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns
 hold_margins
