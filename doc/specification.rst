@@ -543,9 +543,10 @@ ahead of repair, because the wire buffers that repair strings on a 474 um
 net land over tiles and cannot all be legalized into the channels. Every bit
 keeps one height from the west strip's repeater to the second bank, and the
 heights are spread evenly over the two tile rows in the order of the bits,
-so each segment crosses the tiles straight on M6. Heights under the M8
-straps are left out, because the stacks to the tiles' straps close M6 there,
-and each repeater is fixed on a legal site of the row at its height. The
+so each segment crosses the tiles straight on M6. Heights within 0.6 um of
+a stack's M6 landing are left out, because the global router takes M6 as
+closed in every routing cell that a stack touches, and each repeater is
+fixed on a legal site of the row at its height. The
 global router still takes about a third of the segments round the tiles on M2
 or M4, at about twice the resistance, even when the bus is routed alone, so
 the flow replaces the global route of every segment that leaves a repeater by
@@ -565,13 +566,14 @@ grid, because the two drops add. The chip feeds the macro from bumps on a
 50 um pitch per rail, each landing on the M9 straps under a 16 um pad, and
 the IR analysis uses those points as sources.
 
-The M8 and M9 straps are 1.6 um wide, each rail's pair 3.2 um apart. M9
-runs at a 25 um pitch and M8 at 12.5 um. ASAP7's M8 and M9 have the sheet
-resistance of the lower layers (about 0.4 ohm per square), so the top
-grid's drop sits in the M8 straps and in the M5 runs between two of them,
-and the strips, which carry the monitor and the pass-through stages,
-draw the most current per area. With M8 at the M9 pitch the drop read 3.5%
-on VDD in the west strip (top-r6).
+The M8 and M9 straps are 2.0 um wide, the most that the layers allow, each
+rail's pair 3.6 um apart, and both layers run at a 7.2 um pitch, the least
+for that width and spacing. ASAP7's M8 and M9 have the sheet resistance of
+the lower layers (about 0.4 ohm per square), so the top grid's drop sits in
+the M8 straps, the stacks, and the M5 runs and rails between them. With each
+tile counted at its own 14 mW, M8 at 12.5 um and M9 at 25 um (1.6 um straps)
+read 4.1% on VDD and 4.4% on VSS. Under each bump's 16 um pad lie two or
+three M9 straps of its rail, and the IR analysis feeds each of them there.
 
 A stack from an M5 strap to an M8 strap has at most eight rows of cuts at a
 78 nm pitch, so its M6 landing is 600 nm tall, within the 640 nm that M6

@@ -74,6 +74,29 @@ wrote anything, and make stopped with status 2::
 
    FAIL  VDD has 0 straps on M9 in 6_final.odb
 
+Denser straps (top-r12)
+-----------------------
+
+From top-r12 on, the M9 straps of a rail are 7.2 um apart, so a 16 um pad
+covers two or three of them. The pads keep their places on the bump plan:
+VDD columns 50 um apart, centred on a VDD strap and chosen as before so
+that their middle lies nearest the die's, and VSS columns 25 um either side
+of each VDD column wherever a VSS strap lies under the pad. Each pad then
+has a feed point every 2 um along every strap of its rail whose centre
+lies under it. With straps 25 um apart this gives exactly the pads and
+points of the first rule, since each pad then covers one strap of its
+rail. The script fails if the straps of VDD are more than half a bump
+pitch apart, or if a pad has no strap of its rail under it.
+
+On top-r12's grid database (``2_3_pdn.odb``) it wrote 621 feed points for
+each rail (VDD 30 pads in 10 columns and 3 rows, VSS 33 pads in 11 columns
+and 3 rows). The tile's database stopped it as before, and so did a copy
+of top-r12's grid database with four of every five VDD straps on M9
+removed, with the configuration unchanged both times::
+
+   FAIL  VDD has 0 straps on M9 in 6_final.odb
+   FAIL  VDD straps on M9 are 36.00 um apart, more than the 25.0 um that puts a strap under every pad
+
 Open
 ----
 
