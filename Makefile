@@ -466,14 +466,16 @@ $(TOP)/fre_top.lef: $(TOP)/fre_top_slow.lib
 # that names $(MAKE) runs even under make -n, sign-off runs included.
 .PHONY: signoff
 SIGNOFF_TIMES := build/signoff_times.txt
+# --record after a change that moves the main figures, so that runs/signoff.csv follows them
+SIGNOFF_FLAGS ?=
 timed = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f '$(1) %e s'
 
 signoff: tile-final tile-views top-final top-views
 	rm -f $(SIGNOFF_TIMES)
 	status=0; \
-	$(call timed,signoff fre_tile) signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/fre_tile || status=1; \
+	$(call timed,signoff fre_tile) signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fre_tile || status=1; \
 	$(call timed,ir sources) make --no-print-directory ir-sources || status=1; \
-	$(call timed,signoff fre_top) signoff run signoff/fre_top.toml -j $(SIGNOFF_CORES) --out build/signoff/fre_top || status=1; \
+	$(call timed,signoff fre_top) signoff run signoff/fre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fre_top || status=1; \
 	$(call timed,flat timing) make --no-print-directory flat-timing || status=1; \
 	$(call timed,vt mix) make --no-print-directory vt-mix || status=1; \
 	$(call timed,clock figures) make --no-print-directory clock-figures || status=1; \
