@@ -370,3 +370,13 @@ deck.
      - not run
      - grid built (4,440 M7 landings extended)
      - top-r9-grid-hold.rst
+   * - top-r12
+     - both levels from an empty build; M8 and M9 straps of 2.0 um every 7.2 um, bus heights off the stacks' M6 landings, long-net drivers four-fold
+     - GDS, sign-off of both levels (SIGNOFF PASS), own checks
+     - +23.2 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0 router markers, 0 antenna; deck clean
+     - cells 3,416.0 um2; no slew miss; IR drop 2.12% VDD, 1.76% VSS
+     - top-r12-grid-slew.rst
