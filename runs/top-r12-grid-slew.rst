@@ -176,3 +176,22 @@ The own checks of ``make signoff`` on the same databases:
      - XCHECK PASS, 600 clk cycles with every control output known
    * - scan flush, tile
      - SCAN PASS, 4 chains shifted 1,342 cycles
+   * - scan flush, top (``make scan-top``, final netlists)
+     - SCAN PASS, 16 chains shifted 2,814 cycles
+   * - floorplan checks on both final databases
+     - the tile meets the floorplan and scan targets, the top the floorplan targets
+
+``make signoff SIGNOFF_FLAGS=--record`` ended with status 0. Its wall
+times, in seconds: tile sign-off 590, IR feed points 5, top sign-off
+2,446, flat timing 1,208, Vt mix 61, clock figures 77, four-state
+simulation 120, tile scan flush 41, top scan flush 1,324.
+
+Unchecked
+---------
+
+The build stages were made by ``make tile-final tile-views`` and by three
+earlier starts of ``make signoff``. The fourth found them all up to date,
+so no single start of ``make signoff`` ran from a clean checkout. At the
+top, drc ran on the command's 174 of the die's 867 windows. The cause of
+the 16 ps of setup lost against top-r10 was not traced. The Vt recovery
+was not run.

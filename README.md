@@ -9,33 +9,29 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-r10_route.png" width="640" alt="fre_top after detailed routing, run top-r10">
+<img src="runs/top-r12_route.png" width="640" alt="fre_top after detailed routing, run top-r12">
 
-*fre_top after detailed routing (run top-r10, LANES = 5): the twelve routed
+*fre_top after detailed routing (run top-r12, LANES = 5): the twelve routed
 tiles under the top's own wiring on M2 to M7, the pass-through bus straight
-on M6 across both rows between the M8 straps. The routed, signed-off tile
-is drawn in `runs/tile-r3_route.png`.*
+on M6 across both rows between the stacks of the M8 straps. The routed,
+signed-off tile is drawn in `runs/tile-r3_route.png`.*
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 
 ## Status
 
-`fre_tile` is signed off: `signoff run signoff/fre_tile.toml` ends SIGNOFF
-PASS on its routed database and GDS (run tile-r3, and again with signoff
-1.6d in 1,099 s at four jobs, `runs/excerpts/tile-r3_signoff_1.6d.txt`).
-`fre_top` is routed to GDS with 0 router markers and 0 antenna violations
-(runs top-r9 and top-r10). Its sign-off meets setup and hold in every mode
-and corner, and the deck finds none of the markers that the grid's stacks
-had on top-r7, but the static IR drop is 4.09% on VDD and 4.42% on VSS
-against the top grid's 2.3% now that the tiles' own power is counted, and
-6 pins break the slew limit: its last run ends SIGNOFF OPEN (top-r10), and
-the macro is **not signed off**. Flat timing across the hierarchy is clean. Figures come
-from the runs named in the table. The tile's were made at commit
-`a479abd`, top-p6's at `a321173`, top-r6's at `37bda63`, top-r7's with the
-flow of `61cdc31` and the sign-off configuration of `b28699d`, top-r9's
-with the flow of `80c71a5`, and top-r10's with the flow of `a973bb3` and
-the configuration of `0ac51a1`.
+Both levels are signed off on run top-r12, which built the tile and the
+top from an empty build with `make tile-final tile-views` and `make
+signoff` at eight threads: `signoff run` ends SIGNOFF PASS for `fre_tile`
+(590 s at eight jobs, `runs/excerpts/top-r12_tile_signoff.txt`, the same
+figures as tile-r3) and for `fre_top` (29 checks, 2,446 s at eight jobs,
+`runs/excerpts/top-r12_signoff.txt`). Flat timing across the hierarchy,
+the scan flush, the four-state simulation and the other own checks pass on
+the same databases. top-r12's figures come from the flow of commit
+`d45d79b` and the sign-off configuration of `d12b700`. The older figures
+in the table name their runs: the tile's were made at commit `a479abd`,
+top-p6's at `a321173` and top-r6's at `37bda63`.
 `runs/index.rst` lists every run.
 
 RTL freeze is declared at commit `9deb287`, the last change of `rtl/`.
@@ -60,18 +56,19 @@ starting utilization (die 68.04 um square, 4,629.4 um2), and the top die is
 | tile Vt mix | RVT at least 35%, SLVT at most 25% | RVT 93.1%, LVT 4.1%, SLVT 2.8% of 18,535 cells; TT leakage 22.2 uW | tile-r3 (`make vt-mix`) |
 | tile clock | | mean arrival 164.5 ps SS, skew 49.9 ps, port registers 10.2 ps from the mean | tile-r3 (sign-off, `make clock-figures`) |
 | tile size | about 22,000 cells | 17,662 synthesised, 18,537 placed | tile-r3 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (tile-r3); again on top-r12's rebuild from an empty build, with the same figures: 27 checks pass and the record is renewed (590 s at eight jobs) | tile-r3, top-r12 |
 | top setup after placement (SS, ideal clocks) | WNS no worse than -50 ps | +23.3 ps after repair (top-r6); +31.3 ps (top-p6) | top-r6, top-p6 |
 | top hold after placement (FF, ideal clocks) | no miss | +3.6 ps | top-p6 |
 | top die | derived from the tile side | 508.2 x 163.9 um, west strip 38 um | top-p5 |
 | top cells | 24,000 planned (synthesis at most 1.5 times) | 20,890 and 53 tie cells placed with the monitor flattened (top-p6), before the tree and hold buffers | top-p6 |
-| top clock tree | balanced against the tiles' insertion delay | registers' mean 359.3 ps at SS extracted; sign-off's clock checks pass; port registers up to 27.8 ps from the mean at SS, within the plan's 30 ps (`make clock-figures`) | top-r10 |
-| top setup after routing (SS, 5% OCV) | no miss | met in every mode and corner (sign-off +39.0 ps); top-r6 missed by 73.7 ps | top-r10 |
-| top hold after routing | no miss | met in every mode and corner (sign-off +4.7 ps); top-r7 missed by 8.4 ps | top-r10 |
-| flat timing across the hierarchy | no miss | setup +39.0 ps func, hold +3.46 ps func and +2.35 ps shift at FF (`make flat-timing`); top-r7 missed hold by 13.4 ps | top-r10 |
-| top routing, DRC | no marker | 0 router markers, 0 antenna violations; the deck's only markers are of the rules that stock blocks break too (174 of 867 windows); 6 pins over the 320 ps slew limit on the column 0 configuration nets, up to 344 ps | top-r10 |
-| top IR drop, GDS | 2.3% in the top grid | 4.09% VDD, 4.42% VSS at 188 mW, the tiles at 14.02 mW each (top-r7 read 3.46% with the tiles at none); GDS streamed with the tile's | top-r9, top-r10 |
-| top Vt mix | RVT at least 35%, SLVT at most 25% | RVT 87.4%, LVT 6.2%, SLVT 6.4% of 24,933 cells; TT leakage 43.0 uW (`make vt-mix`) | top-r10 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, setup, hold, drc, lvs, routing, crossings, equiv, bench, gatesim, power, mutants, coverage and levels among them; ir and electrical (slew) open (3,348 s at six jobs, `runs/excerpts/top-r10_signoff.txt`) | top-r10 |
+| top clock tree | balanced against the tiles' insertion delay | registers' mean 366.4 ps at SS extracted; sign-off's clock checks pass; port registers up to 27.8 ps from the mean at SS, within the plan's 30 ps (`make clock-figures`) | top-r12 |
+| top setup after routing (SS, 5% OCV) | no miss | met in every mode and corner (sign-off +23.2 ps, on the monitor's square sums); top-r6 missed by 73.7 ps | top-r12 |
+| top hold after routing | no miss | met in every mode and corner (sign-off +4.9 ps at FF); top-r7 missed by 8.4 ps | top-r12 |
+| flat timing across the hierarchy | no miss | setup +23.25 ps func at SS, hold +3.43 ps in func and shift at FF (`make flat-timing`); top-r7 missed hold by 13.4 ps | top-r12 |
+| top routing, DRC | no marker | 0 router markers, 0 antenna violations; drc passes, its only markers of the rules that stock blocks break too (174 of 867 windows); no pin over the 320 ps slew limit (worst 278 ps; top-r10 had 6 up to 344 ps) | top-r12 |
+| top IR drop, GDS | 2.3% in the top grid | 2.12% VDD (14.8 mV), 1.76% VSS (12.3 mV) at 188 mW with the tiles at 14.02 mW each, fed under the bumps' 16 um pads (top-r10 read 4.09% and 4.42% on the grid of 12.5 and 25 um); GDS streamed with the tile's | top-r12 |
+| top Vt mix | RVT at least 35%, SLVT at most 25% | RVT 89.3%, LVT 6.1%, SLVT 4.6% of 24,840 cells; TT leakage 37.7 uW (`make vt-mix`) | top-r12 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none pending (2,446 s at eight jobs, `runs/excerpts/top-r12_signoff.txt`); top-r10 ended OPEN on ir and electrical | top-r12 |
 
 Closed:
 - the specification and interface, the review table (R1 to R12, and S1 to S3
@@ -113,48 +110,54 @@ Closed:
   every run (bench, gatesim and power pass on the final netlist, mutants 3
   of 3);
 - the top's hand-off views: LEF and Liberty at SS, TT and FF written by
-  `make top-views` from the final database (top-r9, top-r10);
+  `make top-views` from the final database (top-r9, top-r10, top-r12);
 - the grid's stacks from M5 to M8 at eight cut rows, with M7 landings
   extended over the outer V7 cuts, which clears top-r7's 300 M6.W.2 and 85
   V7.M7.EN.1 markers (top-r9, record `runs/top-r9-grid-hold.rst`);
 - hold at the top's boundary: repair takes the data inputs' minimum delays
   15 ps earlier and gives the registers behind a tile's outputs 18 ps of
   hold uncertainty, so sign-off hold, flat timing and the port-register
-  skew are met on top-r9;
-- the scan flush through all 16 chains (SCAN PASS) and the four-state
-  simulation (XCHECK PASS) on the final netlists of top-r9 and top-r10;
-- the sign-off record of the top in `runs/signoff.csv` (top-r10, with
-  `--record`), and levels passing with the tile's run in the build;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 19 min
-  26 s at commit `cd17748` (see Test); the commits after it change only
-  records, the pending list and this file.
+  skew are met (top-r9 on);
+- static IR drop: M8 and M9 straps of 2.0 um, both every 7.2 um, and feed
+  points on every strap of a rail under each bump's pad bring the drop to
+  2.12% on VDD and 1.76% on VSS with the tiles' own power counted (top-r12,
+  record `runs/top-r12-grid-slew.rst`; top-r10 read 4.09% and 4.42%). The
+  bus bits keep off the stacks' M6 landings rather than off the whole M8
+  strap, so all 513 still find heights;
+- slew: the drivers of long nets are made four-fold before the global
+  route, which clears top-r10's 6 misses on the column 0 configuration nets
+  (top-r12: no pin over the limit, worst 278 ps);
+- the sign-off of both levels: SIGNOFF PASS for `fre_tile` and `fre_top`
+  on top-r12, with nothing pending, and their figures renewed in
+  `runs/signoff.csv` with `--record`;
+- `make signoff` on top-r12 from an empty build (wall times in
+  `runs/top-r12-grid-slew.rst`). Its first two starts stopped at the top's
+  global route stage on the new driver script, which was fixed, and make
+  went on from that stage. The third start's top sign-off was stopped
+  when its electrical check failed only on a pending row that nothing
+  failed under any more. The fourth, `make signoff SIGNOFF_FLAGS=--record`,
+  found every stage up to date and ran the sign-off of both levels and all
+  the own checks;
+- the own checks on top-r12's final databases: flat timing, the scan flush
+  through the 16 top and 4 tile chains (SCAN PASS), the four-state
+  simulation (XCHECK PASS), the Vt mix and leakage, the clock figures and
+  both floorplan checks;
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 16 min
+  10 s at commit `e5f1698` (see Test); the commit after it changes only
+  records and this file.
 
 Open:
-- Static IR drop: 4.09% on VDD and 4.42% on VSS against the top grid's
-  2.3% (top-r9), worst at the north row's tiles and in the west strip.
-  top-r9's build was the first to hold the tile's own run, so the sign-off
-  counted each tile at its 14.02 mW; top-r7's 3.46% counted them at none.
-  Grid probes fed with sign-off's own powers (`runs/top-r9-grid-hold.rst`)
-  put M8 at 7.2 um and M9 at 12.5 um, both 2.0 um wide, at 2.25% on VDD
-  and 2.09% on VSS, just inside the limit. A run with that grid (top-r11)
-  stopped at the bus banks: the bus bits keep off every M8 strap, and that
-  grid leaves them almost no free height, so the grid and the bus's M6
-  plan must be settled together.
-- Slew: 6 pins of the configuration fan-out's nets to column 0 break the
-  320 ps limit, up to 344 ps (top-r10), each an INVx1 driving 78 um of M7 over tile
-  0, which the global route estimate reads under the limit even with the
-  extracted M7 capacitance. Sizing the drivers of long nets over the tiles
-  before repair, or the ECO, is next.
 - The ECO stage (`make top-eco`, not in the chain to GDS) retries its
   detailed route after DRT-1231 with the failing cell's nets taken up; the
   retry has not yet run (a first test failed to find the cell by name, the
   second was stopped), and each attempt takes about an hour at the top.
 - Synthesis drops 33 monitor registers that are only ever loaded with
   zero; the argument that they are read only after a load is not proved.
-- `make signoff` has not run end to end.
-- The Vt recovery has not been run; both levels are far above the RVT floor.
+- The Vt recovery has not been run; both levels are far above the RVT
+  floor, so the TT leakage before and after is one figure.
 - The tile's hold ECO stage stopped twice in detailed routing on DRT-1231
   (tile-r2) and is kept out of the chain to GDS (`make tile-eco`).
+- `make signoff` has not yet run in one start from a clean checkout.
 
 Known weaknesses:
 - The tile meets hold at FF by 0.011 ps, so it has none of the 4 to 6 ps
@@ -195,6 +198,15 @@ Known weaknesses:
   (3,056 on top-r9 against 2,179 on top-r7).
 - The ECO stage's retry reads the failing pin from the router's own output
   (`tee -file`), so a change of that message's wording stops it.
+- The top's IR drop on VDD is 0.18% under the top grid's share (top-r12),
+  and it rests on the bump plan's feed points: a chip whose bumps stand
+  elsewhere must write the sources again from its own coordinates.
+- The long-net driver rule picks nets by their pins' span, not by their
+  slew, and made 109 drivers four-fold on top-r12. Setup at sign-off fell
+  from +39.0 ps (top-r10) to +23.2 ps on the monitor's square sums; the
+  cause was not traced.
+- At the top, drc runs the deck on 174 of the die's 867 windows, the
+  command's sample; the other windows have not been run.
 
 ## Tools
 
@@ -229,7 +241,7 @@ Other targets, each at the pinned eight threads:
 | `make tile-final` | the tile to GDS: tree, global and detailed route, fill, extraction, stream, final reports and picture |
 | `make tile-views` | the tile's LEF and Liberty at SS, TT and FF from its routed database, for the top |
 | `make top-final`, `make top-views` | the top to GDS, and its views for chip integration |
-| `make signoff` | both levels to GDS, the full sign-off of each, and the own checks, with wall times |
+| `make signoff` | both levels to GDS, the full sign-off of each, and the own checks, with wall times; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make flat-timing`, `make vt-mix`, `make clock-figures`, `make ir-sources` | flat timing across the hierarchy, threshold mix and TT leakage, clock insertion and port-register skew, IR feed points |
 | `make scan-tile`, `make scan-top`, `make xcheck` | scan flush simulation of each level and four-state simulation, on the stage that `SCAN_STAGE` or `XCHECK_STAGE` names |
 
