@@ -31,3 +31,9 @@ max = 14
 [[goal]]
 figure = "bench_lane_rate_pct"
 min = 100
+
+# outline fixed at RTL freeze: 68.04 um square, core at 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4600
+max = 4660

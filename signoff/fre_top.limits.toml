@@ -76,7 +76,7 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# four samples per cycle at 1.0 GHz, 4 GS/s
+# at least four samples per cycle at 1.0 GHz (4 GS/s), one per lane
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
@@ -90,3 +90,9 @@ min = 100
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 180
+
+# outline fixed at RTL freeze: 508.2 x 163.9 um, built round the twelve tiles
+[[goal]]
+figure = "die_area_um2"
+min = 83000
+max = 83600
