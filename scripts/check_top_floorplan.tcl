@@ -214,6 +214,113 @@ if {![llength $high]} { pass "signals up to $target_top_layer, supplies up to M9
   fail "[llength [lsort -unique $high]] nets or pins above their top layer, first [lindex $high 0]"
 }
 
+# top wiring over the tiles
+# The tile's abstract obstructs M1 to M5 over its whole outline, and sign-off's LVS traces the
+# top's metal only to the tiles' pins. A top shape on those layers inside a tile is allowed
+# only within one of that tile's pin shapes on its own net and layer.
+set tile_layers {M1 M2 M3 M4 M5}
+proc placed_box {inst box} {
+  set location [$inst getLocation]
+  set x [lindex $location 0]
+  set y [lindex $location 1]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  switch [$inst getOrient] {
+    R0   { return [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] }
+    R180 { return [list [expr {$x + $width - $x2}] [expr {$y + $height - $y2}] [expr {$x + $width - $x1}] [expr {$y + $height - $y1}]] }
+    MX   { return [list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}]] }
+    MY   { return [list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}]] }
+    default { error "tile [$inst getName] in orientation [$inst getOrient]" }
+  }
+}
+set outlines {}
+foreach inst $tiles {
+  set box [$inst getBBox]
+  lappend outlines [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $tile_layers} continue
+        lappend landing([$inst getName],[$net getName],$layer) [placed_box $inst $box]
+      }
+    }
+  }
+}
+set intrusions {}
+proc check_shape {net layer x1 y1 x2 y2} {
+  if {$layer ni $::tile_layers} return
+  foreach outline $::outlines {
+    lassign $outline inst tx1 ty1 tx2 ty2
+    set ix1 [expr {max($x1, $tx1)}]
+    set iy1 [expr {max($y1, $ty1)}]
+    set ix2 [expr {min($x2, $tx2)}]
+    set iy2 [expr {min($y2, $ty2)}]
+    if {$ix1 >= $ix2 || $iy1 >= $iy2} continue
+    set key [$inst getName],$net,$layer
+    if {[info exists ::landing($key)]} {
+      foreach pin $::landing($key) {
+        lassign $pin px1 py1 px2 py2
+        if {$ix1 >= $px1 && $iy1 >= $py1 && $ix2 <= $px2 && $iy2 <= $py2} return
+      }
+    }
+    lappend ::intrusions "$net on $layer at ([um $ix1] [um $iy1]) in [$inst getName]"
+  }
+}
+proc check_via {net via x y} {
+  set count 0
+  foreach box [$via getBoxes] {
+    check_shape $net [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+    incr count
+  }
+  return $count
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set shapes 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        incr shapes [check_via $name $via {*}[$box getViaXY]]
+      } else {
+        check_shape $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr shapes
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        incr shapes [check_via $name $via {*}[$shape getViaXY]]
+      } else {
+        check_shape $name [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        incr shapes
+      }
+    }
+  }
+}
+if {!$shapes} {
+  pass "no top wiring yet"
+} elseif {![llength $intrusions]} {
+  pass "$shapes top shapes read, none on [join $tile_layers {, }] inside a tile except on its pins"
+} else {
+  fail "[llength $intrusions] top shapes on [join $tile_layers {, }] inside a tile off its pins, first [lindex $intrusions 0]"
+  foreach intrusion [lrange $intrusions 1 9] { puts "      $intrusion" }
+}
+
 # supply pins of the tiles
 set loose 0
 foreach inst $tiles {

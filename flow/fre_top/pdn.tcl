@@ -80,4 +80,82 @@ foreach net {VDD VSS} {
 }
 puts "$landings M7 landings extended over their V7 end cuts"
 
+# supply shapes inside the tiles
+# pdngen stretches an M5 strap over the whole M8 strap that it meets, so where an M8 strap
+# crosses a tile's edge the strap reaches 0.34 um into the tile, and in the top row the stack
+# under the M8 strap straddles the edge (top-r12). The tile owns M1 to M5 over its outline,
+# so each such strap is cut back to the outline, and a stack across the outline is taken
+# out from M5 to M8, leaving the strap to the stacks and rails beside it.
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} { lappend tile_boxes [$inst getBBox] }
+}
+# The tile grid's own stacks, which land on the tile's pins, lie wholly inside the outline
+# and stay. Only shapes across an edge are taken.
+proc across_tile_edge {x1 y1 x2 y2} {
+  foreach box $::tile_boxes {
+    if {$x1 >= [$box xMax] || $x2 <= [$box xMin] || $y1 >= [$box yMax] || $y2 <= [$box yMin]} continue
+    if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} continue
+    return $box
+  }
+  return ""
+}
+proc via_of {sbox} {
+  return [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+}
+set straps {}
+set stacks {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      set tile [across_tile_edge [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      if {$tile eq ""} continue
+      if {[$sbox isVia]} {
+        if {[[[via_of $sbox] getBottomLayer] getName] in {M4 M5}} {
+          lappend stacks [list $swire [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq $strap_layer} {
+        lappend straps [list $swire $sbox $tile]
+      }
+    }
+  }
+}
+
+# every via and landing of such a stack, from M5 up to M8
+set removed 0
+foreach stack $stacks {
+  lassign $stack swire x1 y1 x2 y2
+  foreach sbox [$swire getWires] {
+    if {[$sbox xMax] <= $x1 || [$sbox xMin] >= $x2 || [$sbox yMax] <= $y1 || [$sbox yMin] >= $y2} continue
+    if {[$sbox isVia]} {
+      if {[[[via_of $sbox] getBottomLayer] getName] ni [list $strap_layer M6 M7]} continue
+    } elseif {[[$sbox getTechLayer] getName] ni {M6 M7}} {
+      continue
+    }
+    odb::dbSBox_destroy $sbox
+    incr removed
+  }
+}
+
+set cut_straps 0
+foreach strap $straps {
+  lassign $strap swire sbox tile
+  set layer [$sbox getTechLayer]
+  set x1 [$sbox xMin]
+  set y1 [$sbox yMin]
+  set x2 [$sbox xMax]
+  set y2 [$sbox yMax]
+  if {$y1 < [$tile yMin]} {
+    set y2 [$tile yMin]
+  } elseif {$y2 > [$tile yMax]} {
+    set y1 [$tile yMax]
+  } else {
+    error "[[$swire getNet] getName] strap at [expr {$x1 / 1000.0}] um crosses a tile's side"
+  }
+  odb::dbSBox_destroy $sbox
+  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+  incr cut_straps
+}
+puts "$cut_straps straps cut back to the tiles' outlines, $removed stack shapes over the outlines taken out"
+
 save_stage 2_3_pdn

@@ -39,6 +39,54 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $build/${lev
 puts "wrote $build/${level}_$corner.lib from $stage"
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
-  puts "wrote $build/$level.lef from $stage"
+  set lef $build/$level.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # obstructions over the whole outline
+  # The stock abstract obstructs only the bounding box of the level's own shapes, which left
+  # the tile's bottom 0.95 um open on M1 to M5 to the top's router. Every layer up to the
+  # level's top routing layer is obstructed over the die instead, with the pins inside the
+  # obstruction as the stock abstract has them. The top's M8 straps are obstructions, and
+  # its M9 straps stay the supply pins.
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  proc microns {value} { return [format %.3f [expr {double($value) / $::dbu}]] }
+  set die [$block getDieArea]
+  set outline "[microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]"
+  set obstruction [list "  OBS"]
+  for {set level_number 1} {$level_number <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level_number} {
+    lappend obstruction "    LAYER [[$tech findRoutingLayer $level_number] getName] ;" "     RECT  $outline ;"
+  }
+  if {$level eq "fre_top"} {
+    set straps {}
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+          lappend straps "     RECT  [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] ;"
+        }
+      }
+    }
+    if {![llength $straps]} { error "no M8 straps in $stage" }
+    lappend obstruction "    LAYER M8 ;" {*}$straps
+  }
+  lappend obstruction "  END"
+
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set first [lsearch -exact $lines "  OBS"]
+  if {$first < 0} {
+    set first [lsearch -exact $lines "END $level"]
+    set last [expr {$first - 1}]
+  } else {
+    set last [lsearch -exact -start $first $lines "  END"]
+  }
+  if {$first < 0 || $last < $first - 1} { error "no macro $level in $lef" }
+  set lines [lreplace $lines $first $last {*}$obstruction]
+  set channel [open $lef w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  puts "wrote $lef from $stage"
 }
