@@ -51,6 +51,11 @@ set hold_margin 14
 # from another reference register, a few ps off, so the ECO aims above both.
 set eco_hold_margin 10
 
+# leakage recovery, in ps
+# A cell becomes RVT only where the paths through it keep this much setup slack on the
+# flow's extraction, which has read within 1 ps of sign-off's (tile-r3, top-r12).
+set vt_setup_margin 10
+
 # global route
 set congestion_iterations 30
 

@@ -138,6 +138,11 @@ set long_net_span 50
 set long_net_drives {4 3}
 set route_legal_reach 70
 
+# leakage recovery, in ps
+# A cell becomes RVT only where the paths through it keep this much setup slack on the
+# flow's extraction, which has read within 1 ps of sign-off's (tile-r3, top-r12).
+set vt_setup_margin 10
+
 # detailed route
 set route_iterations 64
 set antenna_rounds 5

@@ -1,8 +1,8 @@
 source flow/scripts/common.tcl
 
 set ::clock_tree_built 1
-# the routed database, or the hold ECO's where a level has one
-set from 5_2_route
+# the routed database after leakage recovery
+set from 5_5_vt_recovery
 if {[info exists ::env(FILL_FROM)]} { set from $::env(FILL_FROM) }
 load_stage $build/$from.odb
 
