@@ -115,8 +115,10 @@ tile-place: $(TILE)/reports/3_4_place_func.rpt $(TILE)/reports/3_4_place_shift.r
 	LEVEL=fre_tile PLACED=$(TILE)/3_4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	@cat $(TILE)/logs/*.time | paste -d' ' <(ls $(TILE)/logs/*.time | xargs -n1 basename) -
 
+# the floorplan check on any stage, the placed one by default; make signoff runs it on the final
+CHECK_STAGE ?= 3_4_place
 tile-check:
-	LEVEL=fre_tile PLACED=$(TILE)/3_4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=fre_tile PLACED=$(TILE)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # fre_tile clock tree to GDS
 .PHONY: tile-final
@@ -129,19 +131,33 @@ $(TILE)/5_1_grt.odb: $(call tile_stage,$(TILE)/4_1_cts.odb,flow/scripts/global_r
 $(TILE)/5_2_route.odb: $(call tile_stage,$(TILE)/5_1_grt.odb,flow/scripts/detail_route.tcl)
 	$(call run_stage,flow/scripts/detail_route.tcl)
 
-# hold ECO on the routed database, timed on an extraction made in a session of its own
-# Its incremental detailed route stopped twice on a pin without access (DRT-1231), so it is
-# not in the chain to GDS: make tile-eco runs it on its own.
-.PHONY: tile-eco
-tile-eco: $(TILE)/5_4_eco.odb
-
+# parasitics of the routed database for the stages after it, extracted in a session of its own
 $(TILE)/5_3_extract.spef: $(call tile_stage,$(TILE)/5_2_route.odb,flow/scripts/extract.tcl)
 	$(call run_stage,flow/scripts/extract.tcl)
+
+# hold ECO on the routed database, with its own extraction and reports in both modes
+# It is not in the chain to GDS: make tile-eco runs it on its own.
+.PHONY: tile-eco
+tile-eco: $(TILE)/reports/5_4_eco_func.rpt $(TILE)/reports/5_4_eco_shift.rpt
 
 $(TILE)/5_4_eco.odb: $(call tile_stage,$(TILE)/5_3_extract.spef,flow/scripts/eco.tcl)
 	$(call run_stage,flow/scripts/eco.tcl)
 
-$(TILE)/6_1_fill.odb: $(call tile_stage,$(TILE)/5_2_route.odb,flow/scripts/fill.tcl)
+$(TILE)/5_4_eco.spef: export EXTRACT_FROM := 5_4_eco
+$(TILE)/5_4_eco.spef: $(call tile_stage,$(TILE)/5_4_eco.odb,flow/scripts/extract.tcl)
+	$(call run_stage,flow/scripts/extract.tcl)
+
+$(TILE)/reports/5_4_eco_%.rpt: $(call tile_stage,$(TILE)/5_4_eco.spef,flow/scripts/final_report.tcl constraints/fre_tile_shift.sdc)
+	mkdir -p $(TILE)/reports $(TILE)/logs
+	LEVEL=fre_tile BUILD_DIR=$(TILE) MODE=$* REPORT_STAGE=5_4_eco \
+	  $(OPENROAD) -log $(TILE)/logs/5_4_eco_report_$*.log flow/scripts/final_report.tcl
+
+# leakage recovery on the routed database, so that the recovered database is the one filled,
+# streamed, signed off and handed over
+$(TILE)/5_5_vt_recovery.odb: $(call tile_stage,$(TILE)/5_3_extract.spef,flow/scripts/vt_recovery.tcl)
+	$(call run_stage,flow/scripts/vt_recovery.tcl)
+
+$(TILE)/6_1_fill.odb: $(call tile_stage,$(TILE)/5_5_vt_recovery.odb,flow/scripts/fill.tcl)
 	$(call run_stage,flow/scripts/fill.tcl)
 
 # The final stage also writes the DEF, the netlist, the extracted parasitics and the list of
@@ -171,7 +187,6 @@ $(TILE)/6_final.png: $(call stamp,$(TILE)/6_final.def $(TILE)/6_final.views flow
 	  > $(TILE)/logs/6_4_image.log 2>&1
 
 tile-final: $(TILE)/reports/6_final_func.rpt $(TILE)/reports/6_final_shift.rpt $(TILE)/6_final.gds $(TILE)/6_final.png
-	LEVEL=fre_tile PLACED=$(TILE)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 	@cat $(TILE)/logs/*.time | paste -d' ' <(ls $(TILE)/logs/*.time | xargs -n1 basename) -
 
 # CI runs the flow through global placement and the stitch that follows it. Any object that
@@ -307,7 +322,7 @@ top-place: $(TOP)/reports/3_4_place_func.rpt $(TOP)/reports/3_4_place_shift.rpt 
 	@cat $(TOP)/logs/*.time | paste -d' ' <(ls $(TOP)/logs/*.time | xargs -n1 basename) -
 
 top-check:
-	LEVEL=fre_top PLACED=$(TOP)/3_4_place.odb $(OPENROAD) scripts/check_top_floorplan.tcl
+	LEVEL=fre_top PLACED=$(TOP)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_top_floorplan.tcl
 
 # CI runs the top through global placement and the stitch that follows it, where the
 # constraints, the tiles' placement and the supplies are checked as in ci-tile.
@@ -392,29 +407,49 @@ flat-timing:
 	done; \
 	exit $$status
 
-# threshold flavours and typical leakage of each level's own cells
+# threshold flavours and typical leakage of each level's own cells, before the recovery on the
+# routed database and after it on the final one, and of the macro with its twelve tiles
 .PHONY: vt-mix
 VT_TILE_DB ?= $(TILE)/6_final.odb
 VT_TILE_SPEF ?= $(TILE)/6_final.spef
 VT_TOP_DB ?= $(TOP)/6_final.odb
 VT_TOP_SPEF ?= $(TOP)/6_final.spef
+VT_TILE_BEFORE ?= $(TILE)/5_2_route.odb
+VT_TOP_BEFORE ?= $(TOP)/5_2_route.odb
 VT_TOP_PLATFORM ?= $(TOP)/platform.tcl
 VT_TILE_VIEW ?= $(TILE)/fre_tile_typical.lib
 VT_OUT ?= build/vt_mix
+TILE_INSTANCES := 12
 
 vt-mix:
 	mkdir -p $(VT_OUT)
 	rm -f $(VT_OUT)/*.row
 	status=0; \
-	LEVEL=fre_tile DATABASE=$(VT_TILE_DB) SPEF=$(VT_TILE_SPEF) PLATFORM=$(TILE)/platform.tcl REPORT=$(VT_OUT)/fre_tile.row \
-	  $(OPENROAD) -log $(VT_OUT)/fre_tile.log scripts/vt_mix.tcl > /dev/null || status=1; \
-	LEVEL=fre_top DATABASE=$(VT_TOP_DB) SPEF=$(VT_TOP_SPEF) PLATFORM=$(VT_TOP_PLATFORM) VIEWS=$(VT_TILE_VIEW) \
-	  REPORT=$(VT_OUT)/fre_top.row $(OPENROAD) -log $(VT_OUT)/fre_top.log scripts/vt_mix.tcl > /dev/null || status=1; \
-	{ printf '%-9s %6s %6s %6s %6s %6s %6s %6s %6s %6s %6s %9s %10s\n' level cells RVT share area LVT share area \
+	for stage in before after; do \
+	  if [ $$stage = before ]; then tile_db=$(VT_TILE_BEFORE); top_db=$(VT_TOP_BEFORE); \
+	    tile_spef=$(dir $(VT_TILE_BEFORE))5_3_extract.spef; top_spef=$(dir $(VT_TOP_BEFORE))5_3_extract.spef; \
+	  else tile_db=$(VT_TILE_DB); top_db=$(VT_TOP_DB); tile_spef=$(VT_TILE_SPEF); top_spef=$(VT_TOP_SPEF); fi; \
+	  LEVEL=fre_tile DATABASE=$$tile_db SPEF=$$tile_spef PLATFORM=$(TILE)/platform.tcl REPORT=$(VT_OUT)/fre_tile_$$stage.row \
+	    $(OPENROAD) -log $(VT_OUT)/fre_tile_$$stage.log scripts/vt_mix.tcl > /dev/null || status=1; \
+	  LEVEL=fre_top DATABASE=$$top_db SPEF=$$top_spef PLATFORM=$(VT_TOP_PLATFORM) VIEWS=$(VT_TILE_VIEW) \
+	    REPORT=$(VT_OUT)/fre_top_$$stage.row $(OPENROAD) -log $(VT_OUT)/fre_top_$$stage.log scripts/vt_mix.tcl > /dev/null || status=1; \
+	done; \
+	{ printf '%-9s %-6s %6s %6s %6s %6s %6s %6s %6s %6s %6s %6s %9s %10s\n' level stage cells RVT share area LVT share area \
 	    SLVT share area 'area um2' 'leak uW'; \
-	  for level in fre_tile fre_top; do cat $(VT_OUT)/$$level.row 2>/dev/null || echo "$$level    no figures"; done; \
-	  printf 'plan: RVT at least 35%% and SLVT at most 25%% of the cells at each level\n'; } | tee $(VT_OUT)/vt_mix.txt; \
-	grep -h '^FAIL' $(VT_OUT)/fre_tile.log $(VT_OUT)/fre_top.log || true; \
+	  for level in fre_tile fre_top; do for stage in before after; do \
+	    sed "s/^$$level */$$(printf '%-9s %-6s ' $$level $$stage)/" $(VT_OUT)/$${level}_$$stage.row 2>/dev/null || echo "$$level $$stage no figures"; \
+	  done; done; \
+	  for stage in before after; do \
+	    cat $(VT_OUT)/fre_tile_$$stage.row $(VT_OUT)/fre_top_$$stage.row 2>/dev/null | awk -v stage=$$stage -v tiles=$(TILE_INSTANCES) \
+	      '{ scale = ($$1 == "fre_tile") ? tiles : 1; n++; cells += scale * $$2; r += scale * $$3; l += scale * $$6; sl += scale * $$9; \
+	         area += scale * $$12; leak += scale * $$13 } \
+	       END { if (n == 2) printf "%-9s %-6s %6d %6d %5.1f%% %6s %6d %5.1f%% %6s %6d %5.1f%% %6s %9.1f %10.2f\n", "macro", stage, \
+	         cells, r, 100 * r / cells, "", l, 100 * l / cells, "", sl, 100 * sl / cells, "", area, leak; \
+	         else print "macro     " stage " no figures" }'; \
+	  done; \
+	  printf 'macro: the top and %d tiles; plan: RVT at least 35%% and SLVT at most 25%% of the cells at each level\n' $(TILE_INSTANCES); \
+	} | tee $(VT_OUT)/vt_mix.txt; \
+	grep -h '^FAIL' $(VT_OUT)/*.log || true; \
 	exit $$status
 
 # clock arrival at the top's registers and tiles, and port-register skew, at both corners
@@ -460,10 +495,37 @@ $(TOP)/fre_top_%.lib: $(call top_stage,$(TOP)/6_final.odb,flow/scripts/abstract.
 $(TOP)/fre_top.lef: $(TOP)/fre_top_slow.lib
 	test -s $@
 
+# views for chip integration, from the final databases of both levels
+# The SDC of each mode is written out by the tool with the port budgets resolved, since the
+# committed constraints compute them from the clock tree at read time.
+HANDOFF := build/handoff
+HANDOFF_VIEWS = $(1)/6_final.gds $(1)/$(2).lef $(1)/$(2)_slow.lib $(1)/$(2)_typical.lib $(1)/$(2)_fast.lib \
+                $(1)/6_final.v $(1)/6_final.spef
+.PHONY: handoff
+handoff: $(call HANDOFF_VIEWS,$(TILE),fre_tile) $(call HANDOFF_VIEWS,$(TOP),fre_top) build/vt_mix/vt_mix.txt
+	rm -rf $(HANDOFF)
+	for level in fre_tile fre_top; do \
+	  build=build/$$level; out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  cp $$build/6_final.gds $$out/$$level.gds; cp $$build/$$level.lef $$out/; \
+	  for corner in slow typical fast; do cp $$build/$${level}_$$corner.lib $$out/; done; \
+	  cp $$build/6_final.v $$out/$$level.v; cp $$build/6_final.spef $$out/$$level.spef; \
+	  for mode in func shift; do \
+	    LEVEL=$$level BUILD_DIR=$$build MODE=$$mode SDC_OUT=$$out/$${level}_$$mode.sdc \
+	      $(OPENROAD) -log $$out/sdc_$$mode.log flow/scripts/write_sdc.tcl > /dev/null; \
+	  done; \
+	done
+	cp build/vt_mix/vt_mix.txt $(HANDOFF)/leakage.txt
+	cd $(HANDOFF) && find . -type f ! -name '*.log' | sort | xargs md5sum > MANIFEST.md5 && cat MANIFEST.md5
+
+build/vt_mix/vt_mix.txt:
+	$(MAKE) --no-print-directory vt-mix
+
 # full sign-off of both levels from the committed files, at the pinned thread count
 # Every stage writes its wall time next to its log, and each sign-off run and check is timed
-# into build/signoff_times.txt. The checks are called as plain make, because a recipe line
-# that names $(MAKE) runs even under make -n, sign-off runs included.
+# into build/signoff_times.txt. The sign-off runs, one level after the other since the top
+# reads the tile's power from the tile's run, go side by side with the own checks, which are
+# single-threaded. The checks are called as plain make, because a recipe line that names
+# $(MAKE) runs even under make -n, sign-off runs included.
 .PHONY: signoff
 SIGNOFF_TIMES := build/signoff_times.txt
 # --record after a change that moves the main figures, so that runs/signoff.csv follows them
@@ -471,19 +533,26 @@ SIGNOFF_FLAGS ?=
 timed = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f '$(1) %e s'
 
 signoff: tile-final tile-views top-final top-views
-	rm -f $(SIGNOFF_TIMES)
+	rm -f $(SIGNOFF_TIMES) build/signoff_levels.log build/signoff_checks.log
+	{ status=0; \
+	  $(call timed,signoff fre_tile) signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fre_tile || status=1; \
+	  $(call timed,ir sources) make --no-print-directory ir-sources || status=1; \
+	  $(call timed,signoff fre_top) signoff run signoff/fre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fre_top || status=1; \
+	  exit $$status; } > build/signoff_levels.log 2>&1 & levels=$$!; \
+	{ status=0; \
+	  $(call timed,flat timing) make --no-print-directory flat-timing || status=1; \
+	  $(call timed,vt mix) make --no-print-directory vt-mix || status=1; \
+	  $(call timed,clock figures) make --no-print-directory clock-figures || status=1; \
+	  $(call timed,four-state) make --no-print-directory xcheck XCHECK_STAGE=6_final XCHECK_OUT=build/xcheck_final || status=1; \
+	  $(call timed,scan tile) make --no-print-directory scan-tile SCAN_STAGE=6_final || status=1; \
+	  $(call timed,scan top) make --no-print-directory scan-top SCAN_STAGE=6_final || status=1; \
+	  $(call timed,floorplan fre_tile) env LEVEL=fre_tile PLACED=$(TILE)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	  $(call timed,floorplan fre_top) env LEVEL=fre_top PLACED=$(TOP)/6_final.odb $(OPENROAD) scripts/check_top_floorplan.tcl || status=1; \
+	  exit $$status; } > build/signoff_checks.log 2>&1 & checks=$$!; \
 	status=0; \
-	$(call timed,signoff fre_tile) signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fre_tile || status=1; \
-	$(call timed,ir sources) make --no-print-directory ir-sources || status=1; \
-	$(call timed,signoff fre_top) signoff run signoff/fre_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fre_top || status=1; \
-	$(call timed,flat timing) make --no-print-directory flat-timing || status=1; \
-	$(call timed,vt mix) make --no-print-directory vt-mix || status=1; \
-	$(call timed,clock figures) make --no-print-directory clock-figures || status=1; \
-	$(call timed,four-state) make --no-print-directory xcheck XCHECK_STAGE=6_final XCHECK_OUT=build/xcheck_final || status=1; \
-	$(call timed,scan tile) make --no-print-directory scan-tile SCAN_STAGE=6_final || status=1; \
-	$(call timed,scan top) make --no-print-directory scan-top SCAN_STAGE=6_final || status=1; \
-	LEVEL=fre_tile PLACED=$(TILE)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	LEVEL=fre_top PLACED=$(TOP)/6_final.odb $(OPENROAD) scripts/check_top_floorplan.tcl || status=1; \
+	wait $$levels || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff_levels.log build/signoff_checks.log; \
 	cat $(TILE)/logs/*.time $(TOP)/logs/*.time $(SIGNOFF_TIMES); \
 	exit $$status
 
@@ -501,19 +570,33 @@ $(TOP)/5_1_grt.odb: $(call top_stage,$(TOP)/4_1_cts.odb,flow/scripts/top_global_
 $(TOP)/5_2_route.odb: $(call top_stage,$(TOP)/5_1_grt.odb,flow/scripts/detail_route.tcl)
 	$(call run_top_stage,flow/scripts/detail_route.tcl)
 
-# repair on the router's wires, timed on an extraction made in a session of its own
-# Its detailed route on top-r6 stopped on a pin without access (DRT-1231), as the tile's
-# did, so it is not in the chain to GDS: make top-eco runs it on its own.
-.PHONY: top-eco
-top-eco: $(TOP)/5_4_eco.odb
-
+# parasitics of the routed database for the stages after it, extracted in a session of its own
 $(TOP)/5_3_extract.spef: $(call top_stage,$(TOP)/5_2_route.odb,flow/scripts/extract.tcl)
 	$(call run_top_stage,flow/scripts/extract.tcl)
+
+# repair on the router's wires, with its own extraction and reports in both modes
+# It is not in the chain to GDS: make top-eco runs it on its own.
+.PHONY: top-eco
+top-eco: $(TOP)/reports/5_4_eco_func.rpt $(TOP)/reports/5_4_eco_shift.rpt
 
 $(TOP)/5_4_eco.odb: $(call top_stage,$(TOP)/5_3_extract.spef,flow/scripts/top_eco.tcl flow/scripts/top_fences.tcl)
 	$(call run_top_stage,flow/scripts/top_eco.tcl)
 
-$(TOP)/6_1_fill.odb: $(call top_stage,$(TOP)/5_2_route.odb,flow/scripts/fill.tcl)
+$(TOP)/5_4_eco.spef: export EXTRACT_FROM := 5_4_eco
+$(TOP)/5_4_eco.spef: $(call top_stage,$(TOP)/5_4_eco.odb,flow/scripts/extract.tcl)
+	$(call run_top_stage,flow/scripts/extract.tcl)
+
+$(TOP)/reports/5_4_eco_%.rpt: $(call top_stage,$(TOP)/5_4_eco.spef,flow/scripts/top_final_report.tcl \
+                              flow/scripts/final_report.tcl constraints/fre_top_shift.sdc)
+	mkdir -p $(TOP)/reports $(TOP)/logs
+	LEVEL=fre_top BUILD_DIR=$(TOP) MODE=$* REPORT_STAGE=5_4_eco \
+	  $(OPENROAD) -log $(TOP)/logs/5_4_eco_report_$*.log flow/scripts/top_final_report.tcl
+
+# leakage recovery on the routed database
+$(TOP)/5_5_vt_recovery.odb: $(call top_stage,$(TOP)/5_3_extract.spef,flow/scripts/vt_recovery.tcl)
+	$(call run_top_stage,flow/scripts/vt_recovery.tcl)
+
+$(TOP)/6_1_fill.odb: $(call top_stage,$(TOP)/5_5_vt_recovery.odb,flow/scripts/fill.tcl)
 	$(call run_top_stage,flow/scripts/fill.tcl)
 
 # The stream takes the routed tile's GDS with the platform's cells.
@@ -544,5 +627,4 @@ $(TOP)/6_final.png: $(call stamp,$(TOP)/6_final.def $(TOP)/6_final.views flow/sc
 	  > $(TOP)/logs/6_4_image.log 2>&1
 
 top-final: $(TOP)/reports/6_final_func.rpt $(TOP)/reports/6_final_shift.rpt $(TOP)/6_final.gds $(TOP)/6_final.png
-	LEVEL=fre_top PLACED=$(TOP)/6_final.odb $(OPENROAD) scripts/check_top_floorplan.tcl
 	@cat $(TOP)/logs/*.time | paste -d' ' <(ls $(TOP)/logs/*.time | xargs -n1 basename) -

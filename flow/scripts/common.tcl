@@ -130,3 +130,26 @@ proc block_insts {block} {
   }
   return $insts
 }
+
+# detailed route of an ECO
+# The incremental route can stop on DRT-1231, a pin without an access point inside the
+# router's window, on a net far from any change. That error is recognised by its number,
+# which stays fixed while the wording can change. The route then runs once more with every
+# signal wire taken up and the global routes kept as guides.
+proc eco_detailed_route {drc_report} {
+  global route_iterations
+  set route [list detailed_route -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1]
+  if {![catch $route message]} { return }
+  if {![string match {*DRT-1231*} $message]} { error $message }
+  puts "eco route: stopped on DRT-1231, routed again from the guides with every signal wire taken up"
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr nets
+  }
+  puts "eco route: $nets nets taken up"
+  {*}$route
+}

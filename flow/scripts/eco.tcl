@@ -18,9 +18,11 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
-# Nothing is done when the routed tile meets hold, so that the routing stays as it is.
-if {[sta::worst_slack_cmd min] >= 0} {
-  puts "eco: hold met, no change"
+# Nothing is done when the routed tile meets hold with the ECO's margin, so that the routing
+# stays as it is. Flat timing has read hold inside a block a few ps worse than alone, so the
+# block aims above zero.
+if {[sta::worst_slack_cmd min] * 1e12 >= $eco_hold_margin} {
+  puts "eco: hold met with the margin, no change"
   save_stage 5_4_eco
   exit
 }
@@ -45,6 +47,10 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
+# access points of the new cells, which the incremental global route then takes, as the
+# first global route took those of every cell
+pin_access
 
 # The router found no access to a pin next to a new buffer (DRT-1231) while that pin's wires
 # stood, so the nets of every cell within reach of a new one are routed again too.
@@ -74,7 +80,7 @@ puts "eco: [llength $added] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 connect_supplies
 
-detailed_route -droute_end_iter $route_iterations -output_drc [report_file 5_4_eco_drc.rpt] -verbose 1
+eco_detailed_route [report_file 5_4_eco_drc.rpt]
 check_antennas -report_file [report_file 5_4_eco_antennas.rpt]
 
 save_stage 5_4_eco

@@ -1,14 +1,17 @@
 source flow/scripts/common.tcl
 
 set mode $::env(MODE)
+# the final database, or the ECO's with its own extraction
+set stage 6_final
+if {[info exists ::env(REPORT_STAGE)]} { set stage $::env(REPORT_STAGE) }
 set ::clock_tree_built 1
-load_stage $build/6_final.odb [set sdc_$mode]
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+load_stage $build/$stage.odb [set sdc_$mode]
+read_spef -corner slow $build/$stage.spef
+read_spef -corner fast $build/$stage.spef
 
 # The reference register for the port budgets is chosen again on the extracted parasitics.
 read_constraints [set sdc_$mode]
-set report [report_file 6_final_$mode.rpt]
+set report [report_file ${stage}_$mode.rpt]
 
 # constraints
 check_setup -verbose > $report

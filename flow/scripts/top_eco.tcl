@@ -25,7 +25,6 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 # margins in percent of the slew limit and in ps
 set eco_slew_margin 5
 set eco_hold_margin 4
-set eco_route_attempts 4
 set_dont_touch [get_nets bus_bank*_net*]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
@@ -58,6 +57,10 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# access points of the new cells, which the incremental global route then takes, as the
+# first global route took those of every cell
+pin_access
+
 # The router found no access to a pin next to a new cell (DRT-1231) while that pin's wires
 # stood, so the nets of every cell within reach of a changed one are routed again too.
 set reach [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -87,35 +90,7 @@ puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets 
 global_route -end_incremental
 connect_supplies
 
-# The router can still stop on DRT-1231 at a pin far from any change whose nets keep their
-# wires (top-r6, top-r7). The wires of every net on that pin's cell are then taken up as well
-# and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  set route_log [report_file 5_4_eco_route_$attempt.log]
-  set route [list detailed_route -droute_end_iter $route_iterations \
-    -output_drc [report_file 5_4_eco_drc.rpt] -verbose 1]
-  set failed [catch { tee -file $route_log $route } message]
-  if {!$failed} break
-  set channel [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {$pins eq "" || $attempt == $eco_route_attempts} { error "eco route, attempt $attempt: $message" }
-  set nets 0
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { error "eco route: no cell for pin $pin" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr nets
-      }
-    }
-  }
-  puts "eco route, attempt $attempt: [expr {[llength $pins] / 2}] pins without access, $nets more nets routed again"
-}
+eco_detailed_route [report_file 5_4_eco_drc.rpt]
 check_antennas -report_file [report_file 5_4_eco_antennas.rpt]
 
 save_stage 5_4_eco
