@@ -257,8 +257,9 @@ Pass-through bus
 Clock domain crossings
 ----------------------
 
-Every crossing goes through ``fre_sync``, a wrapper of two flip-flops on the
-destination clock, or is data held stable by a handshake.
+Every crossing between ``clk`` and ``hclk`` goes through ``fre_sync``, a
+wrapper of two flip-flops on the destination clock, or is data held stable by
+a handshake.
 
 .. list-table::
    :header-rows: 1
@@ -294,20 +295,21 @@ destination clock, or is data held stable by a handshake.
    * - core reset level
      - ``clk``
      - ``hclk``
-     - synchroniser
+     - reset level, through a two-flop synchroniser
    * - fabric reset level
      - ``hclk``
      - ``clk``
-     - synchroniser
+     - reset level, through a two-flop synchroniser
    * - ``rst_n``
      - pin
      - ``clk``
      - reset synchroniser
 
-Each domain's reset, synchronised into the other domain, clears that
-domain's half of both handshakes as well as its own reset does. Both halves
-of a handshake are therefore cleared together, and no phantom toggle follows
-a reset of one domain alone. Timing bounds each crossing path to one core
+The core reset register and the registered copy of ``hresetn`` cross as
+reset levels. Each, synchronised into the other domain, clears that domain's
+half of both handshakes as well as its own reset does. Both halves of a
+handshake are therefore cleared together, and no phantom toggle follows a
+reset of one domain alone. Timing bounds each crossing path to one core
 period with set_max_delay and no hold check.
 
 Resets

@@ -1,0 +1,751 @@
+Andermatt-FRE integration notes
+===============================
+
+``fre_top`` is the Andermatt-FRE field retrieval macro as a hard block for
+ASAP7. It holds twelve instances of the stage tile ``fre_tile``
+(``u_tile_0`` to ``u_tile_11``) under the top's logic, occupies M1 to M7 and
+carries its power grid on M8 and M9. There is one supply pair (VDD,
+VSS) and no memory. The core runs on ``clk`` at 1.0 GHz and the AHB-Lite
+register block on ``hclk`` at 400 MHz, asynchronous to ``clk``. Function,
+ports and registers are defined in the Andermatt-FRE specification and the
+Andermatt-FRE interface.
+
+Measured figures come from run top-r12, which built both levels from an
+empty build and signed off both. The tile's figures from that build are the
+same as those of run tile-r3. Each table names the run behind its figures.
+
+Outline and pins
+----------------
+
+.. list-table:: Outlines (um)
+   :header-rows: 1
+
+   * - block
+     - die
+     - core
+     - die area (um2)
+     - run
+   * - ``fre_top``
+     - 508.24 x 163.88
+     - 506.034 x 161.46
+     - 83,290
+     - top-r12
+   * - ``fre_tile``
+     - 68.04 x 68.04
+     - 65.88 x 65.88
+     - 4,629.4
+     - top-r12
+
+The outlines were fixed at RTL freeze, the top's derived from the tile side
+(Andermatt-FRE specification, section Floorplan). The tiles stand in two
+rows of six. Tiles 0 to 5 form the south row and are placed R0. Tiles 6 to
+11 form the north row and are placed R180.
+
+Signal pins lie on the west, east and south edges of ``fre_top``, and the
+north edge has none. Each pin is a rectangle 0.24 um long and as wide as its
+layer's wire, on a routing track clear of the supply straps.
+
+.. list-table:: Pins of ``fre_top`` (um from the die's lower left corner)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - position (run top-r12)
+   * - west
+     - M4
+     - ``smp_valid``, ``smp_data[39:0]``
+     - y = 13.79 to 80.17, beside the south row
+   * - west
+     - M4
+     - ``fld_valid``, ``fld_re[44:0]``, ``fld_im[44:0]``
+     - y = 93.28 to 160.52, beside the north row
+   * - west
+     - M6
+     - ``pt_in_valid``, ``pt_in_data[511:0]``
+     - y = 1.23 to 162.26
+   * - east
+     - M6
+     - ``pt_out_valid``, ``pt_out_data[511:0]``
+     - y = 1.23 to 162.26, each bit level with its input bit
+   * - south
+     - M5
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``,
+       ``hwrite``, ``hsize``, ``hwdata``, ``hready``, ``hrdata``,
+       ``hreadyout``, ``hresp``
+     - x = 3.08 to 19.79, in that order at a 0.192 um pitch
+   * - south
+     - M5
+     - ``scan_en``, ``clk``, ``rst_n``
+     - x = 252.11, 254.08 and 256.09
+   * - south
+     - M5
+     - ``scan_in[k]`` and ``scan_out[k]``, k = 0 to 15
+     - x = 29.44 to 497.58, in pairs by chain
+   * - over the die
+     - M9
+     - VDD, VSS
+     - the grid's straps (see Power grid)
+
+The tile's pins matter only to the top. Its inputs ``in_*`` are on M4 at the
+west edge and its outputs ``out_*`` on M4 at the east edge, each output
+level with its input. ``clk``, ``rst_n``, ``cfg_enable``, ``cfg_shift``,
+``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` are on M5 at the north
+edge, which faces the middle channel in both rows. VDD and VSS are the
+tile's M5 straps.
+
+Power grid
+----------
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - layer
+     - ``fre_top``
+     - ``fre_tile``
+   * - M1, M2
+     - cell rails 0.018 um wide, signal wires from M2
+     - the same
+   * - M3, M4
+     - signal wires, west pins on M4
+     - signal wires, west and east pins on M4
+   * - M5
+     - signal wires, supply straps, south pins
+     - supply straps (the tile's VDD and VSS pins), north pins
+   * - M6
+     - signal wires (the pass-through bus), stack landings,
+       ``pt_*`` pins
+     - not used
+   * - M7
+     - signal wires, stack landings
+     - not used
+   * - M8
+     - grid straps, horizontal
+     - not used
+   * - M9
+     - grid straps, vertical, VDD and VSS pins
+     - not used
+
+The macro owns M1 to M7 over its whole die, and the tiles own M1 to M5 over
+their outlines. Chip wiring may cross the macro only on M8 and M9, in the
+1.6 um gaps between the straps.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of a rail (um)
+     - first centre (um, run top-r12)
+     - straps of a rail (run top-r12)
+   * - M9, vertical
+     - 2.0
+     - 7.2
+     - VSS at x = 5.48, VDD at x = 9.08
+     - 70
+   * - M8, horizontal
+     - 2.0
+     - 7.2
+     - VSS at y = 5.48, VDD at y = 9.08
+     - 22
+   * - M5, vertical
+     - 0.12, the pair 0.072 apart
+     - 5.4, offset 0.3
+     -
+     -
+
+The M8 and M9 straps are generated with an offset of 4.4 um, and VDD lies
+3.6 um from VSS, centre to centre. The M9 straps run from y = 1.07 to
+162.55 um. Stacked vias join the M5 straps of the top and of each tile to
+M8, landing on M6 and M7 with at most eight rows of cuts, and join M8 to M9.
+Because ASAP7 gives M8 and M9 the sheet resistance of the lower layers, the
+top grid's drop lies mostly in the M8 straps, the stacks and the M5 runs
+(Andermatt-FRE specification, section Power grid and IR drop).
+
+Supplies and IR drop
+--------------------
+
+The specification's limit is 3% static drop per rail. Because the drops of
+the two levels add, it is shared out as 2.3% in the top grid and 0.7% inside
+a tile. The top's analysis feeds the grid only at the chip's bumps, with
+ideal supplies there, and counts each tile at the power of the tile's
+sign-off run.
+
+The bump plan has a 50 um pitch on each rail and a 16 um pad on the M9
+straps. Pad columns are 50 um apart with VSS half a pitch off VDD, and rows
+are 25 um apart and alternate between the rails. Each pad covers two or
+three M9 straps of its rail. Under each pad a feed point lies every 2 um
+along each of those straps, nine to a strap. The outer VSS pads reach past
+the west and east edges of the die, while all feed points lie on straps
+inside it.
+
+.. list-table:: Bump plan of the IR analysis (um from the die's lower left corner, run top-r12)
+   :header-rows: 1
+
+   * - rail
+     - pads
+     - pad columns, centres
+     - pad rows, centres
+     - feed points
+   * - VDD
+     - 30
+     - 10, x = 30.68 to 480.68
+     - y = 19.31, 69.31, 119.31
+     - 621
+   * - VSS
+     - 33
+     - 11, x = 5.68 to 505.68
+     - y = 44.31, 94.31, 144.31
+     - 621
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - share of the 3%
+     - VDD
+     - VSS
+     - power drawn
+     - run
+   * - top grid
+     - 2.3%
+     - 2.12% (14.8 mV, at ``u_tile_7``)
+     - 1.76% (12.3 mV, at ``u_tile_5``)
+     - 188.2 mW, tiles at 14.02 mW each
+     - top-r12
+   * - tile
+     - 0.7%
+     - 0.24% (1.67 mV)
+     - 0.25% (1.72 mV)
+     - 14.02 mW
+     - top-r12
+
+The tile's analysis feeds each rail over its 13 M5 pin shapes.
+
+.. list-table:: Power and leakage
+   :header-rows: 1
+
+   * - figure
+     - ``fre_top``
+     - ``fre_tile``
+     - run
+   * - power at TT on the workload, func
+     - 188.2 mW, the twelve tiles included
+     - 14.02 mW
+     - top-r12
+   * - TT leakage of the level's own cells
+     - 37.72 uW
+     - 22.20 uW
+     - top-r12
+   * - cells by threshold flavour (RVT, LVT, SLVT)
+     - 89.3%, 6.1%, 4.6% of 24,840
+     - 93.1%, 4.1%, 2.8% of 18,535
+     - top-r12
+
+Glitch power is not included, because the activity comes from a simulation
+without cell delays. The leakage of the whole macro is that of the top's own
+cells plus twelve tiles.
+
+Clocks
+------
+
+.. list-table:: Clock pins
+   :header-rows: 1
+
+   * - pin
+     - func
+     - shift
+     - uncertainty, setup and hold
+   * - ``clk``
+     - 1.0 GHz, core
+     - 100 MHz
+     - 30 ps and 8 ps
+   * - ``hclk``
+     - 400 MHz, fabric, asynchronous to ``clk``
+     - 100 MHz, still asynchronous to ``clk``
+     - 75 ps and 8 ps in func, 30 ps and 8 ps in shift
+
+``clk`` enters at the middle of the south edge and drives the top's tree,
+whose sinks include each tile's clock pin. The top's tree is balanced
+against the tile's insertion delay, so the tile registers are clocked at the
+mean of the top registers (Andermatt-FRE specification, section Clocking and
+clock gating). ``hclk`` enters at the west end of the south edge and clocks
+only the register block and its side of the crossings. Clock gates are ICGx1
+cells whose test enable is driven by ``scan_en``.
+
+Because the port budgets count from the mean arrival at the macro's
+registers, the chip's clock tree should treat ``clk`` and ``hclk`` as sinks
+with the mean insertion delays below.
+
+.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r12)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival at the top's 2,469 registers
+     - 366.4
+     - 294.0
+     - 255.1
+   * - ``clk``, earliest to latest at those registers
+     - 328.1 to 429.6
+     - not reported
+     - 230.0 to 290.7
+   * - ``clk``, latest arrival at the twelve tile clock pins
+     - 212.0 to 265.0
+     - not reported
+     - 150.7 to 182.2
+   * - ``clk``, mean arrival at a tile's registers from its clock pin
+     - 164.5
+     - 125.1
+     - 103.8
+   * - ``clk``, port registers farthest from the mean, func
+       (2,467 registers, limit 50)
+     - 38.1
+     - 23.7
+     - 17.3
+   * - ``clk``, port registers farthest from the mean, shift
+       (1,166 registers, limit 500)
+     - 27.8
+     - 16.4
+     - 17.2
+   * - ``clk``, spread of the port registers without ``scan_en``'s loads
+       (1,168 registers)
+     - 40.8
+     - not reported
+     - 26.3
+   * - ``hclk``, mean arrival at its 258 registers
+     - 108.8
+     - 81.5
+     - 66.9
+   * - ``hclk``, port registers farthest from the mean (253 registers,
+       limit 125)
+     - 3.6
+     - 3.4
+     - 3.4
+   * - clock pin slew, worst (limit 60)
+     - not reported
+     - 18.7
+     - not reported
+
+In func, ``scan_en`` reaches all scan flops, which makes nearly all
+``clk`` registers port registers. The rows of earliest and latest
+arrivals, tile clock pins and spread come from ``make clock-figures``, which
+leaves ``scan_en`` out and holds the port registers to 30 ps from the mean.
+The other rows come from the sign-off.
+
+Port timing
+-----------
+
+Each input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output
+as loaded with 4 fF. Each delay below is the maximum input or output delay,
+outside the macro, counted from the mean arrival of its clock at the
+macro's registers. The minimum is 0 ps throughout. The sign-off
+configurations hold the same budgets as the constraints. Each port has a
+buffer between it and the logic (run top-r12).
+
+.. list-table:: Port budgets (ps)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - ``smp_valid``, ``smp_data``
+     - ``clk``
+     - input 350
+     - input 2,000
+   * - ``fld_valid``, ``fld_re``, ``fld_im``
+     - ``clk``
+     - output 400
+     - output 2,000
+   * - ``pt_in_valid``, ``pt_in_data``
+     - ``clk``
+     - input 500
+     - input 2,000
+   * - ``pt_out_valid``, ``pt_out_data``
+     - ``clk``
+     - output 500
+     - output 2,000
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hwdata``, ``hready``
+     - ``hclk``
+     - input 1,100
+     - input 2,000
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - output 1,100
+     - output 2,000
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 500 each way
+     - 2,000 each way
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 500 each way
+     - 2,000 each way
+   * - ``scan_en``
+     - ``clk``
+     - input 200
+     - held at 1
+   * - ``rst_n``
+     - ``clk``
+     - at most 1,000 to the reset synchroniser, no hold check
+     - as in func
+
+The AHB-Lite budgets leave 1.325 ns of the 2.5 ns cycle for the address
+decode and for the read multiplexer. Paths between ``clk`` and ``hclk`` are
+bounded to 1.0 ns in both directions with no hold check, because each
+crossing goes through a handshake whose data is held until a two-flop
+synchroniser has passed the request. The chip must declare the two clocks
+asynchronous.
+
+.. list-table:: Sign-off figures (slack and slew in ps, with 5% OCV)
+   :header-rows: 1
+
+   * - check
+     - ``fre_top``
+     - ``fre_tile``
+     - run
+   * - setup, worst over all modes and corners
+     - +23.2 (func, SS)
+     - +1.8 (func, SS)
+     - top-r12
+   * - hold, worst over all modes and corners
+     - +4.9 (FF)
+     - +0.011 (FF)
+     - top-r12
+   * - flat timing across the hierarchy
+     - setup +23.25 (func, SS), hold +3.43 (func and shift, FF)
+     -
+     - top-r12
+   * - recovery of ``rst_n`` at the synchroniser
+     - +926.6 (SS)
+     -
+     - top-r12
+   * - worst slew at SS (limit 320)
+     - 278
+     - 242
+     - top-r12
+   * - drc, windows run by the deck
+     - 174 of 867
+     - 36 of 49
+     - top-r12
+
+The top's sign-off times each tile by its Liberty view. Flat timing reads
+the top and all twelve tiles from their netlists and parasitics.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - kind
+     - minimum length
+     - after release
+   * - ``rst_n``
+     - core reset, active low, asserted asynchronously, released through a
+       two-flop synchroniser on ``clk`` and one reset register
+     - 20 ns, with both clocks running
+     - samples are accepted from the fourth rising ``clk`` edge (fifth if
+       the first synchroniser flop misses the release), pass-through words
+       from the fifth or sixth
+   * - ``hresetn``
+     - fabric reset, active low, synchronous to ``hclk``
+     - 4 ``hclk`` cycles, with both clocks running
+     - the register block accepts a transfer in the first ``hclk`` cycle
+
+Both clocks must run during either reset, because the core registers
+behind the synchroniser have synchronous resets and each reset also crosses
+into the other domain. Either reset may be applied alone. Each domain's
+reset, synchronised into the other domain, clears that domain's half of both
+handshakes, and no phantom toggle follows. While the core is in reset,
+samples and pass-through words are dropped and APPLY is refused.
+
+Software must repeat the configuration after each core reset, because
+``rst_n`` returns the working configuration to its reset values (all stages
+disabled). STATUS.CORE_RESET_SEEN shows that this has happened. What each
+reset clears and keeps is listed in the Andermatt-FRE interface, section
+Resets.
+
+After the resets have been released, software waits until
+STATUS.CORE_IN_RESET reads 0 before it writes APPLY, because an APPLY is
+refused while it reads 1.
+
+Scan
+----
+
+Every flip-flop is on a scan chain except the two flops of the ``rst_n``
+synchroniser. The top has 16 chains. Chains 0 to 14 are on ``clk`` and run
+through the tiles' chains, four in each tile. Chain 15 is on ``hclk`` and
+holds the ``hclk`` flops alone. No chain mixes the clocks, and no chain ends
+on the first flop of a synchroniser.
+
+In shift both clocks run at 100 MHz with ``scan_en`` high. In func,
+``scan_en`` is timed as a ``clk`` input with a 200 ps budget, which leaves
+300 ps for its tree to the tiles. A bit shifted in leaves the chain after as
+many shift cycles as the chain has flops, inverted on a chain of odd length.
+In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout
+and its netlist.
+
+.. table:: Scan chains (run top-r12)
+
+   ==========  =====  =====  ==============
+   chain       clock  flops  ``scan_out``
+   ==========  =====  =====  ==============
+   0           clk    2,310  true
+   1           clk    1,942  true
+   2           clk    1,952  true
+   3           clk    1,999  inverted
+   4           clk    2,558  true
+   5           clk    1,974  true
+   6           clk    2,558  true
+   7           clk    1,952  true
+   8           clk    1,922  true
+   9           clk    2,557  inverted
+   10          clk    1,942  true
+   11          clk    2,557  inverted
+   12          clk    1,927  inverted
+   13          clk    2,558  true
+   14          clk    2,431  inverted
+   15          hclk   258    true
+   tile, each  clk    639    inside 0 to 14
+   ==========  =====  =====  ==============
+
+The flush simulation of the final netlists shifted all 16 chains without a
+wrong bit (run top-r12).
+
+Configuration
+-------------
+
+The register block is an AHB-Lite subordinate with 32-bit registers at word
+addresses and no wait state on OKAY. A transfer that is not a word, not
+aligned or not mapped gets the two-cycle ERROR response and has no effect.
+The block decodes ``htrans`` from ``htrans[1]`` alone, and ``htrans[0]`` is
+not read.
+
+.. list-table:: Registers (Andermatt-FRE interface, section AHB-Lite transfers)
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - use
+   * - 0x000
+     - ID
+     - RO
+     - 0x4652_0C05
+     - stage count 12, LANES 5
+   * - 0x004
+     - CONTROL
+     - WO
+     - 0
+     - bit 0 APPLY
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0
+     - BUSY, REFUSED, CORE_RESET_SEEN, CORE_IN_RESET, RESULT_NEW,
+       OVERRUNS
+   * - 0x010
+     - STAGE_ENABLE
+     - RW
+     - 0
+     - enable of tile k in bit k
+   * - 0x014, 0x018
+     - STAGE_SHIFT_LO, STAGE_SHIFT_HI
+     - RW
+     - 0
+     - step shift of each tile, 4 bits a tile
+   * - 0x01C
+     - MONITOR_CONTROL
+     - RW
+     - 0
+     - bit 0 monitor enable
+   * - 0x020
+     - MONITOR_WINDOW
+     - RW
+     - 0x0400
+     - window in ``clk`` cycles, 16 to 65535
+   * - 0x030, 0x034
+     - RESULT_LO, RESULT_HI
+     - RO
+     - 0
+     - 53-bit monitor result, RESULT_HI latched by a read of RESULT_LO
+
+A configuration is loaded as follows:
+
+1. Write the shadows STAGE_ENABLE, STAGE_SHIFT_LO, STAGE_SHIFT_HI,
+   MONITOR_CONTROL and MONITOR_WINDOW.
+2. Write 1 to CONTROL.APPLY. The block copies all shadows into the transfer
+   register, sets STATUS.BUSY and requests the core.
+3. Poll STATUS until BUSY is 0, which takes at most 6 ``hclk`` cycles from
+   the APPLY data phase. If REFUSED is set, the APPLY met BUSY or the core
+   reset. Clear it by writing 1 and write APPLY again.
+
+The core loads all working copies in one ``clk`` edge, and the new values
+reach tile k two cycles plus its column number later. Samples in flight
+during the change may see old values in some stages and new values in
+later ones. The Andermatt-FRE interface, section Configuration timing,
+gives the edge at which each tile changes over.
+
+When the monitor is enabled, STATUS.RESULT_NEW is set each time a window's
+sum arrives. Software reads RESULT_LO and then RESULT_HI. A window that ends
+while the previous result is still crossing into ``hclk`` is lost and
+counted in STATUS.OVERRUNS.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - latency (``clk`` cycles)
+     - limit
+     - measured
+   * - ``smp_*`` to ``fld_*``, LANES = 5
+     - 147 (1 + 1 + 12 x 12 + 1)
+     - at most 180
+     - 147, top bench (run top-r12)
+   * - one tile
+     - 12
+     - at most 14
+     - 12, tile bench (run top-r12)
+   * - ``pt_in_*`` to ``pt_out_*``
+     - 2
+     -
+     -
+
+The macro latency does not depend on the data, the configuration or the
+gaps between blocks. A sample captured at ``clk`` edge t is on ``fld_*``
+right after edge t + 146, with ``fld_valid`` high. The stream splitter must
+overlap blocks by at least 60 samples, because the first and last 60 samples
+of a block are edge samples.
+
+The pass-through bus is a separate path of exactly two register stages. A
+word presented with ``pt_in_valid`` high in the cycle before edge t leaves on
+``pt_out_data`` with ``pt_out_valid`` high right after edge t + 1, and the
+receiver takes it at edge t + 2. ``pt_out_data`` holds the last valid word
+while ``pt_out_valid`` is low.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/``. They are build
+results and are not kept in the repository. The tile's views are delivered
+with the top's, because the top's netlist and GDS rest on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``fre_top``
+     - ``fre_tile``
+   * - layout
+     - ``fre_top.gds``, with the twelve tiles' GDS merged in
+     - ``fre_tile.gds``
+   * - abstract
+     - ``fre_top.lef``, with M1 to M7 obstructed over the whole die, the
+       M9 straps as the VDD and VSS pins and the M8 straps as obstructions
+     - ``fre_tile.lef``, with M1 to M5 obstructed over the whole outline
+       and the M5 straps as the VDD and VSS pins
+   * - timing
+     - ``fre_top_slow.lib``, ``fre_top_typical.lib``,
+       ``fre_top_fast.lib``
+     - ``fre_tile_slow.lib``, ``fre_tile_typical.lib``,
+       ``fre_tile_fast.lib``
+   * - netlist
+     - ``fre_top.v``, the final netlist, with the tiles as instances of
+       ``fre_tile``
+     - ``fre_tile.v``
+   * - parasitics
+     - ``fre_top.spef``
+     - ``fre_tile.spef``
+   * - constraints
+     - ``fre_top_func.sdc``, ``fre_top_shift.sdc``
+     - ``fre_tile_func.sdc``, ``fre_tile_shift.sdc``
+   * - leakage
+     - ``leakage.txt``, with TT leakage before and after the Vt recovery
+       and cells by flavour, for each level and for the whole macro
+     - in the same file
+
+.. list-table:: Corners of the Liberty views
+   :header-rows: 1
+
+   * - view
+     - corner
+     - supply
+     - temperature
+   * - ``*_slow.lib``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``*_typical.lib``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``*_fast.lib``
+     - FF
+     - 0.77 V
+     - 0 C
+
+Each Liberty view is written in a separate session, because with both
+corners loaded the fast view would take the slow clock-to-output and hide
+hold misses. Each view models the routed block on its extracted
+parasitics with the clock propagated, so its arcs include the insertion
+delay. It is written from the func constraints without
+``set_driving_cell``, so that the driver's delay is not added to each arc.
+Shift timing is in the constraints only.
+
+The parasitics have one extraction corner. The sign-off's slow and fast
+timing read the same parasitics with the corner's Liberty, because the ASAP7
+platform ships one set of extraction rules (``rcx_patterns.rules``).
+
+The constraints source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``, which refers each port budget to the mean clock arrival
+at the registers. A chip flow that reads them needs that file or an
+equivalent of ``at_mean_arrival``.
+
+Known weaknesses
+----------------
+
+- The tile meets hold at FF with almost no margin (table Sign-off figures),
+  well below the 4 to 6 ps that flat timing has been seen to need inside a
+  block. Flat timing across the hierarchy meets hold.
+- The top's sign-off setup margin fell against run top-r10 when the drivers
+  of long nets were made four-fold in run top-r12. The cause has not been
+  traced.
+- The top's VDD drop lies close to the top grid's share, and it holds only
+  for the bump plan above. A chip whose bumps stand elsewhere must write the
+  feed points again from its bump coordinates and repeat the IR analysis.
+- The top's IR analysis counts each tile at the power of the tile's sign-off
+  run. Without that run it reads the tiles at no power and a far lower drop.
+- At the top, the drc deck has run on a sample of the die's windows only
+  (table Sign-off figures). The other windows have not been checked.
+- ASAP7 has no LVS deck and no antenna rules. lvs traced the GDS's metal and
+  vias to the cells' pins and extracted no device, and no antenna check was
+  judged.
+- The tile abstract that the top was built with leaves the bottom 1.06 um of
+  the tile open on M1 to M5, and nothing checks the top's wires against the
+  tile's there. The global router used that edge for bus segments.
+- The platform's FF Liberty of the RVT SIMPLE cells carries a different
+  date from the SS one, and OpenSTA warns (STA-1111) of XOR, XNOR and
+  half-adder arcs that differ between the two.
+- The Vt recovery has not been run. Both levels are far above the RVT
+  floor, and ``leakage.txt`` gives the same figure before and after.
+- The reset synchroniser has no mutants, and two of the top's reset
+  protections rest on a timing argument in the specification rather than on
+  a failing test.
+- The top bench observes only the ``hclk`` scan chain end to end, because
+  the tiles run as RTL in the final-netlist simulations. The equivalence
+  checks compare the tiles' rewired scan inputs only at 0. The flush
+  simulation covers all chains.
+- The monitor's 53-bit sum has under one bit of margin at five lanes over
+  the longest window.
+- Synthesis removes 33 monitor registers that are only ever loaded with
+  zero. The argument that they are read only after a load is not proved.

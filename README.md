@@ -186,11 +186,6 @@ Known weaknesses:
 - The top bench sees only the `hclk` scan chain end to end in its scan
   probe, because the tiles run as RTL in the final-netlist simulations;
   equiv and rtl compare the tiles' rewired scan inputs only at 0.
-- `gated_by` of a qualified crossing was not seen to matter to the
-  crossings check: runs with the names swapped, missing or wrong passed.
-- The two reset levels that cross between the clocks are listed under the
-  `reset` scheme, while the specification's table of crossings calls them
-  synchronisers.
 - The top's sign-off counts each tile at the power of the tile's own run
   in `build/signoff/fre_tile`; a top run without it reads the tiles at no
   power and a far lower IR drop (top-r7).
