@@ -583,6 +583,26 @@ allows across its direction. Where the V7 array of a stack has more rows
 than the V6 array below it, the M7 landing is extended to 11 nm beyond the
 outer V7 cuts, the deck's enclosure.
 
+The tile owns M1 to M5 over its whole outline. pdngen stretches a top M5
+strap over the full width of the M8 strap that it meets, so where an M8
+strap crosses a tile's edge the strap reached 0.34 um into the tile, and in
+the top row the stack under that M8 strap straddled the edge. Such a strap
+is cut back to the tile's outline, and such a stack is taken out from M5 to
+M8, so that the strap is fed by the stacks and rails beside it.
+
+Abstracts
+---------
+
+Each level's LEF abstract obstructs every layer from M1 to its top routing
+layer (M5 for the tile, M7 for the top) over the whole die, with the pins
+inside the obstruction, where the router reaches them from outside the
+outline. The top's abstract also writes its M8 straps as obstructions and
+its M9 straps as the VDD and VSS pins, so that chip integration routes only
+above and beside the grid. Because sign-off's LVS traces the top's metal only
+to the tiles' pins, the top's floorplan check fails on any top shape on M1
+to M5 inside a tile's outline that does not lie within one of that tile's
+pin shapes on its own net and layer.
+
 Timing targets
 --------------
 
@@ -631,6 +651,35 @@ until RVT is at least 35% of the cells and SLVT at most 25%, with setup and
 hold still met. TT leakage is reported before and after the recovery. RVT
 swaps are expected to reopen paths that were closed at the SLVT limit, and
 those are repaired with LVT.
+
+The recovery is a stage of its own on each level's routed database, timed
+on that database's extraction at SS and FF in the functional mode. Every
+LVT and SLVT cell with a timed path through it is tried, from the most
+slack down, and is kept as RVT only if the paths through its outputs keep
+10 ps of setup slack after the swap. A path that still ends below the
+lower of that margin and the slack before the recovery has its swapped
+cells, and the swapped loads of its nets, made LVT. The stage leaves these
+cells alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - reason
+   * - clock buffers, clock gates and every cell on a clock net
+     - the tree is balanced with them, and a slower clock buffer moves
+       hold at every register it drives
+   * - registers
+     - a register's clock pin loads the tree, so its flavour is part of the
+       tree's balance and of the port-register skew
+   * - cells with no timed path through them in the functional mode
+     - their slack cannot be judged; this also catches the top's trunk
+       and spine buffers, whose nets the tree builder did not mark
+
+Each swap keeps the cell's footprint, and the stage checks before every
+swap that the two flavours have the same size and the same pin shapes, so
+the routed wires stay on their pins. The filled, streamed, signed-off and
+handed-over database is the recovered one.
 
 Size
 ----

@@ -32,6 +32,20 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 join_fences
 
+# Nothing is routed again when repair added, removed or resized no cell, so that the routing
+# stays as it is.
+set changed_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} { incr changed_count }
+}
+if {!$changed_count && [llength [$block getInsts]] == [dict size $before]} {
+  global_route -end_incremental
+  puts "eco: no cell added or resized, no change"
+  save_stage 5_4_eco
+  exit
+}
+
 # new and resized cells only
 # The other cells are locked while the changed ones are legalized, so that no wire loses its
 # pin.
