@@ -528,7 +528,9 @@ build/vt_mix/vt_mix.txt:
 # $(MAKE) runs even under make -n, sign-off runs included.
 .PHONY: signoff
 SIGNOFF_TIMES := build/signoff_times.txt
-# --record after a change that moves the main figures, so that runs/signoff.csv follows them
+# --record after a change that moves the main figures, so that runs/signoff.csv follows them.
+# A release start takes --release alone: the command refuses --record beside it, and a release
+# compares its figures with the committed record, which must come from a run of the same build.
 SIGNOFF_FLAGS ?=
 timed = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f '$(1) %e s'
 

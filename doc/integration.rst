@@ -706,10 +706,12 @@ The parasitics have one extraction corner. The sign-off's slow and fast
 timing read the same parasitics with the corner's Liberty, because the ASAP7
 platform ships one set of extraction rules (``rcx_patterns.rules``).
 
-The constraints source the sign-off command's ``sdc.tcl`` for
-``at_mean_arrival``, which refers each port budget to the mean clock arrival
-at the registers. A chip flow that reads them needs that file or an
-equivalent of ``at_mean_arrival``.
+The committed constraints refer each port budget to the mean clock arrival
+at the registers, which they compute from the clock tree when they are read.
+The hand-off SDC of each mode is written by OpenSTA (``write_sdc``) from the
+final database with its parasitics, so the budgets stand there as plain
+delays against a reference register's clock pin, and a chip flow needs no
+other file to read them.
 
 Known weaknesses
 ----------------

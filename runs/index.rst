@@ -380,3 +380,23 @@ deck.
      - 0 router markers, 0 antenna; deck clean
      - cells 3,416.0 um2; no slew miss; IR drop 2.12% VDD, 1.76% VSS
      - top-r12-grid-slew.rst
+   * - eco-t1
+     - both levels, routed databases of top-r12
+     - ECO stage of each level: repair, incremental route, own extraction
+     - tile +1.76 (sign-off ``--only timing``); top +23.25 (flow)
+     - 0
+     - tile +0.10 (sign-off); top +4.88 (flow)
+     - not run
+     - tile 0 router markers after 4 hold buffers; top unchanged, nothing to repair
+     - tile 4 cells added
+     - eco-t1-eco-stages.rst
+   * - check-f3
+     - fre_top, routed database of top-r12 and a placed probe
+     - floorplan check of top shapes inside the tiles
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - failed on top-r12 (329 shapes) and on one added wire, as it must; passed on the probe with the grid cut back
+     - check-f3-tile-wiring.rst

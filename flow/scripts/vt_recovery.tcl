@@ -83,8 +83,30 @@ puts [format "vt recovery: before, setup %.2f ps, hold %.2f ps" $setup_before $h
 # tree was balanced with them and a slower clock buffer moves hold at every register it
 # drives. The network is known by its nets, and by pins with no data path through them, since
 # the top's trunk and spine buffers drive nets that the tree builder did not mark.
+# A hardened block's inputs are timed here through its timing model, which read the paths
+# into a tile up to 37 ps better than flat timing did once both levels were recovered
+# (top-r13: scan_en to a tile's clock gate at -27 ps flat). The cells that drive a block's
+# inputs keep their flavour, and flat timing judges those paths.
+set block_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      lappend block_inputs [get_pins [$iterm getName]]
+    }
+  }
+}
+set feeding [dict create]
+if {[llength $block_inputs]} {
+  foreach cell [get_fanin -to $block_inputs -flat -only_cells -trace_arcs timing] {
+    dict set feeding [get_full_name $cell] 1
+  }
+}
+
 set candidates {}
 set kept(clock) 0
+set kept(block) 0
 set kept(register) 0
 set kept(untimed) 0
 foreach inst [$block getInsts] {
@@ -104,6 +126,10 @@ foreach inst [$block getInsts] {
     incr kept(clock)
     continue
   }
+  if {[dict exists $feeding [$inst getName]]} {
+    incr kept(block)
+    continue
+  }
   set slack [output_slack $inst]
   if {$slack >= 1e30} {
     incr kept(untimed)
@@ -112,7 +138,8 @@ foreach inst [$block getInsts] {
   lappend candidates [list $slack $inst]
 }
 puts "vt recovery: [llength $candidates] LVT and SLVT cells to try; kept $kept(clock) on clock nets,\
-  $kept(register) registers and clock gates, $kept(untimed) with no timed path through them"
+  $kept(register) registers and clock gates, $kept(block) driving a block's inputs, $kept(untimed) with\
+  no timed path through them"
 
 # RVT where the slack through the cell stays above the margin
 # Candidates are taken from the most slack down, and every swap is timed before the next.
