@@ -10,9 +10,11 @@ register block on ``hclk`` at 400 MHz, asynchronous to ``clk``. Function,
 ports and registers are defined in the Andermatt-FRE specification and the
 Andermatt-FRE interface.
 
-Measured figures come from run top-r12, which built both levels from an
-empty build and signed off both. The tile's figures from that build are the
-same as those of run tile-r3. Each table names the run behind its figures.
+Measured figures come from run top-r13, which built both levels with the
+leakage recovery and signed off both. The tile passed its sign-off. The top
+passed every check but one slew limit (see Known weaknesses). Figures that
+top-r13 did not report are kept from run top-r12. Each table names the run
+behind its figures.
 
 Outline and pins
 ----------------
@@ -29,12 +31,12 @@ Outline and pins
      - 508.24 x 163.88
      - 506.034 x 161.46
      - 83,290
-     - top-r12
+     - top-r13
    * - ``fre_tile``
      - 68.04 x 68.04
      - 65.88 x 65.88
      - 4,629.4
-     - top-r12
+     - top-r13
 
 The outlines were fixed at RTL freeze, the top's derived from the tile side
 (Andermatt-FRE specification, section Floorplan). The tiles stand in two
@@ -209,42 +211,48 @@ inside it.
      - run
    * - top grid
      - 2.3%
-     - 2.12% (14.8 mV, at ``u_tile_7``)
-     - 1.76% (12.3 mV, at ``u_tile_5``)
-     - 188.2 mW, tiles at 14.02 mW each
-     - top-r12
+     - 2.11% (14.8 mV, at ``u_tile_7``)
+     - 1.75% (12.3 mV, at ``u_tile_5``)
+     - 188.0 mW, tiles at 14.01 mW each
+     - top-r13
    * - tile
      - 0.7%
      - 0.24% (1.67 mV)
      - 0.25% (1.72 mV)
-     - 14.02 mW
-     - top-r12
+     - 14.01 mW
+     - top-r13
 
 The tile's analysis feeds each rail over its 13 M5 pin shapes.
 
-.. list-table:: Power and leakage
+.. list-table:: Power and leakage (run top-r13)
    :header-rows: 1
 
    * - figure
-     - ``fre_top``
+     - ``fre_top``, own cells
      - ``fre_tile``
-     - run
+     - whole macro
    * - power at TT on the workload, func
-     - 188.2 mW, the twelve tiles included
-     - 14.02 mW
-     - top-r12
-   * - TT leakage of the level's own cells
-     - 37.72 uW
+     - 19.9 mW
+     - 14.01 mW
+     - 188.0 mW
+   * - TT leakage before the Vt recovery
+     - 37.27 uW
      - 22.20 uW
-     - top-r12
-   * - cells by threshold flavour (RVT, LVT, SLVT)
-     - 89.3%, 6.1%, 4.6% of 24,840
-     - 93.1%, 4.1%, 2.8% of 18,535
-     - top-r12
+     - 303.67 uW
+   * - TT leakage after the Vt recovery
+     - 30.53 uW
+     - 21.63 uW
+     - 290.09 uW
+   * - cells by threshold flavour after the Vt recovery (RVT, LVT, SLVT)
+     - 96.6%, 0.2%, 3.1% of 24,862
+     - 96.3%, 0.9%, 2.8% of 18,535
+     - 96.3%, 0.8%, 2.9% of 247,282
 
 Glitch power is not included, because the activity comes from a simulation
-without cell delays. The leakage of the whole macro is that of the top's own
-cells plus twelve tiles.
+without cell delays. The whole macro's figures are those of the top's own
+cells plus twelve tiles. The Vt recovery makes LVT and SLVT cells RVT where
+the timing allows. It leaves clock nets, registers, clock gates and the
+fan-in of the tiles' inputs at their flavour.
 
 Clocks
 ------
@@ -277,7 +285,7 @@ Because the port budgets count from the mean arrival at the macro's
 registers, the chip's clock tree should treat ``clk`` and ``hclk`` as sinks
 with the mean insertion delays below.
 
-.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r12)
+.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r13)
    :header-rows: 1
 
    * - figure
@@ -285,48 +293,48 @@ with the mean insertion delays below.
      - TT
      - FF
    * - ``clk``, mean arrival at the top's 2,469 registers
-     - 366.4
-     - 294.0
-     - 255.1
+     - 360.0
+     - 288.5
+     - 250.2
    * - ``clk``, earliest to latest at those registers
-     - 328.1 to 429.6
+     - 323.7 to 413.8
      - not reported
-     - 230.0 to 290.7
+     - 224.6 to 287.9
    * - ``clk``, latest arrival at the twelve tile clock pins
-     - 212.0 to 265.0
+     - 206.0 to 280.9
      - not reported
-     - 150.7 to 182.2
+     - 145.6 to 184.2
    * - ``clk``, mean arrival at a tile's registers from its clock pin
      - 164.5
      - 125.1
      - 103.8
    * - ``clk``, port registers farthest from the mean, func
        (2,467 registers, limit 50)
-     - 38.1
-     - 23.7
-     - 17.3
+     - 30.1
+     - 19.2
+     - 19.6
    * - ``clk``, port registers farthest from the mean, shift
-       (1,166 registers, limit 500)
-     - 27.8
-     - 16.4
-     - 17.2
+       (1,165 registers, limit 500)
+     - 30.0
+     - 19.0
+     - 19.3
    * - ``clk``, spread of the port registers without ``scan_en``'s loads
-       (1,168 registers)
-     - 40.8
+       (1,167 registers)
+     - 41.7
      - not reported
-     - 26.3
+     - 28.9
    * - ``hclk``, mean arrival at its 258 registers
-     - 108.8
-     - 81.5
-     - 66.9
+     - 108.3
+     - 81.1
+     - 66.6
    * - ``hclk``, port registers farthest from the mean (253 registers,
        limit 125)
-     - 3.6
-     - 3.4
-     - 3.4
+     - 3.3
+     - 3.0
+     - 2.9
    * - clock pin slew, worst (limit 60)
      - not reported
-     - 18.7
+     - 26.6
      - not reported
 
 In func, ``scan_en`` reaches all scan flops, which makes nearly all
@@ -343,7 +351,7 @@ as loaded with 4 fF. Each delay below is the maximum input or output delay,
 outside the macro, counted from the mean arrival of its clock at the
 macro's registers. The minimum is 0 ps throughout. The sign-off
 configurations hold the same budgets as the constraints. Each port has a
-buffer between it and the logic (run top-r12).
+buffer between it and the logic (run top-r13).
 
 .. list-table:: Port budgets (ps)
    :header-rows: 1
@@ -409,29 +417,29 @@ asynchronous.
      - ``fre_tile``
      - run
    * - setup, worst over all modes and corners
-     - +23.2 (func, SS)
+     - +10.9 (func, SS)
      - +1.8 (func, SS)
-     - top-r12
+     - top-r13
    * - hold, worst over all modes and corners
-     - +4.9 (FF)
+     - +4.2 (FF)
      - +0.011 (FF)
-     - top-r12
+     - top-r13
    * - flat timing across the hierarchy
-     - setup +23.25 (func, SS), hold +3.43 (func and shift, FF)
+     - setup +10.86 (func, SS), hold +2.79 (func and shift, FF)
      -
-     - top-r12
+     - top-r13
    * - recovery of ``rst_n`` at the synchroniser
-     - +926.6 (SS)
+     - +913.9 (SS)
      -
-     - top-r12
+     - top-r13
    * - worst slew at SS (limit 320)
-     - 278
-     - 242
-     - top-r12
+     - 324.3, one pin over the limit in both modes
+     - 256
+     - top-r13
    * - drc, windows run by the deck
      - 174 of 867
      - 36 of 49
-     - top-r12
+     - top-r13
 
 The top's sign-off times each tile by its Liberty view. Flat timing reads
 the top and all twelve tiles from their netlists and parasitics.
@@ -611,11 +619,11 @@ Latency
    * - ``smp_*`` to ``fld_*``, LANES = 5
      - 147 (1 + 1 + 12 x 12 + 1)
      - at most 180
-     - 147, top bench (run top-r12)
+     - 147, top bench (run top-r13)
    * - one tile
      - 12
      - at most 14
-     - 12, tile bench (run top-r12)
+     - 12, tile bench (run top-r13)
    * - ``pt_in_*`` to ``pt_out_*``
      - 2
      -
@@ -722,6 +730,13 @@ Known weaknesses
 - The top's sign-off setup margin fell against run top-r10 when the drivers
   of long nets were made four-fold in run top-r12. The cause has not been
   traced.
+- The top was not signed off in run top-r13, because one pin missed the
+  slew limit at SS in both modes. The scan input
+  ``u_control_fanout/column_0_enable[10]$_DFF_P_/SI`` sees 324.3 ps against
+  320 ps. Its net is driven by the register ``working_enable[3]``, which also
+  drives a four-fold inverter. Every other check passed.
+- After the Vt recovery the top's setup slack at SS is about 11 ps (run
+  top-r13), close to the 10 ps that the recovery keeps.
 - The top's VDD drop lies close to the top grid's share, and it holds only
   for the bump plan above. A chip whose bumps stand elsewhere must write the
   feed points again from its bump coordinates and repeat the IR analysis.
@@ -732,14 +747,9 @@ Known weaknesses
 - ASAP7 has no LVS deck and no antenna rules. lvs traced the GDS's metal and
   vias to the cells' pins and extracted no device, and no antenna check was
   judged.
-- The tile abstract that the top was built with leaves the bottom 1.06 um of
-  the tile open on M1 to M5, and nothing checks the top's wires against the
-  tile's there. The global router used that edge for bus segments.
 - The platform's FF Liberty of the RVT SIMPLE cells carries a different
   date from the SS one, and OpenSTA warns (STA-1111) of XOR, XNOR and
   half-adder arcs that differ between the two.
-- The Vt recovery has not been run. Both levels are far above the RVT
-  floor, and ``leakage.txt`` gives the same figure before and after.
 - The reset synchroniser has no mutants, and two of the top's reset
   protections rest on a timing argument in the specification rather than on
   a failing test.

@@ -400,3 +400,13 @@ deck.
      - not run
      - failed on top-r12 (329 shapes) and on one added wire, as it must; passed on the probe with the grid cut back
      - check-f3-tile-wiring.rst
+   * - top-r13
+     - both levels from an empty build; leakage recovery in the chain, abstracts over the whole die, top M5 straps cut back at the tiles
+     - GDS, sign-off: fre_tile SIGNOFF PASS (also with ``--release``), fre_top FAIL on one slew pin; own checks pass
+     - +10.86 (sign-off)
+     - 0
+     - +4.18 (sign-off)
+     - 0
+     - 0 router markers, 0 antenna; deck clean
+     - cells 3,416.2 um2; IR drop 2.11% VDD, 1.75% VSS; TT leakage of the macro 303.67 to 290.09 uW
+     - top-r13-release.rst

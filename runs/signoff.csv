@@ -14,7 +14,7 @@ fre_tile,excepted_endpoints,0
 fre_tile,exceptions,1
 fre_tile,hold_slack_ns,1.1e-05
 fre_tile,period_ns,1
-fre_tile,power_mw,14.0208
+fre_tile,power_mw,14.0109
 fre_tile,setup_slack_ns,0.001811
 fre_tile,synth_cells,17662
 fre_tile,timed_endpoints,13140
@@ -23,16 +23,16 @@ fre_top,bench_lane_rate_pct,100
 fre_top,bench_latency_cycles,147
 fre_top,bench_samples_per_cycle,5
 fre_top,bench_scan_probe_ns,8215
-fre_top,cell_area_um2,3415.95
+fre_top,cell_area_um2,3416.17
 fre_top,core_area_um2,81704.2
 fre_top,die_area_um2,83290.4
 fre_top,excepted_endpoints,1100
 fre_top,exceptions,13
-fre_top,hold_slack_ns,0.004882
+fre_top,hold_slack_ns,0.004176
 fre_top,max_delays_ns,1
 fre_top,period_ns,1
-fre_top,power_mw,188.199
-fre_top,setup_slack_ns,0.023249
+fre_top,power_mw,188.037
+fre_top,setup_slack_ns,0.010856
 fre_top,synth_cells,19078
 fre_top,timed_endpoints,18481
-fre_top,wire_length_um,402116
+fre_top,wire_length_um,402275

@@ -9,159 +9,134 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-r12_route.png" width="640" alt="fre_top after detailed routing, run top-r12">
+<img src="runs/top-r13_route.png" width="640" alt="fre_top after detailed routing, run top-r13">
 
-*fre_top after detailed routing (run top-r12, LANES = 5): the twelve routed
-tiles under the top's own wiring on M2 to M7, the pass-through bus straight
-on M6 across both rows between the stacks of the M8 straps. The routed,
-signed-off tile is drawn in `runs/tile-r3_route.png`.*
+*fre_top after detailed routing (run top-r13): the twelve tiles and the top's
+cells coloured by unit, over the top's routed wires in light grey. The routed
+tile is drawn in `runs/tile-r3_route.png`.*
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and the review table is `doc/design_review.rst`.
+`doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
+review table is `doc/design_review.rst`.
 
-## Status
+## Release 1.0
 
-Both levels are signed off on run top-r12, which built the tile and the
-top from an empty build with `make tile-final tile-views` and `make
-signoff` at eight threads: `signoff run` ends SIGNOFF PASS for `fre_tile`
-(590 s at eight jobs, `runs/excerpts/top-r12_tile_signoff.txt`, the same
-figures as tile-r3) and for `fre_top` (29 checks, 2,446 s at eight jobs,
-`runs/excerpts/top-r12_signoff.txt`). Flat timing across the hierarchy,
-the scan flush, the four-state simulation and the other own checks pass on
-the same databases. top-r12's figures come from the flow of commit
-`d45d79b` and the sign-off configuration of `d12b700`. The older figures
-in the table name their runs: the tile's were made at commit `a479abd`,
-top-p6's at `a321173` and top-r6's at `37bda63`.
+Release 1.0 is not signed off. Run top-r13 built both levels from an
+empty build in one `make signoff` start, with the leakage recovery in the
+chain to GDS, and a second start rebuilt the top from its recovery stage
+after flat timing found a miss (`runs/top-r13-release.rst`). `fre_tile`
+ends SIGNOFF PASS, also under `--release`. `fre_top` ends SIGNOFF FAIL on
+one item only: one scan input pin at 324.3 ps against the 320 ps slew
+limit, listed in `signoff/pending`. Every other check of the top, flat
+timing, the scan flush, the four-state simulation, the Vt mix and the
+other own checks pass on the recovered databases. The figures below come
+from top-r13's second start, with the flow of commit `d82a651`; the
+release bars have not been applied to the top.
+
+RTL freeze stands at commit `9deb287`. The outlines are fixed with it and
+are now the specification's goals on `die_area_um2` at each level.
 `runs/index.rst` lists every run.
-
-RTL freeze is declared at commit `9deb287`, the last change of `rtl/`.
-Later RTL changes need a reason from a report, a review or a failing test.
-The outlines are fixed with it: the tile core is 65.88 um square at 60%
-starting utilization (die 68.04 um square, 4,629.4 um2), and the top die is
-508.2 x 163.9 um (83,294 um2), derived from the tile side.
 
 | target | required | measured | run |
 |---|---|---|---|
-| tile latency | at most 14 cycles | 12 | tile bench, figure `bench_latency_cycles` (tile-r3 sign-off) |
+| tile latency | at most 14 cycles | 12 | tile bench, figure `bench_latency_cycles` |
 | tile lane rate | 100% | 100% | tile bench, run `workload` |
 | macro latency | at most 180 cycles | 147 | top bench, figure `bench_latency_cycles` |
 | macro throughput | at least 4 samples per cycle | 5 (LANES = 5) | top bench, run `workload` |
-| line and branch coverage | 90% at each level | 100% of lines and branches at both levels | signoff `--only coverage`, tile-r3 sign-off |
-| bench mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 at both levels | tile-r3 sign-off, top-m1 |
-| tile setup after routing (SS, 5% OCV, 30 ps) | no miss | +1.8 ps (TT +42.5, FF +65.2) | tile-r3 |
-| tile hold after routing (FF) | no miss | +0.011 ps in func and shift | tile-r3 |
-| tile starting utilization | 60% | 60.22% (core 65.88 um square, die 68.04 um), 63.9% routed | tile-p4, tile-r3 |
-| tile routing, DRC, LVS | no marker | 0 router markers, drc and lvs pass (metal traced to the cells' pins, no device deck) | tile-r3 |
-| tile IR drop | 0.7% | 0.25% (1.7 mV) at 14.0 mW | tile-r3 |
-| tile Vt mix | RVT at least 35%, SLVT at most 25% | RVT 93.1%, LVT 4.1%, SLVT 2.8% of 18,535 cells; TT leakage 22.2 uW | tile-r3 (`make vt-mix`) |
-| tile clock | | mean arrival 164.5 ps SS, skew 49.9 ps, port registers 10.2 ps from the mean | tile-r3 (sign-off, `make clock-figures`) |
-| tile size | about 22,000 cells | 17,662 synthesised, 18,537 placed | tile-r3 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (tile-r3); again on top-r12's rebuild from an empty build, with the same figures: 27 checks pass and the record is renewed (590 s at eight jobs) | tile-r3, top-r12 |
-| top setup after placement (SS, ideal clocks) | WNS no worse than -50 ps | +23.3 ps after repair (top-r6); +31.3 ps (top-p6) | top-r6, top-p6 |
-| top hold after placement (FF, ideal clocks) | no miss | +3.6 ps | top-p6 |
-| top die | derived from the tile side | 508.2 x 163.9 um, west strip 38 um | top-p5 |
-| top cells | 24,000 planned (synthesis at most 1.5 times) | 20,890 and 53 tie cells placed with the monitor flattened (top-p6), before the tree and hold buffers | top-p6 |
-| top clock tree | balanced against the tiles' insertion delay | registers' mean 366.4 ps at SS extracted; sign-off's clock checks pass; port registers up to 27.8 ps from the mean at SS, within the plan's 30 ps (`make clock-figures`) | top-r12 |
-| top setup after routing (SS, 5% OCV) | no miss | met in every mode and corner (sign-off +23.2 ps, on the monitor's square sums); top-r6 missed by 73.7 ps | top-r12 |
-| top hold after routing | no miss | met in every mode and corner (sign-off +4.9 ps at FF); top-r7 missed by 8.4 ps | top-r12 |
-| flat timing across the hierarchy | no miss | setup +23.25 ps func at SS, hold +3.43 ps in func and shift at FF (`make flat-timing`); top-r7 missed hold by 13.4 ps | top-r12 |
-| top routing, DRC | no marker | 0 router markers, 0 antenna violations; drc passes, its only markers of the rules that stock blocks break too (174 of 867 windows); no pin over the 320 ps slew limit (worst 278 ps; top-r10 had 6 up to 344 ps) | top-r12 |
-| top IR drop, GDS | 2.3% in the top grid | 2.12% VDD (14.8 mV), 1.76% VSS (12.3 mV) at 188 mW with the tiles at 14.02 mW each, fed under the bumps' 16 um pads (top-r10 read 4.09% and 4.42% on the grid of 12.5 and 25 um); GDS streamed with the tile's | top-r12 |
-| top Vt mix | RVT at least 35%, SLVT at most 25% | RVT 89.3%, LVT 6.1%, SLVT 4.6% of 24,840 cells; TT leakage 37.7 uW (`make vt-mix`) | top-r12 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none pending (2,446 s at eight jobs, `runs/excerpts/top-r12_signoff.txt`); top-r10 ended OPEN on ir and electrical | top-r12 |
+| line and branch coverage | 90% at each level | 100% of lines and branches at both levels | sign-off, coverage |
+| bench mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 at both levels | sign-off, mutants |
+| tile outline | 4,600 to 4,660 um2 | 4,629.4 um2 (68.04 um square, core 65.88 um at 60.2% starting utilization) | sign-off goal `die_area_um2` |
+| tile setup (SS, 5% OCV, 30 ps) | no miss | +1.81 ps (TT +42.5, FF +65.2) | sign-off |
+| tile hold (FF) | no miss | +0.011 ps in func and shift | sign-off |
+| tile routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (metal traced to the cells' pins, ASAP7 has no device deck) | sign-off |
+| tile IR drop | 0.7% | 0.25% (1.72 mV) at 14.01 mW | sign-off |
+| tile Vt mix after recovery | RVT at least 35%, SLVT at most 25% | RVT 96.3%, LVT 0.9%, SLVT 2.8% of 18,535 cells (93.1%, 4.1%, 2.8% before); TT leakage 22.20 to 21.63 uW | `make vt-mix` |
+| tile size | about 22,000 cells | 17,662 synthesised, 18,537 placed | sign-off |
+| top outline | 83,000 to 83,600 um2 | 83,290 um2 (508.24 x 163.88 um) | sign-off goal `die_area_um2` |
+| top setup (SS, 5% OCV) | no miss | +10.86 ps in func (TT +135.4, FF +192.6); +32.41 ps on the flow's extraction before the leakage recovery | sign-off |
+| top hold (FF) | no miss | +4.18 ps in func and shift | sign-off |
+| flat timing across the hierarchy | no miss | setup +10.86 ps func at SS, +374.99 ps shift; hold +2.79 ps in func and shift at FF (the first start read -27.02 ps, fixed) | `make flat-timing` |
+| top routing, DRC, LVS | no marker | 0 router markers, 0 antenna violations; drc and lvs pass (174 of 867 windows, the command's sample); one pin over the 320 ps slew limit (324.3 ps) | sign-off |
+| top IR drop | 2.3% in the top grid | 2.11% VDD (14.8 mV at `u_tile_7`), 1.75% VSS at 188.04 mW, fed under the bumps' 16 um pads | sign-off |
+| top Vt mix after recovery | RVT at least 35%, SLVT at most 25% | RVT 96.6%, LVT 0.2%, SLVT 3.1% of 24,862 cells (89.7%, 6.0%, 4.3% before); TT leakage 37.27 to 30.53 uW | `make vt-mix` |
+| macro TT leakage (top and twelve tiles) | reported before and after recovery | 303.67 uW before, 290.09 uW after (RVT 92.8% to 96.3%) | `make vt-mix` |
+| top clock | port registers within 30 ps of the mean | 30.0 ps from the mean at SS, 19.3 ps at FF; registers' mean 360.0 ps at SS | `make clock-figures` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails on one slew pin (1,980 s at 12 jobs) | sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks with `--record` (419 s), 27 with `--release` | sign-off |
+| scan | every chain flushed | SCAN PASS: the tile's 4 chains and the top's 16 chains (2,816 cycles) on the final netlists | `make scan-tile`, `make scan-top` |
+| four-state simulation | no control output unknown after reset | XCHECK PASS on the final netlists, 600 cycles | `make xcheck` |
 
 Closed:
 - the specification and interface, the review table (R1 to R12, and S1 to S3
   of the second review), the bit-exact model and its tests;
-- the RTL and benches of both levels, with the sign-off command's design,
-  bench, mutants and coverage checks passing at both levels;
-- the constraints of both levels by mode, with the sign-off configurations'
+- the RTL of both levels, frozen at commit `9deb287`, with the outlines
+  (tile die 68.04 um square, top die 508.24 x 163.88 um);
+- the benches of both levels, with the sign-off command's design, bench,
+  mutants and coverage checks passing at both levels;
+- the constraints of both levels by mode, and the sign-off configurations'
   port budgets;
-- LANES = 5, set from the first synthesis count (runs tile-s2, tile-p4);
-- the tile from synthesis to GDS with `make tile-final`, signed off in
-  full (tile-r3), with hand-off views (LEF, Liberty at SS, TT and FF, one
-  corner a session, from an SDC without `set_driving_cell`) written by
-  `make tile-views` from the routed database;
-- the top placed within the target at five lanes (top-p5): the scan enable
-  tree rebuilt in the tile, the pass-through bus banked in the column
-  channels by script, tie cells split;
-- scan: sixteen top chains and four tile chains stitched by location, each
-  flushed in simulation (scan-t2 on the placed top, scan-t1 and tile-r3 on
-  the placed and the final tile);
-- the four-state simulation of the synthesized and the placed netlists
-  (xcheck-g1, xcheck-g2), and of the final tile under the placed top
-  (tile-r3);
-- the project's own checks, each seen to fail once on a bad input: tile
-  and top floorplan checks (check-f1, check-f2), flat timing (check-t1), Vt
-  mix and leakage (check-v1), clock figures (check-c1), IR feed points under
-  the bumps written into the top's sign-off configuration (check-i1);
-- the top's core reset on a spine and trees of its own, and the tree
-  stage's nets named apart from their cells, so that the final netlist and
-  its parasitics are read whole (top-r6 sign-off: parasitics and clocks
-  pass);
-- the pass-through bus: every segment from a repeater is guided straight on
-  M6 along its driver's row, which clears top-r6's 73.7 ps setup miss and
-  all 231 slew misses on the bus (top-r7, record
-  `runs/top-r7-bus-guides.rst`);
-- the top's sign-off configuration and bench: `[[crossing]]` entries for
-  every crossing (crossings pass), `htrans[0]` allowed as unread, the
-  tiles' rewired scan inputs held at 0 (equiv and rtl pass), and a bench
-  that judges `scan_out` by what drives it, with a scan probe at the end of
-  every run (bench, gatesim and power pass on the final netlist, mutants 3
-  of 3);
-- the top's hand-off views: LEF and Liberty at SS, TT and FF written by
-  `make top-views` from the final database (top-r9, top-r10, top-r12);
-- the grid's stacks from M5 to M8 at eight cut rows, with M7 landings
-  extended over the outer V7 cuts, which clears top-r7's 300 M6.W.2 and 85
-  V7.M7.EN.1 markers (top-r9, record `runs/top-r9-grid-hold.rst`);
-- hold at the top's boundary: repair takes the data inputs' minimum delays
-  15 ps earlier and gives the registers behind a tile's outputs 18 ps of
-  hold uncertainty, so sign-off hold, flat timing and the port-register
-  skew are met (top-r9 on);
-- static IR drop: M8 and M9 straps of 2.0 um, both every 7.2 um, and feed
-  points on every strap of a rail under each bump's pad bring the drop to
-  2.12% on VDD and 1.76% on VSS with the tiles' own power counted (top-r12,
-  record `runs/top-r12-grid-slew.rst`; top-r10 read 4.09% and 4.42%). The
-  bus bits keep off the stacks' M6 landings rather than off the whole M8
-  strap, so all 513 still find heights;
-- slew: the drivers of long nets are made four-fold before the global
-  route, which clears top-r10's 6 misses on the column 0 configuration nets
-  (top-r12: no pin over the limit, worst 278 ps);
-- the sign-off of both levels: SIGNOFF PASS for `fre_tile` and `fre_top`
-  on top-r12, with nothing pending, and their figures renewed in
-  `runs/signoff.csv` with `--record`;
-- `make signoff` on top-r12 from an empty build (wall times in
-  `runs/top-r12-grid-slew.rst`). Its first two starts stopped at the top's
-  global route stage on the new driver script, which was fixed, and make
-  went on from that stage. The third start's top sign-off was stopped
-  when its electrical check failed only on a pending row that nothing
-  failed under any more. The fourth, `make signoff SIGNOFF_FLAGS=--record`,
-  found every stage up to date and ran the sign-off of both levels and all
-  the own checks;
-- the own checks on top-r12's final databases: flat timing, the scan flush
-  through the 16 top and 4 tile chains (SCAN PASS), the four-state
-  simulation (XCHECK PASS), the Vt mix and leakage, the clock figures and
-  both floorplan checks;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 16 min
-  10 s at commit `e5f1698` (see Test); the commit after it changes only
-  records and this file.
+- both levels from synthesis to GDS by the project's own Tcl stages, with
+  scan stitched by location (16 top chains, 4 tile chains), the top's clock
+  tree balanced against the tile's insertion delay, the 513-bit bus banked
+  and guided on M6, and the grid of 2.0 um M8 and M9 straps every 7.2 um;
+- the leakage recovery, a stage of each level in the chain to GDS
+  (`flow/scripts/vt_recovery.tcl`); what it leaves alone, and why, is in the
+  specification's Vt plan;
+- abstracts that obstruct M1 to each level's top routing layer over the
+  whole die, with the top's M8 straps as obstructions and its M9 straps as
+  the supply pins, and a top floorplan check that fails on any top shape on
+  M1 to M5 inside a tile off that tile's pins (record `check-f3`);
+- the ECO stages of both levels (`make tile-eco`, `make top-eco`), each run
+  once on its level's routed database (record `eco-t1`);
+- the own checks, each seen to fail once on a bad input: floorplan checks
+  (check-f1, check-f2, check-f3), flat timing (check-t1), Vt mix and
+  leakage (check-v1), clock figures (check-c1), IR feed points (check-i1),
+  scan flush (scan-t1, scan-t2), four-state simulation (xcheck-g1,
+  xcheck-g2);
+- the hand-off views, built by `make handoff` from the final databases
+  (see below), and the integration notes;
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,237 s
+  at commit `15b39d2`, on six cores.
 
 Open:
-- The ECO stage (`make top-eco`, not in the chain to GDS) retries its
-  detailed route after DRT-1231 with the failing cell's nets taken up; the
-  retry has not yet run (a first test failed to find the cell by name, the
-  second was stopped), and each attempt takes about an hour at the top.
+- The top's sign-off misses the slew limit on one pin (324.3 ps against
+  320 ps at SS, `u_control_fanout/column_0_enable[10]$_DFF_P_/SI`), which
+  the routed database read before the leakage recovery. The register that
+  drives it is an SDFHx1 whose QN also drives the four-fold inverter of a
+  long column 0 net. The top's ECO stage, run on a copy of that database,
+  put 2 slew buffers in, but it is not in the chain to GDS. One attempt has
+  been made.
+- Release 1.0: a single clean `make signoff` start with `--release`,
+  against a record committed from a build of the same commit, has not run.
+  top-r13 needed a second start, and the release bars were applied only to
+  the tile.
+- The hand-off views have not been built from top-r13's databases
+  (`make handoff`).
+- The top's incremental detailed route and the ECO's retry from the guides
+  have never run to the end at the top; on top-r12 the stage found nothing
+  to repair.
 - Synthesis drops 33 monitor registers that are only ever loaded with
   zero; the argument that they are read only after a load is not proved.
-- The Vt recovery has not been run; both levels are far above the RVT
-  floor, so the TT leakage before and after is one figure.
-- The tile's hold ECO stage stopped twice in detailed routing on DRT-1231
-  (tile-r2) and is kept out of the chain to GDS (`make tile-eco`).
-- `make signoff` has not yet run in one start from a clean checkout.
 
 Known weaknesses:
 - The tile meets hold at FF by 0.011 ps, so it has none of the 4 to 6 ps
-  margin that flat timing has been seen to need inside a block.
+  margin that flat timing has been seen to need inside a block. The tile's
+  ECO raised it to 0.10 ps (eco-t1) but is not in the chain to GDS.
+- The leakage recovery gains little in the tile (2.6% of its TT leakage), because
+  the tile was already 93% RVT and the stage leaves its 486 SLVT clock
+  buffers and its registers alone.
+- The top's leakage recovery uses a 10 ps setup margin, so the top's
+  setup slack at SS falls from about 32 ps to about 11 ps.
+- The cells that drive a tile's inputs keep their flavour at the top,
+  because the tile's timing model read the paths into a tile up to 37 ps
+  better than flat timing did (top-r13, first start). The model's error on
+  those paths is not otherwise explained.
+- Where an M8 strap crosses a tile's south or north edge, the top's M5
+  straps are cut back to the tile and the stacks across the edge are taken
+  out (151 straps and 380 stack shapes), so those straps rest on the stacks
+  and rails beside them.
+- The flow's own shift-mode report of the tile reads hold 1.4 ps below
+  zero at its inputs, while sign-off reads +0.011 ps.
 - `repair_tie_fanout -max_fanout 16` gave every tied input its own tie cell
   (53 tie cells remain with the monitor flattened).
 - The reset synchroniser has no mutants (top-m1), and two of the top's reset
@@ -177,9 +152,6 @@ Known weaknesses:
 - The platform's fast-corner Liberty for the SIMPLE cells (RVT) carries a
   different date from the slow one, and OpenSTA warns (STA-1111) of arcs of
   XOR, XNOR and half-adder cells that differ between the two.
-- The tile's LEF leaves its bottom 1.06 um open on M1 to M5, and nothing
-  checks the top's wires against the tile's there (top-r1). The global
-  router used that edge for bus segments (top-r7 probes).
 - The global route stage's repairs and reports still read the global
   router's own routes of the bus, not its guides, so their bus figures are
   pessimistic.
@@ -189,19 +161,18 @@ Known weaknesses:
 - The top's sign-off counts each tile at the power of the tile's own run
   in `build/signoff/fre_tile`; a top run without it reads the tiles at no
   power and a far lower IR drop (top-r7).
-- The boundary hold margins cost 877 more hold buffers at the tree stage
-  (3,056 on top-r9 against 2,179 on top-r7).
-- The ECO stage's retry reads the failing pin from the router's own output
-  (`tee -file`), so a change of that message's wording stops it.
-- The top's IR drop on VDD is 0.18% under the top grid's share (top-r12),
-  and it rests on the bump plan's feed points: a chip whose bumps stand
-  elsewhere must write the sources again from its own coordinates.
+- The boundary hold margins cost about 900 more hold buffers at the tree
+  stage (3,056 on top-r9 against 2,179 on top-r7).
+- The top's IR drop rests on the bump plan's feed points: a chip whose
+  bumps stand elsewhere must write the sources again from its own
+  coordinates.
 - The long-net driver rule picks nets by their pins' span, not by their
-  slew, and made 109 drivers four-fold on top-r12. Setup at sign-off fell
-  from +39.0 ps (top-r10) to +23.2 ps on the monitor's square sums; the
-  cause was not traced.
+  slew.
 - At the top, drc runs the deck on 174 of the die's 867 windows, the
   command's sample; the other windows have not been run.
+- The sign-off runs of release 1.0 ran in a checkout without the project's
+  lock folder beside it, so their `lock` check reads not applicable; CI
+  compares the lock on every landing.
 
 ## Tools
 
@@ -228,17 +199,45 @@ runs, two jobs at a time:
 
 The tile's placed views feed the top in CI, which stops short of routing.
 
-Other targets, each at the pinned eight threads:
+## Sign-off and release
+
+`make signoff` builds both levels from the committed files to GDS at eight
+threads, runs the sign-off of each level, and beside them the own checks:
+flat timing, Vt mix and leakage, clock figures, the four-state simulation,
+the scan flush of both levels and both floorplan checks. Every stage is
+redone when the content of its inputs changes. After a change that moves
+the main figures, `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`; a release start takes `SIGNOFF_FLAGS=--release` and
+compares with that record, so the record must come from a run of the same
+build (the command refuses the two flags together).
 
 | target | what it makes |
 |---|---|
 | `make tile-place`, `make top-place` | each level through detailed placement, with reports and picture |
-| `make tile-final` | the tile to GDS: tree, global and detailed route, fill, extraction, stream, final reports and picture |
-| `make tile-views` | the tile's LEF and Liberty at SS, TT and FF from its routed database, for the top |
-| `make top-final`, `make top-views` | the top to GDS, and its views for chip integration |
-| `make signoff` | both levels to GDS, the full sign-off of each, and the own checks, with wall times; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
-| `make flat-timing`, `make vt-mix`, `make clock-figures`, `make ir-sources` | flat timing across the hierarchy, threshold mix and TT leakage, clock insertion and port-register skew, IR feed points |
+| `make tile-final`, `make top-final` | each level to GDS: tree, global and detailed route, extraction, leakage recovery, fill, stream, final reports and picture |
+| `make tile-views`, `make top-views` | LEF and Liberty at SS, TT and FF from the final database, one corner a session |
+| `make tile-eco`, `make top-eco` | the ECO stage on the routed database, with its own extraction and reports in both modes (not in the chain to GDS) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make flat-timing`, `make vt-mix`, `make clock-figures`, `make ir-sources` | flat timing across the hierarchy, threshold mix and TT leakage before and after recovery, clock insertion and port-register skew, IR feed points |
 | `make scan-tile`, `make scan-top`, `make xcheck` | scan flush simulation of each level and four-state simulation, on the stage that `SCAN_STAGE` or `XCHECK_STAGE` names |
+| `make tile-check`, `make top-check` | the floorplan check of a level on the stage that `CHECK_STAGE` names |
+
+## Hand-off views
+
+`make handoff` copies and writes, from the final databases, into
+`build/handoff/fre_top/` and `build/handoff/fre_tile/` (not committed):
+
+| view | file | corner | made by |
+|---|---|---|---|
+| layout | `fre_top.gds` (the twelve tiles merged in), `fre_tile.gds` | | final stage and stream |
+| abstract | `fre_top.lef`, `fre_tile.lef` | SS database | `flow/scripts/abstract.tcl` |
+| timing | `*_slow.lib`, `*_typical.lib`, `*_fast.lib` | SS 0.63 V 100 C, TT, FF | `flow/scripts/abstract.tcl`, one corner a session |
+| netlist | `fre_top.v`, `fre_tile.v` | | final stage |
+| parasitics | `fre_top.spef`, `fre_tile.spef` | the platform's one extraction corner | final stage |
+| constraints | `*_func.sdc`, `*_shift.sdc` | both modes, budgets resolved | `flow/scripts/write_sdc.tcl` |
+| leakage | `leakage.txt` | TT, before and after recovery, per level and macro | `make vt-mix` |
+
+`MANIFEST.md5` lists every file. `make handoff` has not yet been run on top-r13's databases.
 
 ## Layout of the repository
 
@@ -252,5 +251,5 @@ Other targets, each at the pinned eight threads:
 | flow/ | ORFS synthesis settings and the Tcl stages of each level |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration and locked limits |
-| doc/ | specification, interface, review |
+| doc/ | specification, interface, integration notes, review |
 | runs/ | run table, run records, report excerpts, pictures |
