@@ -676,6 +676,10 @@ cells alone:
      - their slack cannot be judged; this also catches the top's trunk
        and spine buffers, whose nets the tree builder did not mark
 
+A pin that is over its slew limit on the routed wires, before any swap,
+has its driver made LVT, a register too, because a faster flavour of the
+same footprint sharpens the edge without moving a wire.
+
 Each swap keeps the cell's footprint, and the stage checks before every
 swap that the two flavours have the same size and the same pin shapes, so
 the routed wires stay on their pins. The filled, streamed, signed-off and

@@ -203,6 +203,35 @@ for {set round 1} {$round <= 20 && [worst max] < $target} {incr round} {
   if {!$changed} break
 }
 
+# pins over their slew limit
+# A pin can be over its limit on the routed wires before any swap: a scan input on the QN net
+# of an SDFHx1 that also drives a four-fold inverter read 324 ps against 320 (top-r13). The
+# driver of each such pin becomes LVT, a register too, since its footprint and pins stay.
+set slew_count [sta::max_slew_violation_count]
+if {$slew_count} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  if {![dict size $drivers]} { error "vt recovery: $slew_count slew violations, none read from the report" }
+  dict for {name inst} $drivers {
+    if {![regexp {_R$} [[$inst getMaster] getName]]} continue
+    set lvt_master [flavour $inst L]
+    if {$lvt_master eq "NULL"} continue
+    swap $inst $lvt_master
+    puts "vt recovery: [$inst getName] made LVT for a pin over its slew limit"
+  }
+  puts "vt recovery: [sta::max_slew_violation_count] pins over their slew limit, $slew_count before"
+}
+
 set setup_after [worst max]
 set hold_after [worst min]
 puts [format "vt recovery: after, setup %.2f ps, hold %.2f ps, %d cells RVT, %d of them LVT again" \
