@@ -11,9 +11,8 @@ ports and registers are defined in the Andermatt-FRE specification and the
 Andermatt-FRE interface.
 
 Measured figures come from run top-r13, which built both levels with the
-leakage recovery and signed off both. The tile passed its sign-off. The top
-passed every check but one slew limit (see Known weaknesses). Figures that
-top-r13 did not report are kept from run top-r12. Each table names the run
+leakage recovery and signed off both. Figures that top-r13 did not report
+are kept from run top-r12. Each table names the run
 behind its figures.
 
 Outline and pins
@@ -240,9 +239,9 @@ The tile's analysis feeds each rail over its 13 M5 pin shapes.
      - 22.20 uW
      - 303.67 uW
    * - TT leakage after the Vt recovery
-     - 30.53 uW
+     - 30.54 uW
      - 21.63 uW
-     - 290.09 uW
+     - 290.10 uW
    * - cells by threshold flavour after the Vt recovery (RVT, LVT, SLVT)
      - 96.6%, 0.2%, 3.1% of 24,862
      - 96.3%, 0.9%, 2.8% of 18,535
@@ -433,7 +432,7 @@ asynchronous.
      -
      - top-r13
    * - worst slew at SS (limit 320)
-     - 324.3, one pin over the limit in both modes
+     - 306.2
      - 256
      - top-r13
    * - drc, windows run by the deck
@@ -730,11 +729,10 @@ Known weaknesses
 - The top's sign-off setup margin fell against run top-r10 when the drivers
   of long nets were made four-fold in run top-r12. The cause has not been
   traced.
-- The top was not signed off in run top-r13, because one pin missed the
-  slew limit at SS in both modes. The scan input
-  ``u_control_fanout/column_0_enable[10]$_DFF_P_/SI`` sees 324.3 ps against
-  320 ps. Its net is driven by the register ``working_enable[3]``, which also
-  drives a four-fold inverter. Every other check passed.
+- The register ``working_enable[3]`` drives a four-fold inverter and a long
+  scan connection from an SDFHx1. Its scan input load read 324.3 ps of slew
+  on the routed top, so the leakage recovery makes that register LVT, which
+  brings the worst slew at SS to 306.2 ps (run top-r13).
 - After the Vt recovery the top's setup slack at SS is about 11 ps (run
   top-r13), close to the 10 ps that the recovery keeps.
 - The top's VDD drop lies close to the top grid's share, and it holds only

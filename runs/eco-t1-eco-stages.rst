@@ -90,3 +90,11 @@ func, and +483.92 and +10.69 ps in shift. The top's incremental detailed
 route and the retry from the guides were therefore not exercised at the top.
 A first start, before the no-change rule, began a detailed route of the
 unchanged top and was stopped after the repair had found nothing to do.
+
+A second run of the top's stage on top-r13's routed database, at six
+threads, found the one slew miss of that database and two pins under its 5%
+margin (``RSZ-0034 Found 2 slew violations``), inserted 2 buffers and took
+up 6 nets (``eco: 2 cells added or resized, 6 nets routed again``). It had
+finished pin access and started the detailed route's first iteration when it
+was stopped, after 17 minutes, to free the cores for top-r13's third start,
+so the top's incremental route has still not run to the end.

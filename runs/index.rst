@@ -402,11 +402,11 @@ deck.
      - check-f3-tile-wiring.rst
    * - top-r13
      - both levels from an empty build; leakage recovery in the chain, abstracts over the whole die, top M5 straps cut back at the tiles
-     - GDS, sign-off: fre_tile SIGNOFF PASS (also with ``--release``), fre_top FAIL on one slew pin; own checks pass
+     - GDS, sign-off of both levels (SIGNOFF PASS, third start; the second failed one slew pin), own checks
      - +10.86 (sign-off)
      - 0
      - +4.18 (sign-off)
      - 0
      - 0 router markers, 0 antenna; deck clean
-     - cells 3,416.2 um2; IR drop 2.11% VDD, 1.75% VSS; TT leakage of the macro 303.67 to 290.09 uW
+     - cells 3,416.2 um2; IR drop 2.11% VDD, 1.75% VSS; TT leakage of the macro 303.67 to 290.10 uW
      - top-r13-release.rst

@@ -93,30 +93,31 @@ level's own cells and of the macro (the top and twelve tiles):
      - 89.7%, 6.0%, 4.3%
      - 96.6%, 0.2%, 3.1%
      - 37.27 uW
-     - 30.53 uW
+     - 30.54 uW
    * - macro (247,282 cells)
      - 92.8%, 4.3%, 3.0%
      - 96.3%, 0.8%, 2.9%
      - 303.67 uW
-     - 290.09 uW
+     - 290.10 uW
 
-The tile gains 2.6% and the top 18%. The SLVT that is left is the clock
+The figures are the third start's (one more LVT cell at the top than the
+second start's, the register made LVT for slew). The tile gains 2.6% and
+the top 18%. The SLVT that is left is the clock
 tree (486 cells in the tile) and the registers and gates, which the stage
-leaves alone. No swap reopened a path, so no cell went to LVT. The wires
+leaves alone. No swap reopened a path, so no cell went to LVT for timing. The wires
 stayed as routed: every swap was checked for the same footprint and pin
 shapes, and drc, lvs and routing passed at both levels on the recovered
 databases.
 
-Sign-off
---------
+Sign-off of the second start
+----------------------------
 
 fre_tile passed (26 checks with ``--record``, 419 s at 12 jobs; then 27 with
 ``--release``, the record check included, ``runs/excerpts/top-r13_tile_release.txt``):
 setup +1.81 ps (TT +42.5, FF +65.2), hold +0.011 ps, IR drop 0.25%, 14.01 mW,
 the same timing as tile-r3.
 
-fre_top ended SIGNOFF FAIL on one item (``runs/excerpts/top-r13_signoff.txt``,
-1,980 s at 12 jobs)::
+fre_top ended SIGNOFF FAIL on one item (1,980 s at 12 jobs)::
 
    FAIL  electrical   11 of 13 items passed, 280 s
            fail slew/func/SS: 1 pins over; worst u_control_fanout/column_0_enable[10]$_DFF_P_/SI 0.3243 ns (at most 0.32)
@@ -125,12 +126,38 @@ fre_top ended SIGNOFF FAIL on one item (``runs/excerpts/top-r13_signoff.txt``,
 That scan input hangs on the QN net of ``working_enable[3]`` (an SDFHx1),
 which also drives the four-fold inverter of a long column 0 net. The routed
 database read 324.26 ps there before the recovery, so the miss comes from
-routing, not from the swaps. top-r12 had no pin over 278 ps. It is listed in
-``signoff/pending``. Every other check passed: setup +10.86 ps, hold
+routing, not from the swaps. top-r12 had no pin over 278 ps. It stood in
+``signoff/pending`` until the third start. Every other check passed: setup +10.86 ps, hold
 +4.18 ps in func and shift, 0 router markers, drc (deck clean beyond the
 stock rules), lvs, IR drop 2.11% on VDD (14.8 mV at ``u_tile_7``) and 1.75%
 on VSS (12.3 mV at ``u_tile_5``) against 2.3%, power 188.04 mW, both outline
 goals.
+
+Third start
+-----------
+
+The one slew miss sat on the QN net of ``working_enable[3]``, an SDFHx1
+that also drives the four-fold inverter of a long column 0 net, and the
+routed database read it (324.26 ps) before any swap. The recovery stage now
+makes the driver of each pin over its slew limit LVT, a register too, since
+the flavour keeps footprint and pins (commit ``2ee67db``). A third start,
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12``, found the tile up
+to date again (its recovery database byte for byte the same) and rebuilt
+the top from its recovery stage::
+
+   vt recovery: u_control_fanout/working_enable\[3\]$_SDFFE_PN0P_ made LVT for a pin over its slew limit
+   vt recovery: 0 pins over their slew limit, 1 before
+   vt recovery: after, setup 10.86 ps, hold 4.18 ps, 1725 cells RVT, 0 of them LVT again
+
+Both sign-off runs of the third start passed: fre_tile 26 checks in 293 s
+and fre_top 28 checks in 1,566 s at 12 jobs (``runs/excerpts/top-r13_signoff.txt``).
+The top's worst slew at SS is now 306.2 ps, at ``u_control_fanout/_0774_/A``.
+Setup (+10.86 ps), hold (+4.18 ps), IR drop (2.11% and 1.75%) and power
+(188.04 mW) read as in the second start. The start ended with status 0 after
+3,960 s, and ``make handoff`` then wrote the hand-off views from its
+databases. A following run with ``--release`` against that record passed
+29 checks, the record check included, in 1673 s at 12 jobs
+(``runs/excerpts/top-r13_top_release.txt``).
 
 Own checks
 ----------
@@ -151,14 +178,15 @@ Own checks
    * - floorplan checks
      - both pass; 4,834,897 top shapes read, none on M1 to M5 inside a tile off its pins
 
-Wall times of the second start's sign-off runs and checks, in seconds: tile
-sign-off 419, top sign-off 1,980, flat timing 1,547, scan top 1,388, vt mix
-134, clock figures 94, four-state 129, scan tile 42, floorplan checks 131.
+The own checks of the third start read the same figures (``runs/excerpts/top-r13_checks.txt``).
+Wall times of its sign-off runs and checks, in seconds: tile sign-off 293,
+top sign-off 1,566, flat timing 1,178, vt mix 117, clock figures 79,
+four-state 125, scan tile 29, scan top 1,400, floorplan checks 140. The second start's were tile 419,
+top 1,980, flat timing 1,547, scan top 1,388.
 
 Not done
 --------
 
-The release bars were not applied to the top, since its sign-off does not
-pass. A single clean start with ``--release`` against a committed record has
-not run. The sign-off runs ran in a checkout without the lock folder beside
+A single clean start with ``--release`` against a committed record has not
+run: top-r13 took three starts. The sign-off runs ran in a checkout without the lock folder beside
 it, so ``lock`` reads not applicable there.

@@ -21,17 +21,20 @@ review table is `doc/design_review.rst`.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. Run top-r13 built both levels from an
-empty build in one `make signoff` start, with the leakage recovery in the
-chain to GDS, and a second start rebuilt the top from its recovery stage
-after flat timing found a miss (`runs/top-r13-release.rst`). `fre_tile`
-ends SIGNOFF PASS, also under `--release`. `fre_top` ends SIGNOFF FAIL on
-one item only: one scan input pin at 324.3 ps against the 320 ps slew
-limit, listed in `signoff/pending`. Every other check of the top, flat
-timing, the scan flush, the four-state simulation, the Vt mix and the
-other own checks pass on the recovered databases. The figures below come
-from top-r13's second start, with the flow of commit `d82a651`; the
-release bars have not been applied to the top.
+Both levels are signed off on run top-r13, which built them from an empty
+build with the leakage recovery in the chain to GDS (`runs/top-r13-release.rst`):
+`signoff run` ends SIGNOFF PASS for `fre_tile` and for `fre_top`, and flat
+timing, the scan flush, the four-state simulation, the Vt mix and the other
+own checks pass on the recovered databases. top-r13 took three starts of
+`make signoff`: the first built both levels in one go but its sign-off
+runs stopped on the flags and its flat timing failed, and the later starts
+rebuilt the top from its recovery stage after two fixes. The figures below
+come from the third start, with the flow of commit `2ee67db`.
+
+Release 1.0 is not yet made. The release bars (`--release`) pass for the
+tile and for the top in runs of their own after the `--record` runs (27
+and 29 checks, the record check included), but the single clean `make signoff` start with `--release`,
+against a record committed from a build of the same commit, has not run.
 
 RTL freeze stands at commit `9deb287`. The outlines are fixed with it and
 are now the specification's goals on `die_area_um2` at each level.
@@ -56,12 +59,12 @@ are now the specification's goals on `die_area_um2` at each level.
 | top setup (SS, 5% OCV) | no miss | +10.86 ps in func (TT +135.4, FF +192.6); +32.41 ps on the flow's extraction before the leakage recovery | sign-off |
 | top hold (FF) | no miss | +4.18 ps in func and shift | sign-off |
 | flat timing across the hierarchy | no miss | setup +10.86 ps func at SS, +374.99 ps shift; hold +2.79 ps in func and shift at FF (the first start read -27.02 ps, fixed) | `make flat-timing` |
-| top routing, DRC, LVS | no marker | 0 router markers, 0 antenna violations; drc and lvs pass (174 of 867 windows, the command's sample); one pin over the 320 ps slew limit (324.3 ps) | sign-off |
+| top routing, DRC, LVS | no marker | 0 router markers, 0 antenna violations; drc and lvs pass (174 of 867 windows, the command's sample); no pin over the 320 ps slew limit (worst 306.2 ps; the second start had one at 324.3 ps) | sign-off |
 | top IR drop | 2.3% in the top grid | 2.11% VDD (14.8 mV at `u_tile_7`), 1.75% VSS at 188.04 mW, fed under the bumps' 16 um pads | sign-off |
-| top Vt mix after recovery | RVT at least 35%, SLVT at most 25% | RVT 96.6%, LVT 0.2%, SLVT 3.1% of 24,862 cells (89.7%, 6.0%, 4.3% before); TT leakage 37.27 to 30.53 uW | `make vt-mix` |
-| macro TT leakage (top and twelve tiles) | reported before and after recovery | 303.67 uW before, 290.09 uW after (RVT 92.8% to 96.3%) | `make vt-mix` |
+| top Vt mix after recovery | RVT at least 35%, SLVT at most 25% | RVT 96.6%, LVT 0.2%, SLVT 3.1% of 24,862 cells (89.7%, 6.0%, 4.3% before); TT leakage 37.27 to 30.54 uW | `make vt-mix` |
+| macro TT leakage (top and twelve tiles) | reported before and after recovery | 303.67 uW before, 290.10 uW after (RVT 92.8% to 96.3%) | `make vt-mix` |
 | top clock | port registers within 30 ps of the mean | 30.0 ps from the mean at SS, 19.3 ps at FF; registers' mean 360.0 ps at SS | `make clock-figures` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails on one slew pin (1,980 s at 12 jobs) | sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks (1,566 s at 12 jobs); 29 with `--release` (1673 s) | sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks with `--record` (419 s), 27 with `--release` | sign-off |
 | scan | every chain flushed | SCAN PASS: the tile's 4 chains and the top's 16 chains (2,816 cycles) on the final netlists | `make scan-tile`, `make scan-top` |
 | four-state simulation | no control output unknown after reset | XCHECK PASS on the final netlists, 600 cycles | `make xcheck` |
@@ -96,25 +99,16 @@ Closed:
 - the hand-off views, built by `make handoff` from the final databases
   (see below), and the integration notes;
 - CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,237 s
-  at commit `15b39d2`, on six cores.
+  at commit `2ee67db`, on six cores (1,143 s); a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
 
 Open:
-- The top's sign-off misses the slew limit on one pin (324.3 ps against
-  320 ps at SS, `u_control_fanout/column_0_enable[10]$_DFF_P_/SI`), which
-  the routed database read before the leakage recovery. The register that
-  drives it is an SDFHx1 whose QN also drives the four-fold inverter of a
-  long column 0 net. The top's ECO stage, run on a copy of that database,
-  put 2 slew buffers in, but it is not in the chain to GDS. One attempt has
-  been made.
 - Release 1.0: a single clean `make signoff` start with `--release`,
   against a record committed from a build of the same commit, has not run.
-  top-r13 needed a second start, and the release bars were applied only to
-  the tile.
-- The hand-off views have not been built from top-r13's databases
-  (`make handoff`).
+  top-r13 needed three starts.
 - The top's incremental detailed route and the ECO's retry from the guides
-  have never run to the end at the top; on top-r12 the stage found nothing
-  to repair.
+  have never run to the end at the top: on top-r12 the stage found nothing
+  to repair, and a run on top-r13's routed top was stopped in its first
+  route iteration to free the cores.
 - Synthesis drops 33 monitor registers that are only ever loaded with
   zero; the argument that they are read only after a load is not proved.
 
@@ -237,7 +231,7 @@ build (the command refuses the two flags together).
 | constraints | `*_func.sdc`, `*_shift.sdc` | both modes, budgets resolved | `flow/scripts/write_sdc.tcl` |
 | leakage | `leakage.txt` | TT, before and after recovery, per level and macro | `make vt-mix` |
 
-`MANIFEST.md5` lists every file. `make handoff` has not yet been run on top-r13's databases.
+`MANIFEST.md5` lists every file. `make handoff` built them from the final databases of top-r13's third start in about 4 minutes (fre_top.gds 101 MB with the tiles merged in).
 
 ## Layout of the repository
 
