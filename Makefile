@@ -210,7 +210,8 @@ signoff-ci-%:
 early-fre_tile: ci-tile
 	signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_2_scan_stitch.odb --out build/signoff/early_fre_tile
 
-ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile ci-top early-fre_top xcheck scan-tile
+ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile ci-top early-fre_top xcheck scan-tile \
+    monitor-proof monitor-proof-test
 
 clean-tile:
 	rm -rf $(TILE) build/stamps/build/fre_tile
@@ -380,6 +381,28 @@ scan-top: $(SCAN_TOP_DATABASE) $(SCAN_TILE_DATABASE) $(SCAN_TOP_CHAINS) \
           scripts/scan_shift.sh scripts/scan_netlist.tcl)
 	SCAN_PLUSARGS=+tail=256 scripts/scan_shift.sh build/scan_top fre_top_scan_tb $(SCAN_TOP_CHAINS) \
 	  $(SCAN_TOP_DATABASE) $(SCAN_TILE_DATABASE)
+
+# proof that the monitor's registers tied to zero by synthesis change none of its outputs
+# The square task proves the lemma that the proof assumes. The test moves the lanes' stage 2
+# tag a stage early in a copy of the monitor and passes only if the same proof then fails.
+FORMAL := build/formal
+SBY := sby -f -j 1
+.PHONY: monitor-proof monitor-proof-test
+
+monitor-proof:
+	mkdir -p $(FORMAL)
+	for task in square prove; do \
+	  /usr/bin/time -f "$$task: %e s, %M kB" $(SBY) -d $(FORMAL)/$$task formal/fre_monitor.sby $$task \
+	    | grep -E 'summary|DONE|ERROR'; \
+	done
+
+monitor-proof-test:
+	mkdir -p $(FORMAL)/early_rtl
+	sed 's/(accumulate\[2:0\])/({accumulate[2], accumulate[0], accumulate[0]})/' rtl/fre_monitor.sv \
+	  > $(FORMAL)/early_rtl/fre_monitor.sv
+	test "$$(diff rtl/fre_monitor.sv $(FORMAL)/early_rtl/fre_monitor.sv | grep -c '^>')" = 1
+	/usr/bin/time -f "early: %e s, %M kB" $(SBY) -d $(FORMAL)/early formal/fre_monitor.sby early \
+	  | grep -E 'summary|DONE|ERROR'
 
 # checks of the routed levels
 # Each reads the final views by default. Any input can be named on make's command line, so

@@ -410,3 +410,13 @@ deck.
      - 0 router markers, 0 antenna; deck clean
      - cells 3,416.2 um2; IR drop 2.11% VDD, 1.75% VSS; TT leakage of the macro 303.67 to 290.10 uW
      - top-r13-release.rst
+   * - proof-m1
+     - fre_monitor RTL, LANES = 5, two copies on the same inputs
+     - formal proof by k-induction (SymbiYosys), function mode after reset
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - outputs unchanged with the 33 tied registers; fails on a stage tag moved early, as it must
+     - proof-m1-monitor-registers.rst
