@@ -758,4 +758,6 @@ Known weaknesses
 - The monitor's 53-bit sum has under one bit of margin at five lanes over
   the longest window.
 - Synthesis removes 33 monitor registers that are only ever loaded with
-  zero. The argument that they are read only after a load is not proved.
+  zero. A formal proof shows that this changes no monitor output after a
+  reset in function mode. Scan mode is not covered, and the netlist's
+  removal itself rests on Yosys.

@@ -96,6 +96,11 @@ Closed:
   leakage (check-v1), clock figures (check-c1), IR feed points (check-i1),
   scan flush (scan-t1, scan-t2), four-state simulation (xcheck-g1,
   xcheck-g2);
+- the proof that the 33 monitor registers which synthesis ties to zero
+  change no monitor output after a reset in function mode (`make
+  monitor-proof`, k-induction in SymbiYosys, record `proof-m1`; scan mode
+  and the netlist itself are not covered), with its self-test failing on a
+  copy whose stage 2 tag is a stage early;
 - the hand-off views, built by `make handoff` from the final databases
   (see below), and the integration notes;
 - CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,237 s
@@ -109,8 +114,6 @@ Open:
   have never run to the end at the top: on top-r12 the stage found nothing
   to repair, and a run on top-r13's routed top was stopped in its first
   route iteration to free the cores.
-- Synthesis drops 33 monitor registers that are only ever loaded with
-  zero; the argument that they are read only after a load is not proved.
 
 Known weaknesses:
 - The tile meets hold at FF by 0.011 ps, so it has none of the 4 to 6 ps
@@ -172,8 +175,9 @@ Known weaknesses:
 
 The project needs the installed `signoff` command (the sign-off of every
 level; only SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts with its
-ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout's
-Python module (for the layout pictures), GNU make and Python 3 with NumPy.
+ASAP7 platform, Yosys with read_slang, SymbiYosys with the Yices solver (the
+monitor proof), Verilator, Icarus Verilog, KLayout's Python module (for the
+layout pictures), GNU make and Python 3 with NumPy.
 
 ## Test
 
@@ -188,8 +192,9 @@ runs, two jobs at a time:
   constraint that matches nothing, an illegal macro or an unconnected
   supply, with the floorplan and scan check of each level;
 - `signoff run --early` on both stitched databases;
-- the four-state simulation of the synthesized netlists (`make xcheck`) and
-  the scan shift simulation of the placed tile (`make scan-tile`).
+- the four-state simulation of the synthesized netlists (`make xcheck`),
+  the scan shift simulation of the placed tile (`make scan-tile`), and the
+  monitor proof with its self-test (`make monitor-proof monitor-proof-test`).
 
 The tile's placed views feed the top in CI, which stops short of routing.
 
