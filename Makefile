@@ -66,11 +66,12 @@ TILE_COMMON := flow/scripts/common.tcl flow/fre_tile/settings.tcl constraints/fr
                $(TILE)/platform.tcl
 tile_stage = $(call stamp,$(1) $(2) $(TILE_COMMON))
 
+# the log takes the target's name, or the second argument where two targets share a stem
 define run_stage
 	mkdir -p $(TILE)/logs
-	LEVEL=fre_tile BUILD_DIR=$(TILE) /usr/bin/time -f '%e s, %M kB' -o $(TILE)/logs/$(basename $(notdir $@)).time \
-	  $(OPENROAD) -log $(TILE)/logs/$(basename $(notdir $@)).log $(1)
-	@echo "$(notdir $@): $$(cat $(TILE)/logs/$(basename $(notdir $@)).time)"
+	LEVEL=fre_tile BUILD_DIR=$(TILE) /usr/bin/time -f '%e s, %M kB' -o $(TILE)/logs/$(or $(2),$(basename $(notdir $@))).time \
+	  $(OPENROAD) -log $(TILE)/logs/$(or $(2),$(basename $(notdir $@))).log $(1)
+	@echo "$(notdir $@): $$(cat $(TILE)/logs/$(or $(2),$(basename $(notdir $@))).time)"
 endef
 
 $(TILE)/2_1_floorplan.odb: $(call tile_stage,$(TILE)/1_synth.v,flow/fre_tile/floorplan.tcl)
@@ -145,7 +146,7 @@ $(TILE)/5_4_eco.odb: $(call tile_stage,$(TILE)/5_3_extract.spef,flow/scripts/eco
 
 $(TILE)/5_4_eco.spef: export EXTRACT_FROM := 5_4_eco
 $(TILE)/5_4_eco.spef: $(call tile_stage,$(TILE)/5_4_eco.odb,flow/scripts/extract.tcl)
-	$(call run_stage,flow/scripts/extract.tcl)
+	$(call run_stage,flow/scripts/extract.tcl,5_4_eco_extract)
 
 $(TILE)/reports/5_4_eco_%.rpt: $(call tile_stage,$(TILE)/5_4_eco.spef,flow/scripts/final_report.tcl constraints/fre_tile_shift.sdc)
 	mkdir -p $(TILE)/reports $(TILE)/logs
@@ -269,11 +270,12 @@ TOP_COMMON := flow/scripts/common.tcl flow/fre_top/settings.tcl constraints/fre_
               $(TOP)/platform.tcl
 top_stage = $(call stamp,$(1) $(2) $(TOP_COMMON))
 
+# the log takes the target's name, or the second argument where two targets share a stem
 define run_top_stage
 	mkdir -p $(TOP)/logs
-	LEVEL=fre_top BUILD_DIR=$(TOP) /usr/bin/time -f '%e s, %M kB' -o $(TOP)/logs/$(basename $(notdir $@)).time \
-	  $(OPENROAD) -log $(TOP)/logs/$(basename $(notdir $@)).log $(1)
-	@echo "$(notdir $@): $$(cat $(TOP)/logs/$(basename $(notdir $@)).time)"
+	LEVEL=fre_top BUILD_DIR=$(TOP) /usr/bin/time -f '%e s, %M kB' -o $(TOP)/logs/$(or $(2),$(basename $(notdir $@))).time \
+	  $(OPENROAD) -log $(TOP)/logs/$(or $(2),$(basename $(notdir $@))).log $(1)
+	@echo "$(notdir $@): $$(cat $(TOP)/logs/$(or $(2),$(basename $(notdir $@))).time)"
 endef
 
 $(TOP)/2_1_floorplan.odb: $(call top_stage,$(TOP)/1_synth.v,flow/fre_top/floorplan.tcl flow/scripts/top_fences.tcl)
@@ -609,7 +611,7 @@ $(TOP)/5_4_eco.odb: $(call top_stage,$(TOP)/5_3_extract.spef,flow/scripts/top_ec
 
 $(TOP)/5_4_eco.spef: export EXTRACT_FROM := 5_4_eco
 $(TOP)/5_4_eco.spef: $(call top_stage,$(TOP)/5_4_eco.odb,flow/scripts/extract.tcl)
-	$(call run_top_stage,flow/scripts/extract.tcl)
+	$(call run_top_stage,flow/scripts/extract.tcl,5_4_eco_extract)
 
 $(TOP)/reports/5_4_eco_%.rpt: $(call top_stage,$(TOP)/5_4_eco.spef,flow/scripts/top_final_report.tcl \
                               flow/scripts/final_report.tcl constraints/fre_top_shift.sdc)

@@ -420,3 +420,13 @@ deck.
      - not run
      - outputs unchanged with the 33 tied registers; fails on a stage tag moved early, as it must
      - proof-m1-monitor-registers.rst
+   * - eco-t2
+     - fre_top, routed database of top-r13 before recovery
+     - ECO stage to the end of its detailed route, own extraction and reports
+     - +32.37 (flow)
+     - 0
+     - +5.61 (flow)
+     - not run
+     - 0 router markers, 0 antenna; 10,196 of 26,977 nets routed anew
+     - 2 slew buffers
+     - eco-t2-top-eco-route.rst

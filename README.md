@@ -90,7 +90,8 @@ Closed:
   the supply pins, and a top floorplan check that fails on any top shape on
   M1 to M5 inside a tile off that tile's pins (record `check-f3`);
 - the ECO stages of both levels (`make tile-eco`, `make top-eco`), each run
-  once on its level's routed database (record `eco-t1`);
+  on its level's routed database (records `eco-t1` and `eco-t2`); at the
+  top the stage added 2 slew buffers and routed to 0 markers in 73 minutes;
 - the own checks, each seen to fail once on a bad input: floorplan checks
   (check-f1, check-f2, check-f3), flat timing (check-t1), Vt mix and
   leakage (check-v1), clock figures (check-c1), IR feed points (check-i1),
@@ -110,10 +111,8 @@ Open:
 - Release 1.0: a single clean `make signoff` start with `--release`,
   against a record committed from a build of the same commit, has not run.
   top-r13 needed three starts.
-- The top's incremental detailed route and the ECO's retry from the guides
-  have never run to the end at the top: on top-r12 the stage found nothing
-  to repair, and a run on top-r13's routed top was stopped in its first
-  route iteration to free the cores.
+- The ECO's retry from the guides (on DRT-1231) has never been needed, at
+  either level, so it has not run.
 
 Known weaknesses:
 - The tile meets hold at FF by 0.011 ps, so it has none of the 4 to 6 ps
