@@ -352,7 +352,11 @@ spine point. Delay buffers in front of the group roots and the tile drivers
 then bring every group's mean arrival, and every tile pin's arrival plus the
 tile's insertion delay, to the latest of them at SS, within half a buffer
 level (15 ps). The tile's registers are then clocked at the top registers'
-mean.
+mean. The arrivals are estimated from placement with M7's resistance and
+capacitance for the clock wires: with M5's, the estimate was 16 to 46 ps
+late against the routed top's extraction, and least so for the groups made
+mostly of delay buffers, which then ended up to 29 ps after the registers'
+mean (top-r14).
 
 ``scan_en`` enters beside ``clk``. Two groups of its loads are short of time
 once the tree is built. The tiles' ``scan_en`` pins are due one tile

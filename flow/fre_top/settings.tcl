@@ -100,7 +100,12 @@ set slew_margin 10
 
 # clock tree
 set clock_port_name clk
-set clock_wire_layer M5
+# The tree is balanced on estimated clock wires, and the top's clock is routed on M4 to M7.
+# With M5's resistance and capacitance the estimate read the groups' mean arrivals 16 to 46 ps
+# later than the extraction of the routed top (top-r14), least for the groups that are mostly
+# delay buffers, which then ended up to 29 ps after the registers' mean. With M7's figures the
+# estimate lay within 13 ps of the extraction in every group.
+set clock_wire_layer M7
 set clock_vt SL
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set tile_clock_buffer BUFx24_ASAP7_75t_SL

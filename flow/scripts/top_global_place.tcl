@@ -65,8 +65,8 @@ set column_cells [column_cells]
 for {set column 0} {$column < [llength $columns]} {incr column} {
   lassign [lindex $columns $column] x0 x1
   set cells {}
-  foreach cell [lsort -unique [dict get $column_cells $column]] {
-    if {[$cell getGroup] eq "NULL"} { lappend cells $cell }
+  foreach cell [dict get $column_cells $column] {
+    if {[$cell getGroup] eq "NULL" && $cell ni $cells} { lappend cells $cell }
   }
   fence column_$column [list $x0 [expr {$middle_low + $halo}] $x1 [expr {$middle_high - $halo}]] $cells
 }
