@@ -430,3 +430,33 @@ deck.
      - 0 router markers, 0 antenna; 10,196 of 26,977 nets routed anew
      - 2 slew buffers
      - eco-t2-top-eco-route.rst
+   * - top-r14
+     - both levels from an empty build of commit b6c8c44, the release start
+     - GDS, sign-off of both levels with --release (SIGNOFF PASS), own checks
+     - +10.45 (sign-off)
+     - 0
+     - +6.67 (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - port registers 30.4 ps from the mean, over the own check's 30 ps; TT leakage of the macro 303.67 to 290.08 uW
+     - top-r14-release-start.rst
+   * - repro-p1
+     - fre_top, two builds from top-r14's pins with the fence order fixed
+     - global route
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not run
+     - databases identical byte for byte through global route
+     - repro-p1-top-placement-order.rst
+   * - top-r15
+     - fre_top from its floorplan on top-r14's tile and netlist; tree balanced on M7's wire figures
+     - GDS, sign-off of both levels with --record (SIGNOFF PASS), own checks
+     - +12.17 (sign-off)
+     - 0
+     - +6.69 (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - port registers 20.2 ps from the mean; IR drop 2.11% VDD, 1.75% VSS; TT leakage of the macro 303.49 to 289.64 uW
+     - top-r15-clock-balance.rst

@@ -48,8 +48,6 @@ Open
 ----
 
 The change orders the column fences differently from top-r13 and top-r14,
-so the top's placement changes with it. It is not in the flow yet: it goes
-in with the next full build, which must also be signed off. Until then, two
-builds of the top from the same commit give figures that differ slightly
-(setup at SS +10.86 ps on top-r13 and +10.45 ps on top-r14 in the flow's
-final report).
+so the top's placement changes with it. It is in the flow from commit
+``4d4095b``, whose first build of the top is top-r15. A second clean build
+of that flow, to show the whole chain repeating byte for byte, has not run.

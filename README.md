@@ -9,9 +9,9 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-r13_route.png" width="640" alt="fre_top after detailed routing, run top-r13">
+<img src="runs/top-r15_route.png" width="640" alt="fre_top after detailed routing, run top-r15">
 
-*fre_top after detailed routing (run top-r13): the twelve tiles and the top's
+*fre_top after detailed routing (run top-r15): the twelve tiles and the top's
 cells coloured by unit, over the top's routed wires in light grey. The routed
 tile is drawn in `runs/tile-r3_route.png`.*
 
@@ -21,20 +21,24 @@ review table is `doc/design_review.rst`.
 
 ## Release 1.0
 
-Both levels are signed off on run top-r13, which built them from an empty
-build with the leakage recovery in the chain to GDS (`runs/top-r13-release.rst`):
-`signoff run` ends SIGNOFF PASS for `fre_tile` and for `fre_top`, and flat
-timing, the scan flush, the four-state simulation, the Vt mix and the other
-own checks pass on the recovered databases. top-r13 took three starts of
-`make signoff`: the first built both levels in one go but its sign-off
-runs stopped on the flags and its flat timing failed, and the later starts
-rebuilt the top from its recovery stage after two fixes. The figures below
-come from the third start, with the flow of commit `2ee67db`.
+Release 1.0 is not yet made. Its single clean start, run top-r14 (commit
+`b6c8c44` from an empty build, `make signoff SIGNOFF_FLAGS=--release`,
+`runs/top-r14-release-start.rst`), ended SIGNOFF PASS at both levels with
+the `lock` and `record` checks, and every own check passed but one: the
+top's port registers lay 30.4 ps from the registers' mean at SS, over the
+30 ps that `make clock-figures` allows (top-r13 had read 30.0 ps). The
+top's tree had been balanced on M5's wire figures, which overstated the
+large groups' wire delay, and the top's placement differed between builds
+because the column fences took their cells in an order set by memory
+addresses (record repro-p1).
 
-Release 1.0 is not yet made. The release bars (`--release`) pass for the
-tile and for the top in runs of their own after the `--record` runs (27
-and 29 checks, the record check included), but the single clean `make signoff` start with `--release`,
-against a record committed from a build of the same commit, has not run.
+The flow of commit `4d4095b` balances the tree on M7's wire figures and
+fills the fences in the database's order. Its first build of the top,
+top-r15 (`runs/top-r15-clock-balance.rst`), on the same tile and top
+netlist, passes the sign-off of both levels and every own check, with the
+port registers 20.2 ps from the mean. The table below comes from top-r15,
+and `runs/signoff.csv` was renewed from it. The release still needs one
+clean start of that flow with `--release`.
 
 RTL freeze stands at commit `9deb287`. The outlines are fixed with it and
 are now the specification's goals on `die_area_um2` at each level.
@@ -56,16 +60,16 @@ are now the specification's goals on `die_area_um2` at each level.
 | tile Vt mix after recovery | RVT at least 35%, SLVT at most 25% | RVT 96.3%, LVT 0.9%, SLVT 2.8% of 18,535 cells (93.1%, 4.1%, 2.8% before); TT leakage 22.20 to 21.63 uW | `make vt-mix` |
 | tile size | about 22,000 cells | 17,662 synthesised, 18,537 placed | sign-off |
 | top outline | 83,000 to 83,600 um2 | 83,290 um2 (508.24 x 163.88 um) | sign-off goal `die_area_um2` |
-| top setup (SS, 5% OCV) | no miss | +10.86 ps in func (TT +135.4, FF +192.6); +32.41 ps on the flow's extraction before the leakage recovery | sign-off |
-| top hold (FF) | no miss | +4.18 ps in func and shift | sign-off |
-| flat timing across the hierarchy | no miss | setup +10.86 ps func at SS, +374.99 ps shift; hold +2.79 ps in func and shift at FF (the first start read -27.02 ps, fixed) | `make flat-timing` |
-| top routing, DRC, LVS | no marker | 0 router markers, 0 antenna violations; drc and lvs pass (174 of 867 windows, the command's sample); no pin over the 320 ps slew limit (worst 306.2 ps; the second start had one at 324.3 ps) | sign-off |
-| top IR drop | 2.3% in the top grid | 2.11% VDD (14.8 mV at `u_tile_7`), 1.75% VSS at 188.04 mW, fed under the bumps' 16 um pads | sign-off |
-| top Vt mix after recovery | RVT at least 35%, SLVT at most 25% | RVT 96.6%, LVT 0.2%, SLVT 3.1% of 24,862 cells (89.7%, 6.0%, 4.3% before); TT leakage 37.27 to 30.54 uW | `make vt-mix` |
-| macro TT leakage (top and twelve tiles) | reported before and after recovery | 303.67 uW before, 290.10 uW after (RVT 92.8% to 96.3%) | `make vt-mix` |
-| top clock | port registers within 30 ps of the mean | 30.0 ps from the mean at SS, 19.3 ps at FF; registers' mean 360.0 ps at SS | `make clock-figures` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks (1,566 s at 12 jobs); 29 with `--release` (1673 s) | sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks with `--record` (419 s), 27 with `--release` | sign-off |
+| top setup (SS, 5% OCV) | no miss | +12.17 ps in func (TT +137.7, FF +194.7); +32.94 ps on the flow's extraction before the leakage recovery | sign-off |
+| top hold (FF) | no miss | +6.69 ps in func and shift | sign-off |
+| flat timing across the hierarchy | no miss | setup +12.17 ps func at SS, +371.30 ps shift; hold +6.69 ps in func and shift at FF, +6.95 ps across a tile edge | `make flat-timing` |
+| top routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (the command's sample of the die's windows); no pin over the 320 ps slew limit (worst 280 ps) | sign-off |
+| top IR drop | 2.3% in the top grid | 2.11% VDD (14.8 mV at `u_tile_7`), 1.75% VSS at 187.92 mW, fed under the bumps' 16 um pads | sign-off |
+| top Vt mix after recovery | RVT at least 35%, SLVT at most 25% | RVT 96.7%, LVT 0.2%, SLVT 3.1% of 24,695 cells (89.6%, 6.1%, 4.3% before); TT leakage 37.09 to 30.08 uW | `make vt-mix` |
+| macro TT leakage (top and twelve tiles) | reported before and after recovery | 303.49 uW before, 289.64 uW after (RVT 92.7% to 96.3%) | `make vt-mix` |
+| top clock | port registers within 30 ps of the mean | 20.2 ps from the mean at SS, 14.8 ps at FF (30.4 ps at SS on top-r14, before the tree was balanced on M7's wire figures) | `make clock-figures` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks with `--record` (1,599 s at 12 jobs); on top-r14, 30 with `--release` | sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks with `--record` (304 s); on top-r14, 28 with `--release` | sign-off |
 | scan | every chain flushed | SCAN PASS: the tile's 4 chains and the top's 16 chains (2,816 cycles) on the final netlists | `make scan-tile`, `make scan-top` |
 | four-state simulation | no control output unknown after reset | XCHECK PASS on the final netlists, 600 cycles | `make xcheck` |
 
@@ -104,13 +108,17 @@ Closed:
   copy whose stage 2 tag is a stage early;
 - the hand-off views, built by `make handoff` from the final databases
   (see below), and the integration notes;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,237 s
-  at commit `2ee67db`, on six cores (1,143 s); a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,134 s
+  at commit `4d4095b` on seven cores, beside a top build; a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
 
 Open:
-- Release 1.0: a single clean `make signoff` start with `--release`,
-  against a record committed from a build of the same commit, has not run.
-  top-r13 needed three starts.
+- Release 1.0: the single clean start of commit `b6c8c44` (top-r14)
+  failed the own port-register check at 30.4 ps. The fixed flow
+  (`4d4095b`) passes every check on top-r15, which reused top-r14's tile
+  and top netlist, but has not had its own clean start with `--release`.
+- A second clean build of the fixed flow, to show the whole chain
+  repeating byte for byte, has not run (record repro-p1: identical through
+  global route).
 - The ECO's retry from the guides (on DRT-1231) has never been needed, at
   either level, so it has not run.
 
@@ -122,7 +130,7 @@ Known weaknesses:
   the tile was already 93% RVT and the stage leaves its 486 SLVT clock
   buffers and its registers alone.
 - The top's leakage recovery uses a 10 ps setup margin, so the top's
-  setup slack at SS falls from about 32 ps to about 11 ps.
+  setup slack at SS falls from about 33 ps to about 12 ps (top-r15).
 - The cells that drive a tile's inputs keep their flavour at the top,
   because the tile's timing model read the paths into a tile up to 37 ps
   better than flat timing did (top-r13, first start). The model's error on
@@ -166,9 +174,10 @@ Known weaknesses:
   slew.
 - At the top, drc runs the deck on 174 of the die's 867 windows, the
   command's sample; the other windows have not been run.
-- The sign-off runs of release 1.0 ran in a checkout without the project's
-  lock folder beside it, so their `lock` check reads not applicable; CI
-  compares the lock on every landing.
+- The own port-register check (`make clock-figures`) runs at the top only.
+  The tile's sign-off reads its port registers 33.9 ps from the mean, inside
+  the sign-off's bound but above the 30 ps that the own check holds the top
+  to.
 
 ## Tools
 
