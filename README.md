@@ -108,8 +108,9 @@ Closed:
   copy whose stage 2 tag is a stage early;
 - the hand-off views, built by `make handoff` from the final databases
   (see below), and the integration notes;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,134 s
-  at commit `4d4095b` on seven cores, beside a top build; a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,169 s
+  at commit `9ab6541` (and in 1,134 s at `4d4095b`, on seven cores beside a
+  top build); a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
 
 Open:
 - Release 1.0: the single clean start of commit `b6c8c44` (top-r14)
