@@ -10,10 +10,9 @@ register block on ``hclk`` at 400 MHz, asynchronous to ``clk``. Function,
 ports and registers are defined in the Andermatt-FRE specification and the
 Andermatt-FRE interface.
 
-Measured figures come from run top-r13, which built both levels with the
-leakage recovery and signed off both. Figures that top-r13 did not report
-are kept from run top-r12. Each table names the run
-behind its figures.
+Measured figures come from run top-r16, the build of release 1.0, which
+built both levels from an empty build folder, signed off both and ran
+every own check. Each table names the run behind its figures.
 
 Outline and pins
 ----------------
@@ -30,12 +29,12 @@ Outline and pins
      - 508.24 x 163.88
      - 506.034 x 161.46
      - 83,290
-     - top-r13
+     - top-r16
    * - ``fre_tile``
      - 68.04 x 68.04
      - 65.88 x 65.88
      - 4,629.4
-     - top-r13
+     - top-r16
 
 The outlines were fixed at RTL freeze, the top's derived from the tile side
 (Andermatt-FRE specification, section Floorplan). The tiles stand in two
@@ -52,7 +51,7 @@ layer's wire, on a routing track clear of the supply straps.
    * - edge
      - layer
      - ports
-     - position (run top-r12)
+     - position (run top-r16)
    * - west
      - M4
      - ``smp_valid``, ``smp_data[39:0]``
@@ -137,8 +136,8 @@ their outlines. Chip wiring may cross the macro only on M8 and M9, in the
    * - layer
      - width (um)
      - pitch of a rail (um)
-     - first centre (um, run top-r12)
-     - straps of a rail (run top-r12)
+     - first centre (um, run top-r16)
+     - straps of a rail (run top-r16)
    * - M9, vertical
      - 2.0
      - 7.2
@@ -180,7 +179,7 @@ along each of those straps, nine to a strap. The outer VSS pads reach past
 the west and east edges of the die, while all feed points lie on straps
 inside it.
 
-.. list-table:: Bump plan of the IR analysis (um from the die's lower left corner, run top-r12)
+.. list-table:: Bump plan of the IR analysis (um from the die's lower left corner, run top-r16)
    :header-rows: 1
 
    * - rail
@@ -212,18 +211,18 @@ inside it.
      - 2.3%
      - 2.11% (14.8 mV, at ``u_tile_7``)
      - 1.75% (12.3 mV, at ``u_tile_5``)
-     - 188.0 mW, tiles at 14.01 mW each
-     - top-r13
+     - 187.9 mW, tiles at 14.01 mW each
+     - top-r16
    * - tile
      - 0.7%
      - 0.24% (1.67 mV)
      - 0.25% (1.72 mV)
      - 14.01 mW
-     - top-r13
+     - top-r16
 
 The tile's analysis feeds each rail over its 13 M5 pin shapes.
 
-.. list-table:: Power and leakage (run top-r13)
+.. list-table:: Power and leakage (run top-r16)
    :header-rows: 1
 
    * - figure
@@ -231,21 +230,21 @@ The tile's analysis feeds each rail over its 13 M5 pin shapes.
      - ``fre_tile``
      - whole macro
    * - power at TT on the workload, func
-     - 19.9 mW
+     - 19.8 mW
      - 14.01 mW
-     - 188.0 mW
+     - 187.9 mW
    * - TT leakage before the Vt recovery
-     - 37.27 uW
+     - 37.09 uW
      - 22.20 uW
-     - 303.67 uW
+     - 303.49 uW
    * - TT leakage after the Vt recovery
-     - 30.54 uW
+     - 30.08 uW
      - 21.63 uW
-     - 290.10 uW
+     - 289.64 uW
    * - cells by threshold flavour after the Vt recovery (RVT, LVT, SLVT)
-     - 96.6%, 0.2%, 3.1% of 24,862
+     - 96.7%, 0.2%, 3.1% of 24,695
      - 96.3%, 0.9%, 2.8% of 18,535
-     - 96.3%, 0.8%, 2.9% of 247,282
+     - 96.3%, 0.8%, 2.8% of 247,115
 
 Glitch power is not included, because the activity comes from a simulation
 without cell delays. The whole macro's figures are those of the top's own
@@ -284,7 +283,7 @@ Because the port budgets count from the mean arrival at the macro's
 registers, the chip's clock tree should treat ``clk`` and ``hclk`` as sinks
 with the mean insertion delays below.
 
-.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r13)
+.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r16)
    :header-rows: 1
 
    * - figure
@@ -292,48 +291,48 @@ with the mean insertion delays below.
      - TT
      - FF
    * - ``clk``, mean arrival at the top's 2,469 registers
-     - 360.0
-     - 288.5
-     - 250.2
+     - 351.4
+     - 280.9
+     - 243.1
    * - ``clk``, earliest to latest at those registers
-     - 323.7 to 413.8
+     - 314.0 to 395.5
      - not reported
-     - 224.6 to 287.9
+     - 218.3 to 275.4
    * - ``clk``, latest arrival at the twelve tile clock pins
-     - 206.0 to 280.9
+     - 188.4 to 209.1
      - not reported
-     - 145.6 to 184.2
+     - 130.8 to 149.4
    * - ``clk``, mean arrival at a tile's registers from its clock pin
      - 164.5
      - 125.1
      - 103.8
    * - ``clk``, port registers farthest from the mean, func
        (2,467 registers, limit 50)
-     - 30.1
-     - 19.2
-     - 19.6
+     - 20.7
+     - 14.3
+     - 14.9
    * - ``clk``, port registers farthest from the mean, shift
        (1,165 registers, limit 500)
-     - 30.0
-     - 19.0
-     - 19.3
+     - 20.2
+     - 14.2
+     - 14.8
    * - ``clk``, spread of the port registers without ``scan_en``'s loads
        (1,167 registers)
-     - 41.7
+     - 33.4
      - not reported
-     - 28.9
+     - 23.3
    * - ``hclk``, mean arrival at its 258 registers
-     - 108.3
-     - 81.1
-     - 66.6
+     - 109.7
+     - 81.9
+     - 67.1
    * - ``hclk``, port registers farthest from the mean (253 registers,
        limit 125)
-     - 3.3
-     - 3.0
-     - 2.9
+     - 2.2
+     - 1.9
+     - 1.7
    * - clock pin slew, worst (limit 60)
      - not reported
-     - 26.6
+     - 19.3
      - not reported
 
 In func, ``scan_en`` reaches all scan flops, which makes nearly all
@@ -350,7 +349,7 @@ as loaded with 4 fF. Each delay below is the maximum input or output delay,
 outside the macro, counted from the mean arrival of its clock at the
 macro's registers. The minimum is 0 ps throughout. The sign-off
 configurations hold the same budgets as the constraints. Each port has a
-buffer between it and the logic (run top-r13).
+buffer between it and the logic (run top-r16).
 
 .. list-table:: Port budgets (ps)
    :header-rows: 1
@@ -416,29 +415,30 @@ asynchronous.
      - ``fre_tile``
      - run
    * - setup, worst over all modes and corners
-     - +10.9 (func, SS)
-     - +1.8 (func, SS)
-     - top-r13
+     - +12.17 (func, SS)
+     - +1.81 (func, SS)
+     - top-r16
    * - hold, worst over all modes and corners
-     - +4.2 (FF)
+     - +6.69 (FF)
      - +0.011 (FF)
-     - top-r13
+     - top-r16
    * - flat timing across the hierarchy
-     - setup +10.86 (func, SS), hold +2.79 (func and shift, FF)
+     - setup +12.17 (func, SS), hold +6.69 (func and shift, FF), hold
+       across a tile edge +6.95
      -
-     - top-r13
+     - top-r16
    * - recovery of ``rst_n`` at the synchroniser
-     - +913.9 (SS)
+     - +913.8 (SS)
      -
-     - top-r13
+     - top-r16
    * - worst slew at SS (limit 320)
-     - 306.2
+     - 280
      - 256
-     - top-r13
+     - top-r16
    * - drc, windows run by the deck
      - 174 of 867
      - 36 of 49
-     - top-r13
+     - top-r16
 
 The top's sign-off times each tile by its Liberty view. Flat timing reads
 the top and all twelve tiles from their netlists and parasitics.
@@ -498,32 +498,32 @@ many shift cycles as the chain has flops, inverted on a chain of odd length.
 In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout
 and its netlist.
 
-.. table:: Scan chains (run top-r12)
+.. table:: Scan chains (run top-r16)
 
    ==========  =====  =====  ==============
    chain       clock  flops  ``scan_out``
    ==========  =====  =====  ==============
    0           clk    2,310  true
    1           clk    1,942  true
-   2           clk    1,952  true
-   3           clk    1,999  inverted
-   4           clk    2,558  true
+   2           clk    1,949  inverted
+   3           clk    2,002  true
+   4           clk    2,559  inverted
    5           clk    1,974  true
    6           clk    2,558  true
-   7           clk    1,952  true
+   7           clk    1,951  inverted
    8           clk    1,922  true
    9           clk    2,557  inverted
-   10          clk    1,942  true
-   11          clk    2,557  inverted
-   12          clk    1,927  inverted
-   13          clk    2,558  true
+   10          clk    1,940  true
+   11          clk    2,559  inverted
+   12          clk    1,925  inverted
+   13          clk    2,560  true
    14          clk    2,431  inverted
    15          hclk   258    true
    tile, each  clk    639    inside 0 to 14
    ==========  =====  =====  ==============
 
 The flush simulation of the final netlists shifted all 16 chains without a
-wrong bit (run top-r12).
+wrong bit (run top-r16).
 
 Configuration
 -------------
@@ -618,11 +618,11 @@ Latency
    * - ``smp_*`` to ``fld_*``, LANES = 5
      - 147 (1 + 1 + 12 x 12 + 1)
      - at most 180
-     - 147, top bench (run top-r13)
+     - 147, top bench (run top-r16)
    * - one tile
      - 12
      - at most 14
-     - 12, tile bench (run top-r13)
+     - 12, tile bench (run top-r16)
    * - ``pt_in_*`` to ``pt_out_*``
      - 2
      -
@@ -729,12 +729,12 @@ Known weaknesses
 - The top's sign-off setup margin fell against run top-r10 when the drivers
   of long nets were made four-fold in run top-r12. The cause has not been
   traced.
-- The register ``working_enable[3]`` drives a four-fold inverter and a long
-  scan connection from an SDFHx1. Its scan input load read 324.3 ps of slew
-  on the routed top, so the leakage recovery makes that register LVT, which
-  brings the worst slew at SS to 306.2 ps (run top-r13).
-- After the Vt recovery the top's setup slack at SS is about 11 ps (run
-  top-r13), close to the 10 ps that the recovery keeps.
+- Two registers of the control fan-out, ``working_enable[3]`` and
+  ``column_0_shift[22]``, left four pins over the 320 ps slew limit on the
+  routed top, so the leakage recovery makes them LVT, and the worst slew at
+  SS is then 280 ps (run top-r16).
+- After the Vt recovery the top's setup slack at SS is about 12 ps (run
+  top-r16), close to the 10 ps that the recovery keeps.
 - The top's VDD drop lies close to the top grid's share, and it holds only
   for the bump plan above. A chip whose bumps stand elsewhere must write the
   feed points again from its bump coordinates and repeat the IR analysis.

@@ -460,3 +460,23 @@ deck.
      - 0 router markers; deck clean
      - port registers 20.2 ps from the mean; IR drop 2.11% VDD, 1.75% VSS; TT leakage of the macro 303.49 to 289.64 uW
      - top-r15-clock-balance.rst
+   * - top-r16
+     - both levels from an empty build of commit c974457, release 1.0
+     - GDS, sign-off of both levels with --release (SIGNOFF PASS), own checks all passing
+     - +12.17 (sign-off)
+     - 0
+     - +6.69 (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - port registers 20.2 ps from the mean; IR drop 2.11% VDD, 1.75% VSS; TT leakage of the macro 303.49 to 289.64 uW; 3 h 03 min
+     - top-r16-release.rst
+   * - repro-p2
+     - both levels, top-r16 against top-r14's tile and top-r15's top
+     - GDS and views
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - not compared
+     - netlists, DEF, abstracts, Liberty and views SDC identical; SPEF and GDS identical but for dates; databases differ from global route on
+     - repro-p2-whole-chain.rst

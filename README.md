@@ -11,9 +11,10 @@ and a 513-bit pass-through bus.
 
 <img src="runs/top-r15_route.png" width="640" alt="fre_top after detailed routing, run top-r15">
 
-*fre_top after detailed routing (run top-r15): the twelve tiles and the top's
-cells coloured by unit, over the top's routed wires in light grey. The routed
-tile is drawn in `runs/tile-r3_route.png`.*
+*fre_top after detailed routing (run top-r15, whose layout release 1.0's
+top-r16 repeats): the twelve tiles and the top's cells coloured by unit, over
+the top's routed wires in light grey. The routed tile is drawn in
+`runs/tile-r3_route.png`.*
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
@@ -21,24 +22,20 @@ review table is `doc/design_review.rst`.
 
 ## Release 1.0
 
-Release 1.0 is not yet made. Its single clean start, run top-r14 (commit
-`b6c8c44` from an empty build, `make signoff SIGNOFF_FLAGS=--release`,
-`runs/top-r14-release-start.rst`), ended SIGNOFF PASS at both levels with
-the `lock` and `record` checks, and every own check passed but one: the
-top's port registers lay 30.4 ps from the registers' mean at SS, over the
-30 ps that `make clock-figures` allows (top-r13 had read 30.0 ps). The
-top's tree had been balanced on M5's wire figures, which overstated the
-large groups' wire delay, and the top's placement differed between builds
-because the column fences took their cells in an order set by memory
-addresses (record repro-p1).
+Release 1.0 is commit `c974457`, signed off by run top-r16
+(`runs/top-r16-release.rst`). A fresh clone with an empty build folder ran
+one `make signoff SIGNOFF_FLAGS=--release` at eight threads in 3 h 03 min.
+Both levels ended SIGNOFF PASS with the `lock` and `record` checks judged
+(the tile 28 checks, the top 30), and every own check passed: flat timing,
+the Vt mix, clock figures, the four-state simulation, the scan flush of both
+levels and both floorplan checks. The table below comes from top-r16.
 
-The flow of commit `4d4095b` balances the tree on M7's wire figures and
-fills the fences in the database's order. Its first build of the top,
-top-r15 (`runs/top-r15-clock-balance.rst`), on the same tile and top
-netlist, passes the sign-off of both levels and every own check, with the
-port registers 20.2 ps from the mean. The table below comes from top-r15,
-and `runs/signoff.csv` was renewed from it. The release still needs one
-clean start of that flow with `--release`.
+The commits after `c974457` change records and documents only. The
+release's tile views match those of top-r14 and its top views those of
+top-r15, earlier builds of the same flow (record repro-p2): the netlists,
+DEF, abstracts, Liberty and SDC byte for byte, the SPEF and GDS but for
+their dates. The databases themselves differ from global route on, so two
+builds are compared by their views.
 
 RTL freeze stands at commit `9deb287`. The outlines are fixed with it and
 are now the specification's goals on `die_area_um2` at each level.
@@ -67,13 +64,16 @@ are now the specification's goals on `die_area_um2` at each level.
 | top IR drop | 2.3% in the top grid | 2.11% VDD (14.8 mV at `u_tile_7`), 1.75% VSS at 187.92 mW, fed under the bumps' 16 um pads | sign-off |
 | top Vt mix after recovery | RVT at least 35%, SLVT at most 25% | RVT 96.7%, LVT 0.2%, SLVT 3.1% of 24,695 cells (89.6%, 6.1%, 4.3% before); TT leakage 37.09 to 30.08 uW | `make vt-mix` |
 | macro TT leakage (top and twelve tiles) | reported before and after recovery | 303.49 uW before, 289.64 uW after (RVT 92.7% to 96.3%) | `make vt-mix` |
-| top clock | port registers within 30 ps of the mean | 20.2 ps from the mean at SS, 14.8 ps at FF (30.4 ps at SS on top-r14, before the tree was balanced on M7's wire figures) | `make clock-figures` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks with `--record` (1,599 s at 12 jobs); on top-r14, 30 with `--release` | sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks with `--record` (304 s); on top-r14, 28 with `--release` | sign-off |
+| top clock | port registers within 30 ps of the mean | 20.2 ps from the mean at SS, 14.8 ps at FF | `make clock-figures` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks with `--release` (2,287 s at 8 jobs) | sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks with `--release` (389 s) | sign-off |
 | scan | every chain flushed | SCAN PASS: the tile's 4 chains and the top's 16 chains (2,816 cycles) on the final netlists | `make scan-tile`, `make scan-top` |
 | four-state simulation | no control output unknown after reset | XCHECK PASS on the final netlists, 600 cycles | `make xcheck` |
 
 Closed:
+- release 1.0 (commit `c974457`, run top-r16): one clean `make signoff`
+  with `--release`, SIGNOFF PASS at both levels and every own check
+  passing, and its views repeating those of earlier builds (repro-p2);
 - the specification and interface, the review table (R1 to R12, and S1 to S3
   of the second review), the bit-exact model and its tests;
 - the RTL of both levels, frozen at commit `9deb287`, with the outlines
@@ -108,18 +108,15 @@ Closed:
   copy whose stage 2 tag is a stage early;
 - the hand-off views, built by `make handoff` from the final databases
   (see below), and the integration notes;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,169 s
-  at commit `9ab6541` (and in 1,134 s at `4d4095b`, on seven cores beside a
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,043 s
+  at commit `c974457` (and in 1,134 s at `4d4095b`, on seven cores beside a
   top build); a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
 
 Open:
-- Release 1.0: the single clean start of commit `b6c8c44` (top-r14)
-  failed the own port-register check at 30.4 ps. The fixed flow
-  (`4d4095b`) passes every check on top-r15, which reused top-r14's tile
-  and top netlist, but has not had its own clean start with `--release`.
-- A second clean build of the fixed flow, to show the whole chain
-  repeating byte for byte, has not run (record repro-p1: identical through
-  global route).
+- The databases (`.odb`) of two builds differ from global route on,
+  most likely because `pin_access` at eight threads stores its access
+  points in another order (record repro-p2). The views repeat, but the databases
+  between global route and the final stage were not compared by DEF.
 - The ECO's retry from the guides (on DRT-1231) has never been needed, at
   either level, so it has not run.
 
@@ -131,7 +128,7 @@ Known weaknesses:
   the tile was already 93% RVT and the stage leaves its 486 SLVT clock
   buffers and its registers alone.
 - The top's leakage recovery uses a 10 ps setup margin, so the top's
-  setup slack at SS falls from about 33 ps to about 12 ps (top-r15).
+  setup slack at SS falls from about 33 ps to about 12 ps (top-r16).
 - The cells that drive a tile's inputs keep their flavour at the top,
   because the tile's timing model read the paths into a tile up to 37 ps
   better than flat timing did (top-r13, first start). The model's error on
@@ -245,7 +242,9 @@ build (the command refuses the two flags together).
 | constraints | `*_func.sdc`, `*_shift.sdc` | both modes, budgets resolved | `flow/scripts/write_sdc.tcl` |
 | leakage | `leakage.txt` | TT, before and after recovery, per level and macro | `make vt-mix` |
 
-`MANIFEST.md5` lists every file. `make handoff` built them from the final databases of top-r13's third start in about 4 minutes (fre_top.gds 101 MB with the tiles merged in).
+`MANIFEST.md5` lists every file. `make handoff` built them from the final
+databases of the release build top-r16 in about 3 minutes (fre_top.gds
+101 MB with the tiles merged in).
 
 ## Layout of the repository
 
