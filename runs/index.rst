@@ -478,5 +478,5 @@ deck.
      - not compared
      - not compared
      - not compared
-     - netlists, DEF, abstracts, Liberty and views SDC identical; SPEF and GDS identical but for dates; databases differ from global route on
+     - netlists, abstracts, Liberty and views SDC identical; SPEF and GDS identical but for dates; databases differ from global route on, their DEF identical at every stage
      - repro-p2-whole-chain.rst

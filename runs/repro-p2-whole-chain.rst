@@ -42,8 +42,30 @@ Databases
 ---------
 
 The databases are the same byte for byte up to ``4_1_cts.odb`` at both
-levels. From ``5_1_grt.odb`` on they differ, while a DEF written from each
-pair is the same (the tile's ``6_final.odb``, the top's ``5_1_grt.odb``).
+levels. From ``5_1_grt.odb`` on they differ, while a DEF written by
+OpenROAD (``write_def``) from each pair is the same at every later stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``fre_tile``, DEF MD5
+     - ``fre_top``, DEF MD5
+   * - ``5_1_grt``
+     - same (``369dc145``)
+     - same
+   * - ``5_2_route``
+     - same (``d2042c6c``)
+     - same (``79fef48d``)
+   * - ``5_5_vt_recovery``
+     - same (``5dc88356``)
+     - same (``0c6b9331``)
+   * - ``6_1_fill``, ``6_final``
+     - same (``8e22add8``)
+     - same (``6e7e344b``)
+
+A DEF carries no global route guides, so the guides of ``5_1_grt`` were
+compared only through the routes that the next stage laid on them.
 The tile's two ``5_1_grt.log`` differ only in their times. The tile's two
 ``5_1_grt.odb`` have the same size, and their 878 differing bytes lie
 between bytes 2,112,314 and 11,141,110, where they read as object numbers
@@ -64,5 +86,3 @@ Open
 
 The databases from global route on still differ between builds, so a
 comparison of two builds must compare views or DEF, not ``.odb`` files.
-Only the final DEF of each level was written and compared, not the DEF of
-each stage between ``5_1_grt`` and ``6_final``.

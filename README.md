@@ -34,8 +34,8 @@ The commits after `c974457` change records and documents only. The
 release's tile views match those of top-r14 and its top views those of
 top-r15, earlier builds of the same flow (record repro-p2): the netlists,
 DEF, abstracts, Liberty and SDC byte for byte, the SPEF and GDS but for
-their dates. The databases themselves differ from global route on, so two
-builds are compared by their views.
+their dates. The databases themselves differ from global route on, while
+the DEF written from each stage's database repeats.
 
 RTL freeze stands at commit `9deb287`. The outlines are fixed with it and
 are now the specification's goals on `die_area_um2` at each level.
@@ -115,8 +115,8 @@ Closed:
 Open:
 - The databases (`.odb`) of two builds differ from global route on,
   most likely because `pin_access` at eight threads stores its access
-  points in another order (record repro-p2). The views repeat, but the databases
-  between global route and the final stage were not compared by DEF.
+  points in another order (record repro-p2). Their DEF and the views
+  repeat, so two builds are compared by DEF and views, not by database.
 - The ECO's retry from the guides (on DRT-1231) has never been needed, at
   either level, so it has not run.
 
