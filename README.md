@@ -108,9 +108,8 @@ Closed:
   copy whose stage 2 tag is a stage early;
 - the hand-off views, built by `make handoff` from the final databases
   (see below), and the integration notes;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,043 s
-  at commit `c974457` (and in 1,134 s at `4d4095b`, on seven cores beside a
-  top build); a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,073 s
+  at commit `7883030` (and in 1,043 s at `c974457`, the release); a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
 
 Open:
 - The databases (`.odb`) of two builds differ from global route on,
