@@ -497,6 +497,23 @@ clock-figures:
 	done; \
 	exit $$status
 
+# hold buffers of each level by unit and path class
+.PHONY: hold-census
+HOLD_TILE_BUILD ?= $(TILE)
+HOLD_TOP_BUILD ?= $(TOP)
+HOLD_OUT ?= build/hold_census
+
+hold-census:
+	mkdir -p $(HOLD_OUT)
+	status=0; \
+	for level in fre_tile fre_top; do \
+	  if [ $$level = fre_tile ]; then build=$(HOLD_TILE_BUILD); else build=$(HOLD_TOP_BUILD); fi; \
+	  LEVEL=$$level BUILD_DIR=$$build REPORT=$(HOLD_OUT)/$$level.rpt \
+	    $(OPENROAD) -log $(HOLD_OUT)/$$level.log scripts/hold_census.tcl > /dev/null || status=1; \
+	  grep -h -E '^(FAIL|hold_census)' $(HOLD_OUT)/$$level.log; \
+	done; \
+	exit $$status
+
 # IR feed points of the top under its bumps, written into its sign-off configuration
 .PHONY: ir-sources
 IR_DB ?= $(TOP)/6_final.odb
