@@ -539,7 +539,8 @@ $(TOP)/fre_top.lef: $(TOP)/fre_top_slow.lib
 
 # views for chip integration, from the final databases of both levels
 # The SDC of each mode is written out by the tool with the port budgets resolved, since the
-# committed constraints compute them from the clock tree at read time.
+# committed constraints compute them from the clock tree at read time. The shell creates
+# MANIFEST.md5 before find runs, so the manifest is kept out of its own list.
 HANDOFF := build/handoff
 HANDOFF_VIEWS = $(1)/6_final.gds $(1)/$(2).lef $(1)/$(2)_slow.lib $(1)/$(2)_typical.lib $(1)/$(2)_fast.lib \
                 $(1)/6_final.v $(1)/6_final.spef
@@ -557,7 +558,8 @@ handoff: $(call HANDOFF_VIEWS,$(TILE),fre_tile) $(call HANDOFF_VIEWS,$(TOP),fre_
 	  done; \
 	done
 	cp build/vt_mix/vt_mix.txt $(HANDOFF)/leakage.txt
-	cd $(HANDOFF) && find . -type f ! -name '*.log' | sort | xargs md5sum > MANIFEST.md5 && cat MANIFEST.md5
+	cd $(HANDOFF) && find . -type f ! -name '*.log' ! -name MANIFEST.md5 | sort | xargs md5sum > MANIFEST.md5
+	cat $(HANDOFF)/MANIFEST.md5
 
 build/vt_mix/vt_mix.txt:
 	$(MAKE) --no-print-directory vt-mix
