@@ -17,16 +17,20 @@ set_case_analysis 1 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# hold budget of the boundary, as in the functional mode
+set input_hold 20
+set output_hold -30
+
 # scan chains
 set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min $input_hold [get_ports scan_in*]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min $output_hold [get_ports scan_out*]
 
 # functional ports at the shift budget
 set inputs [get_ports {rst_n in_* cfg_*}]
 set_input_delay {*}$outside -max 2000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $input_hold $inputs
 set outputs [get_ports out_*]
 set_output_delay {*}$outside -max 2000 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min $output_hold $outputs

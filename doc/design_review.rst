@@ -157,3 +157,82 @@ and 60% utilization at about 75 um, the stage timing overhead at SS, pin
 counts per edge, the clock balance to the two strips, IR drop inside a
 tile, scan chains split by clock, and an AHB access in the first cycle after
 ``hresetn``.
+
+Clock trees and boundary hold budget
+------------------------------------
+
+The change to the tile's clock tree and to the hold budget between tiles
+and the top (specification, Tile clock tree and Boundary hold budget) was
+reviewed before its first flow run by a reviewer who had no part in it and
+read only the requirements, the specification and the change. The rows
+below are the reviewer's findings and what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The tile's minimum output delay was written as +30 ps. An output
+       delay counts the other way from an input delay, so the hold check
+       on an output required a change no sooner than 8 - 30 = -22 ps, looser
+       than the old 0 ps. A chain's last flop clocked 12 ps early reaches
+       ``scan_out`` at about 19 ps and passed.
+     - serious
+     - The minimum output delay is -30 ps in both modes, so every output is
+       held to 38 ps after the mean.
+     - tile sign-off hold at FF on ``out_*`` and ``scan_out*`` (tile-c2);
+       flat timing of the top
+   * - D2
+     - The budget named only paths between tiles. The top's registers into
+       tile 0, the column registers into ``cfg_*`` and ``rst_n``, the scan
+       fan-in and the ``scan_en`` tree also drive tile inputs, and a column
+       register clocked 8 ps ahead of the tile's mean changes at about 18 ps.
+     - moderate
+     - These drivers are held to the same 20 ps, and the top repairs hold on
+       every path into a tile through the tile's timing view.
+     - top hold at FF through the views and flat timing of the top
+   * - D3
+     - Nothing in the top's plan held the tiles' clock pins to 18 ps at FF.
+       The top balanced them only at SS, within 15 ps, and flat timing read
+       paths out of a tile about 10 ps worse than the view.
+     - moderate
+     - The top's tree stage pads each tile's clock driver finely towards
+       the latest arrival, and ``make clock-figures`` fails when two tiles
+       next to each other in the chain lie more than 18 ps apart at FF,
+       the common path credited (release 1.0: 25.3 ps, ``u_tile_10`` and
+       ``u_tile_11``). The view's error was found and corrected on named
+       paths (chain hold 14.3 ps optimistic before, 0.4 ps after) before the
+       top's margins changed.
+     - ``make clock-figures`` on the top; record top-c1
+   * - D4
+     - The chosen tree's placement estimate (40 and 23 ps of skew at SS and
+       FF) missed its own routed targets (30 and 20 ps), and a small group
+       of registers spread across the core was never split.
+     - moderate
+     - A group is also split when its box is wider plus taller than 20 um.
+       The targets stand and the routed skew is recorded against them.
+     - tile clock figures at SS and FF (tile-c2)
+   * - D5
+     - The release 1.0 figure for the outputs was 45 ps where 41 + 8 = 49 ps,
+       and port registers ahead of the mean take some of that margin.
+     - minor
+     - The figure is corrected, and any hold buffer on an output is counted.
+     - hold census of the tile (tile-c2)
+   * - D6
+     - The step that moves a stray register off an inner tree net picked the
+       nearest buffer on that net, which could be another inner buffer.
+     - minor
+     - The register is moved down to the nearest buffer at every level until
+       its net drives no clock buffer.
+     - clock tree stage log of the tile (tile-c2)
+
+Checked and found sound: setup across the boundary (680 ps left for the
+wire), the shift mode, the OCV loss of about 10% of the insertion delay and
+the flavour comparison, the gate sizes and their loads, the copied gates'
+enables and test enables in shift and through reset, the ending of the
+delay buffer loop, and the sign of the minimum input delay.

@@ -12,13 +12,20 @@ foreach file $::env($libraries) { read_liberty $file }
 read_db $build/$stage.odb
 
 # The model would add the input driver's delay to every arc, so the views read a copy of the
-# functional constraints without set_driving_cell.
+# functional constraints without set_driving_cell. set_load goes too: write_timing_model sets it
+# aside but, after the worst slack below, still took the output arrivals with the 4 fF on and
+# then added the load from its tables again, 14.4 ps at SS and 6.4 ps at FF on every
+# clock-to-output arc (release 1.0). The port delays go as well, since the checks below give
+# the ports plain delays and OpenSTA cannot replace one with a reference pin.
 set channel [open $sdc_func]
 set lines [split [read $channel] \n]
 close $channel
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_(input|output)_delay\M}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_load\M}]
 set views_sdc $build/${level}_views.sdc
 set channel [open $views_sdc w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+puts $channel [join $lines \n]
 close $channel
 # From the tree on, the clock is propagated, so the arcs carry the tile's insertion delay, and
 # the routed tile is timed on its extracted parasitics.
@@ -35,8 +42,65 @@ if {$stage eq "6_final"} {
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
-puts "wrote $build/${level}_$corner.lib from $stage"
+set model $build/${level}_$corner.lib
+if {![info exists view_input_slews]} {
+  write_timing_model -library_name ${level}_$corner -cell_name $level $model
+} else {
+  # clock slew at the tile's pin, as the top's tree delivers it
+  set_input_transition [dict get $view_clock_slew $corner] [get_ports clk]
+
+  write_timing_model -library_name ${level}_$corner -cell_name $level $model
+
+  # setup and hold with derates and input slew
+  # write_timing_model sets the derates aside and takes every input at no slew, so its checks
+  # missed the 5% on the tile's own data and clock paths and the slew the top delivers: the top
+  # read paths into a tile up to 42.6 ps optimistic at SS (release 1.0). The checks are found
+  # again here with the SDC's derates, at each slew of the table, and replace the model's.
+  set clock_period [get_property [get_clocks clk] period]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk VDD VSS}} { lappend inputs $port }
+  }
+  set_input_delay 0 -clock clk $inputs
+  set figures $build/${level}_${corner}_checks.txt
+  set channel [open $figures w]
+  foreach slew $view_input_slews {
+    set_input_transition $slew $inputs
+    foreach port $inputs {
+      foreach edge {rise fall} {
+        foreach check {max min} {
+          set ends [find_timing_paths -path_delay $check -${edge}_from $port -group_path_count 1 -endpoint_path_count 1]
+          if {![llength $ends]} continue
+          set slack [expr {[[lindex $ends 0] slack] * 1e12}]
+          set margin [expr {$check eq "max" ? $clock_period - [dict get $view_uncertainty max] - $slack : -$slack - [dict get $view_uncertainty min]}]
+          puts $channel [format "check %s %s %s %s %.4f" [get_full_name $port] $edge $check $slew $margin]
+        }
+      }
+    }
+  }
+
+  # clock to output, early arrival at the fast corner
+  # The model keeps the late arrival only, which the top also takes for hold. The fast view's arcs
+  # are moved to the early arrival, found here without derates as the model's are.
+  if {$corner eq "fast"} {
+    set_input_transition 0 $inputs
+    unset_timing_derate
+    set_output_delay 0 -clock clk [all_outputs]
+    foreach port [all_outputs] {
+      foreach edge {rise fall} {
+        foreach check {max min} {
+          set ends [find_timing_paths -path_delay $check -${edge}_to $port -group_path_count 1 -endpoint_path_count 1]
+          if {![llength $ends]} continue
+          puts $channel [format "output %s %s %s %.4f" [get_full_name $port] $edge $check \
+            [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]]
+        }
+      }
+    }
+  }
+  close $channel
+  puts [exec python3 flow/scripts/view_checks.py $model $figures $model {*}[expr {$corner eq "fast" ? "early" : ""}]]
+}
+puts "wrote $model from $stage"
 
 if {$corner eq "slow"} {
   set lef $build/$level.lef
