@@ -123,7 +123,7 @@ tile-check:
 
 # fre_tile clock tree to GDS
 .PHONY: tile-final
-$(TILE)/4_1_cts.odb: $(call tile_stage,$(TILE)/3_4_place.odb,flow/scripts/cts.tcl)
+$(TILE)/4_1_cts.odb: $(call tile_stage,$(TILE)/3_4_place.odb,flow/scripts/cts.tcl flow/scripts/clock_gates.tcl)
 	$(call run_stage,flow/scripts/cts.tcl)
 
 $(TILE)/5_1_grt.odb: $(call tile_stage,$(TILE)/4_1_cts.odb,flow/scripts/global_route.tcl)
@@ -229,7 +229,7 @@ TILE_VIEWS := $(TILE)/fre_tile.lef $(TILE)/fre_tile_slow.lib $(TILE)/fre_tile_ty
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS)
 
-$(TILE)/fre_tile_%.lib: $(call tile_stage,$(TILE)/$(TILE_VIEW_STAGE).odb,flow/scripts/abstract.tcl) \
+$(TILE)/fre_tile_%.lib: $(call tile_stage,$(TILE)/$(TILE_VIEW_STAGE).odb,flow/scripts/abstract.tcl flow/scripts/view_checks.py) \
                         build/stamps/TILE_VIEW_STAGE.var
 	mkdir -p $(TILE)/logs
 	LEVEL=fre_tile BUILD_DIR=$(TILE) VIEW_CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) \
@@ -589,6 +589,7 @@ signoff: tile-final tile-views top-final top-views
 	  $(call timed,flat timing) make --no-print-directory flat-timing || status=1; \
 	  $(call timed,vt mix) make --no-print-directory vt-mix || status=1; \
 	  $(call timed,clock figures) make --no-print-directory clock-figures || status=1; \
+	  $(call timed,hold census) make --no-print-directory hold-census || status=1; \
 	  $(call timed,four-state) make --no-print-directory xcheck XCHECK_STAGE=6_final XCHECK_OUT=build/xcheck_final || status=1; \
 	  $(call timed,scan tile) make --no-print-directory scan-tile SCAN_STAGE=6_final || status=1; \
 	  $(call timed,scan top) make --no-print-directory scan-top SCAN_STAGE=6_final || status=1; \

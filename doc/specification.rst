@@ -372,8 +372,100 @@ distributed in the same way as ``scan_en``: a spine of buffers along the
 middle channel, and below each spine point a tree to the loads nearest to
 it, at most 24 loads a leaf buffer.
 
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's clock has 2,556 sinks in a 65.88 um core: 284 registers clocked
+directly (the port registers among them) and 2,272 behind 50 clock gates
+of 16 to 89 registers each. A sink's clock pin is 0.48 fF and a gate's
+2.3 fF. The tree has two levels of its own. Below the clock pin a tree of
+buffers reaches the gates and the leaf buffers of the ungated registers, and
+each gate is the only driver of its own registers.
+
+A gate drives its group directly only while the group is small and compact,
+so the registers behind each gate are cut into groups of at most 24,
+halving each group across the longer side of its box. The first group keeps
+the RTL's gate, and every further group gets a copy of it, with the same
+enable and test enable, at the group's centre. Each gate is sized to its
+group (ICGx1 up to 8 registers, ICGx2 up to 12, ICGx3 up to 18, ICGx4 up
+to 24), so that every gate's delay lies within a few ps of the others'. The
+tree builder then sees the gates as sinks and leaves their nets alone. The
+ungated registers form a register tree of their own, and delay buffers in
+front of its root bring the port registers to the mean arrival of all
+registers, because the tile's port budgets count from that mean.
+
+.. list-table:: Tile clock tree targets, routed
+   :header-rows: 1
+
+   * - item
+     - SS
+     - FF
+   * - mean insertion delay
+     - at most 190 ps
+     - at most 110 ps
+   * - skew, earliest to latest register
+     - at most 30 ps
+     - at most 20 ps
+   * - port registers from the mean
+     - within 10 ps
+     - within 10 ps
+   * - clock pin slew at TT
+     - at most 60 ps
+     -
+
+The release 1.0 tree was built by the tree builder below every gate as
+well. The ICGx1 gate could not drive its group, so each gate got two levels
+of buffers of its own (mostly BUFx12), and the builder added 199 dummy
+loads to even out the loads of its leaf buffers. The gates sat in two groups
+of levels, at 105 to 111 ps and at 128 to 135 ps at SS, and the register
+tree was brought to them with delay buffers, so the registers spread from
+146 to 197 ps on placement and 72 ps once routed (tile-r3). Of its 599
+clock cells, 337 were buffers, 304 of them BUFx12.
+
+The flavour of the tree is chosen from the comparison below, made on the
+same placement with the structure above (record tile-c1, estimates at the
+clock tree stage, power at the flow's default activity). A slower tree
+costs its delay twice over under 5% OCV, because the uncommon part of a path
+between two registers is most of the tree: about 10% of the insertion delay
+is lost to setup and to hold. RVT would add 47 ps of insertion at SS and
+5 ps of that loss to save 0.6 uW, about a tenth of a tile's leakage target,
+so the tree is LVT throughout and SLVT stays out of it.
+
+.. list-table:: Tile clock tree choices (tile-c1)
+   :header-rows: 1
+
+   * - tree
+     - clock cells
+     - insertion SS / FF
+     - skew SS / FF
+     - OCV loss
+     - clock power
+     - TT leakage
+   * - release 1.0, SLVT, builder below the gates
+     - 599 and 199 dummy loads
+     - 180 / 111 ps
+     - 50 / 33 ps
+     - 18 ps
+     - 2.55 mW
+     - 19.2 uW
+   * - split gates, LVT
+     - 209
+     - 174 / 98 ps
+     - 40 / 23 ps
+     - 17 ps
+     - 1.22 mW
+     - 0.69 uW
+   * - split gates, RVT
+     - 212
+     - 221 / 114 ps
+     - 54 / 30 ps
+     - 22 ps
+     - 1.18 mW
+     - 0.07 uW
+
 Clock gates are ICGx1 cells behind the wrapper ``fre_clock_gate``, with the
-test enable driven by ``scan_en``. In each tile the error and gradient
+test enable driven by ``scan_en``. In the tile they are split and sized at
+the clock tree stage, as above. In each tile the error and gradient
 registers are gated by the carried valid and enable, and the filter history
 by a valid sample anywhere in its window. The pass-through stages and the
 monitor are gated by their valids.
@@ -607,6 +699,28 @@ to the tiles' pins, the top's floorplan check fails on any top shape on M1
 to M5 inside a tile's outline that does not lie within one of that tile's
 pin shapes on its own net and layer.
 
+The tile's timing views are written by ``write_timing_model`` at each corner
+in a session of its own, from the routed tile and its extraction, and then
+corrected where the stock model differs from flat timing. The stock model
+sets the derates aside and takes every input at no slew, so its setup and
+hold values missed the 5% on the tile's own data and clock paths and the
+slew that the top delivers. In release 1.0 the top read paths into a tile up
+to 42.6 ps optimistic for setup (``cfg_enable`` of ``u_tile_4``, 124 ps of
+slew from the top) and the paths between tiles 14.3 ps optimistic for hold.
+It also kept only the late clock-to-output arrival, which the top took for
+hold as well, and the views' copy of the constraints still held the output
+load, which the model counted twice (14.4 ps at SS and 6.4 ps at FF on every
+clock-to-output arc). The views are therefore timed without the port loads
+and delays, with the top's clock slew at the tile's clock pin (13 ps at SS,
+11 ps at TT, 9 ps at FF), and every input's setup and hold are found again
+with the derates at input slews of 5, 20, 40, 80, 160 and 320 ps and written as
+tables indexed by that slew. The fast view's clock-to-output arcs are moved
+to the early arrival. On the release build the corrected views read the
+named boundary paths within 0.6 ps of flat timing, except the path from
+``u_tile_5`` to ``u_tile_6``, whose 398 ps of slew lies beyond the tables and
+which reads 12.6 ps pessimistic (record top-c1). The top's own views keep the
+stock checks.
+
 Timing targets
 --------------
 
@@ -638,13 +752,71 @@ hold also at FF.
    * - static IR drop
      - 0.7% in a tile, 2.3% in the top grid
 
-The top repairs hold with more margin at its boundary than the targets
-give. The data inputs' minimum input delays are taken 15 ps earlier,
-because hold on an input path was read up to 21 ps worse once extracted
-than on the global routes, and the registers behind a tile's outputs get
-18 ps of hold uncertainty in place of 8 ps, because flat timing reads those
-paths about 10 ps worse than the tile's timing view does. Sign-off and the
-hand-off views use the targets alone.
+Boundary hold budget
+~~~~~~~~~~~~~~~~~~~~
+
+Every tile input is driven from a register, in the previous tile, in the
+top's initial-estimate unit or in the control fan-out, except ``scan_en``,
+which comes through the top's buffer tree. Each side of the boundary is held
+to one minimum at the fast corner, counted like the port budgets from the
+mean clock arrival of the tile's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - minimum
+     - held by
+   * - a tile output changes after the tile's mean
+     - 38 ps: an output delay of 30 ps and 8 ps of hold uncertainty
+     - the tile's output delays (``-min``)
+   * - the top's clock pins of two tiles apart, with 5% OCV on the uncommon part
+     - at most 18 ps
+     - the top's clock tree
+   * - a tile input changes after the tile's mean
+     - 38 - 18 = 20 ps, as its input delay
+     - the tile's input delays (``-min``)
+
+Note that an output delay counts the other way from an input delay, so the
+tile's outputs carry a minimum output delay of -30 ps. A data output leaves
+its output register through an inverter and the pin buffer, and the last
+register of a scan chain, placed by location, reaches ``scan_out`` through
+a pin buffer. In release 1.0 every output changed at least 49 ps after the
+mean at FF (41 ps of hold slack against a minimum of 0 and 8 ps of
+uncertainty), so the 38 ps costs the outputs little, and any hold buffer it
+does cost is counted in the run record. The source register's
+clock-to-output delay alone is about 26 ps at FF, and the wires between
+tiles are counted as zero. Until release 1.0 the inputs were taken at 0 ps,
+so 180 of the tile's 444 hold buffers sat on the paths from ``in_*`` and
+``cfg_*`` to the input registers.
+
+The top's registers that drive tile inputs (the initial-estimate unit into
+tile 0, the control fan-out's column registers into ``cfg_*`` and ``rst_n``,
+the scan fan-in) and its ``scan_en`` tree are held to the same 20 ps after
+the tile's mean. The top times every path into a tile through the tile's
+timing view, whose arcs carry the tile's own clock tree and input paths, and
+repairs hold there, so a path that the budget does not cover gets its hold
+buffers in the top. Flat timing then checks the boundary again with the
+tiles' netlists.
+
+The top repairs hold with more margin at some input ports than the targets
+give. Release 1.0, repaired to 21 ps on the global routes, read ``pt_in_*``
+from 25.3 ps and ``smp_*`` from 29.2 ps once routed, but the AHB-Lite inputs
+from 16.3 ps and ``scan_in`` from 20.0 ps. The data inputs are therefore
+repaired at the targets with the repair's own 6 ps, and the AHB-Lite and scan
+inputs are taken 8 ps earlier. Until release 1.0 every input was taken 15 ps
+earlier, from a path that had read 21 ps worse once extracted (top-r7), and
+the registers behind a tile's outputs got 18 ps of hold uncertainty because
+the tile's timing view read those paths about 10 ps better than flat timing.
+With the view corrected (Abstracts) they keep the 8 ps of the targets.
+Sign-off and the hand-off views use the targets alone.
+
+Every path from an input port to a register counts from the mean-arrival
+register's clock, taken early, against the capturing register's, taken
+late, and the timer gives no credit for the path that the two share. At FF
+the 5% derates on a top insertion delay of about 260 ps therefore cost such
+a path about 26 ps, which the pass-through bus's 513 inputs pay in hold
+buffers (record top-c1).
 
 Vt plan
 -------

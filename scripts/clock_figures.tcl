@@ -11,6 +11,9 @@ set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : {}}]
 # registers on port paths may lie this far from their clock's mean arrival
 set port_skew_limit 30.0
 
+# clock pins of tiles next to each other in the chain may lie this far apart at FF
+set tile_pair_limit 18.0
+
 foreach file [list $::env(DATABASE) $::env(PLATFORM) {*}$views {*}[expr {$spef eq "" ? {} : [list $spef]}]] {
   if {![file exists $file]} {
     puts "FAIL  no file $file"
@@ -58,6 +61,21 @@ proc arrival {pin edge} {
 
 proc active_edge {master} {
   return [expr {[regexp {^(DFFL|SDFL)} $master] ? "fall" : "rise"}]
+}
+
+# driver pins from the clock port to a pin, root first
+proc clock_path {pin} {
+  set path {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} break
+    set path [linsert $path 0 [get_full_name $driver]]
+    set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    if {[llength $input] != 1} break
+    set net [get_nets -of_objects $input]
+  }
+  return $path
 }
 
 proc summary {values} {
@@ -156,6 +174,37 @@ if {[llength $tiles]} {
   }
   lassign [summary $tile_times] first last mean
   puts $channel [format "tiles, latest arrival: min %.1f, max %.1f, mean %.1f, spread %.1f ps" $first $last $mean [expr {$last - $first}]]
+
+  # tiles next to each other in the chain
+  # A tile's inputs may change 20 ps after its mean, because the tile before it in the chain
+  # holds its outputs to 38 ps and the two clock pins lie at most 18 ps apart at FF, the later
+  # pin late against the earlier one early, less the common path's share of the derates.
+  puts $channel "\ntiles in the chain   apart  (ps, late pin against early, common path credited)"
+  set worst_pair 0.0
+  for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
+    set pins [list [get_pins u_tile_$index/clk] [get_pins u_tile_[expr {$index + 1}]/clk]]
+    set paths [lmap pin $pins { clock_path $pin }]
+    set common ""
+    foreach first_pin [lindex $paths 0] second_pin [lindex $paths 1] {
+      if {$first_pin eq "" || $first_pin ne $second_pin} break
+      set common $first_pin
+    }
+    set credit 0.0
+    if {$common ne ""} {
+      lassign [arrival [get_pins $common] rise] common_early common_late
+      set credit [expr {$common_late - $common_early}]
+    }
+    lassign [arrival [lindex $pins 0] rise] first_early first_late
+    lassign [arrival [lindex $pins 1] rise] second_early second_late
+    set apart [expr {max($second_late - $first_early, $first_late - $second_early) - $credit}]
+    set worst_pair [expr {max($worst_pair, $apart)}]
+    puts $channel [format "u_tile_%-2d u_tile_%-2d %8.1f" $index [expr {$index + 1}] $apart]
+  }
+  puts $channel [format "tiles in the chain, worst pair %.1f ps apart" $worst_pair]
+  if {$corner eq "fast" && $worst_pair > $tile_pair_limit} {
+    fail [format "clock pins of tiles next to each other in the chain lie up to %.1f ps apart at FF, more than %.0f ps" \
+      $worst_pair $tile_pair_limit]
+  }
 }
 
 # port-register skew

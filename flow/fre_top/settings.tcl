@@ -106,11 +106,14 @@ set clock_port_name clk
 # delay buffers, which then ended up to 29 ps after the registers' mean. With M7's figures the
 # estimate lay within 13 ps of the extraction in every group.
 set clock_wire_layer M7
-set clock_vt SL
-set clock_root_buffer BUFx12_ASAP7_75t_SL
-set tile_clock_buffer BUFx24_ASAP7_75t_SL
-set spine_buffer BUFx24_ASAP7_75t_SL
-set pad_buffer BUFx4_ASAP7_75t_SL
+
+# LVT throughout, as in the tile (specification, Clocking and clock gating)
+set clock_vt L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set tile_clock_buffer BUFx24_ASAP7_75t_L
+set spine_buffer BUFx24_ASAP7_75t_L
+set pad_buffer BUFx4_ASAP7_75t_L
+set fine_pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set max_pad_rounds 12
 
 # scan enable and core reset trees
@@ -121,13 +124,19 @@ set scan_enable_fanout 24
 set repeater_pitch 80
 set tile_report build/fre_tile/reports/6_final_func.rpt
 set tree_level_delay 30
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 6
 
-# hold margins of the boundary paths, in ps: the inputs' early delay, and the hold uncertainty
-# of the registers behind a tile, 8 ps of the constraints and 10 more
-set port_hold_extra 15
-set tile_hold_uncertainty 18
+# hold margins of the boundary paths, in ps: how much earlier each group of inputs is taken
+# (data, scan and AHB-Lite), and the hold uncertainty of the registers behind a tile
+# Release 1.0 repaired the inputs to 21 ps on the global routes, and the routed top read
+# pt_in_* from 25.3 ps and smp_* from 29.2 ps, but the AHB-Lite inputs from 16.3 ps and
+# scan_in from 20.0 ps. The data inputs take no more than the repair's own 6 ps, the others
+# 8 ps more, which keeps the worst above sign-off's release figure. The tile's timing view
+# now reads the paths out of a tile within 1 ps of flat timing (record top-c1), so those
+# registers keep the constraints' 8 ps.
+set port_hold_extra {data 0 scan 8 fabric 8}
+set tile_hold_uncertainty 8
 
 # global route, and the share of failing endpoints that setup repair takes on there
 set congestion_iterations 30

@@ -12,6 +12,9 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # clock gates on the tree's threshold voltage, as in the tile
+# The top's gates stay whole with their trees below them. Split as in the tile (top-c1), they
+# put the pass-through's first stage later against the registers' mean and cost 466 more hold
+# buffers on the bus inputs at the tree stage.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(ICG\w+_ASAP7_75t_)R$} $master -> stem]} {
@@ -166,7 +169,7 @@ foreach inst [$block getInsts] {
 lappend tree_nets [[$block findBTerm hclk] getNet]
 repair_clock_inverters
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }]] -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+  -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # balance
 # Each group's registers and each tile's clock pin plus the tile's insertion delay (read from
@@ -247,6 +250,58 @@ for {set round 0} {$round < $max_pad_rounds} {incr round} {
   estimate_parasitics -placement
   set arrivals [branch_arrivals]
 }
+
+# tile pins, finely
+# Tiles next to each other in the chain are held within 18 ps of each other at FF, which the
+# coarse pads above leave to chance. Each tile's driver then takes one more pad of whichever
+# size brings its arrival nearest the latest, while one does.
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+foreach driver $tile_drivers {
+  set branch [$driver getName]
+  for {set round 0} {$round < $max_pad_rounds} {incr round} {
+    set root [branch_root $branch]
+    set box [$root getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance [expr {abs([dict get $arrivals $branch] - $latest)}]
+    foreach master $fine_pad_buffers {
+      set pad [clock_stage clk_fine_${branch}_$round $master $x $y [[$root findITerm A] getNet]]
+      [$root findITerm A] connect [[$pad findITerm Y] getNet]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set pin [get_pins [string range $branch 4 end]/$clock_port_name]
+      set distance [expr {abs([pin_arrival $pin] + $tile_insertion - $latest)}]
+      remove_stage $pad
+      if {$distance < $best_distance} {
+        set best $master
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} break
+    set pad [clock_stage clk_fine_${branch}_$round $best $x $y [[$root findITerm A] getNet]]
+    [$root findITerm A] connect [[$pad findITerm Y] getNet]
+    dict incr pads $branch
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    dict set arrivals $branch [expr {[pin_arrival $pin] + $tile_insertion}]
+  }
+}
+estimate_parasitics -placement
+set arrivals [branch_arrivals]
+
 dict for {branch arrival} $arrivals {
   puts [format "branch %-24s %6.1f ps at slow against %6.1f ps, %d delay buffers" $branch $arrival $latest \
     [expr {[dict exists $pads $branch] ? [dict get $pads $branch] : 0}]]
