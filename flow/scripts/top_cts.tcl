@@ -254,44 +254,34 @@ for {set round 0} {$round < $max_pad_rounds} {incr round} {
 # tile pins, finely
 # Tiles next to each other in the chain are held within 18 ps of each other at FF, which the
 # coarse pads above leave to chance. Each tile's driver then takes one more pad of whichever
-# size brings its arrival nearest the latest, while one does.
-proc remove_stage {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
+# size brings its arrival nearest the latest, while one does. The trials go through the
+# resizer, which keeps the timer's graph in step with the netlist.
 foreach driver $tile_drivers {
   set branch [$driver getName]
+  set pin [get_pins [string range $branch 4 end]/$clock_port_name]
   for {set round 0} {$round < $max_pad_rounds} {incr round} {
     set root [branch_root $branch]
-    set box [$root getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$root getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set best ""
     set best_distance [expr {abs([dict get $arrivals $branch] - $latest)}]
     foreach master $fine_pad_buffers {
-      set pad [clock_stage clk_fine_${branch}_$round $master $x $y [[$root findITerm A] getNet]]
-      [$root findITerm A] connect [[$pad findITerm Y] getNet]
+      set pad [insert_buffer -buffer_cell $master -load_pins [get_pins [$root getName]/A] \
+        -location $location -buffer_name clk_fine_$branch]
+      if {$pad eq ""} { error "no pad in front of [$root getName]" }
       estimate_parasitics -placement
       sta::worst_slack_cmd max
-      set pin [get_pins [string range $branch 4 end]/$clock_port_name]
       set distance [expr {abs([pin_arrival $pin] + $tile_insertion - $latest)}]
-      remove_stage $pad
+      remove_buffers $pad
       if {$distance < $best_distance} {
         set best $master
         set best_distance $distance
       }
     }
+    estimate_parasitics -placement
     if {$best eq ""} break
-    set pad [clock_stage clk_fine_${branch}_$round $best $x $y [[$root findITerm A] getNet]]
+    set pad [clock_stage clk_fine_${branch}_$round $best [expr {$x + [[$root getMaster] getWidth] / 2}] \
+      [expr {$y + [[$root getMaster] getHeight] / 2}] [[$root findITerm A] getNet]]
     [$root findITerm A] connect [[$pad findITerm Y] getNet]
     dict incr pads $branch
     estimate_parasitics -placement
