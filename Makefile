@@ -477,7 +477,8 @@ vt-mix:
 	grep -h '^FAIL' $(VT_OUT)/*.log || true; \
 	exit $$status
 
-# clock arrival at the top's registers and tiles, and port-register skew, at both corners
+# clock arrival at the top's registers and tiles, and port-register skew, at both corners;
+# make signoff runs it on the tile as well
 .PHONY: clock-figures
 CLOCK_LEVEL ?= fre_top
 CLOCK_DB ?= $(TOP)/6_final.odb
@@ -589,6 +590,9 @@ signoff: tile-final tile-views top-final top-views
 	  $(call timed,flat timing) make --no-print-directory flat-timing || status=1; \
 	  $(call timed,vt mix) make --no-print-directory vt-mix || status=1; \
 	  $(call timed,clock figures) make --no-print-directory clock-figures || status=1; \
+	  $(call timed,clock figures fre_tile) make --no-print-directory clock-figures CLOCK_LEVEL=fre_tile \
+	    CLOCK_DB=$(TILE)/6_final.odb CLOCK_SPEF=$(TILE)/6_final.spef CLOCK_PLATFORM=$(TILE)/platform.tcl \
+	    CLOCK_VIEWS= || status=1; \
 	  $(call timed,hold census) make --no-print-directory hold-census || status=1; \
 	  $(call timed,four-state) make --no-print-directory xcheck XCHECK_STAGE=6_final XCHECK_OUT=build/xcheck_final || status=1; \
 	  $(call timed,scan tile) make --no-print-directory scan-tile SCAN_STAGE=6_final || status=1; \

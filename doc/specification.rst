@@ -358,6 +358,20 @@ late against the routed top's extraction, and least so for the groups made
 mostly of delay buffers, which then ended up to 29 ps after the registers'
 mean (top-r14).
 
+The top's tree stays SLVT, without the builder's dummy loads. An LVT tree
+put the registers' mean arrival 57 ps later at SS than in release 1.0, and
+with only the trunk, the spine and the tiles' drivers SLVT still 29 ps
+later. The scan enable's 1 ns bound into the ``hclk`` registers counts from
+that mean, and with the bus's paths from stage 1 to stage 2 it missed by
+29.6 ps and 17.8 ps after repair on the global routes (top-c2). A shorter
+LVT tree is left open. The gates stay whole with their trees below them:
+split as in the tile, they put the bus's first stage later against the mean
+and cost 466 more hold buffers on its inputs (top-c1). The tiles' clock
+drivers are padded first by whole delay buffers to within
+15 ps of the latest branch at SS and then by one more buffer of whichever
+size brings each tile nearest it, because tiles next to each other in the
+chain must lie within 18 ps of each other at FF (Boundary hold budget).
+
 ``scan_en`` enters beside ``clk``. Two groups of its loads are short of time
 once the tree is built. The tiles' ``scan_en`` pins are due one tile
 insertion delay ahead of the top registers' mean, and the ``hclk`` registers

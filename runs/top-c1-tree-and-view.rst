@@ -152,13 +152,37 @@ release views, at four threads.
      - 3.00
      - 2.33
      - 2,745 (2,573)
+   * - t4
+     - t2, fine pads at the tile drivers, inputs' extra hold margin 0 ps
+       (data), 8 ps (scan, AHB-Lite), 8 ps behind the tiles
+     - not counted
+     - not counted
+     - not counted
+     - not counted
+     - not counted
+     - 2,076 at the stage's repair
 
 Split, the top's gates put the pass-through's first stage later against the
 registers' mean and cost 466 more hold buffers on the bus inputs, so the
 top keeps its gates whole with their trees below them. The LVT tree puts
 the tiles' clock pins 20.7 ps apart at SS on the estimate (top-r16: 17.2
 ps), so the tile drivers now take fine pads of whichever size brings each
-pin nearest the latest arrival.
+pin nearest the latest arrival: 13.2 ps apart on t4. A run with the fine pads
+tried directly in the database (t3) came out different from one with the
+same settings, so the trials now go through the resizer; t5, with that
+change, gave t4's tree exactly.
+
+The bus inputs carry most of the top's hold buffers because a path from an
+input port counts from the mean-arrival register's clock, taken early,
+against the capturing register's, taken late, and the timer gives no credit
+for the path the two share. On t3, ``pt_in_data[100]`` counts from
+``u_monitor/g_lane[2].u_lane.square_carry[2]`` at 248.3 ps and is captured by
+``u_passthrough_west/g_group[6].data[4]`` at 276.3 ps at FF, both below the
+same group root, with a reconvergence credit of 0.00 ps. Those 28 ps, almost
+all derate, cost each of the 513 bus inputs two to three buffers. The
+1,000 or so that the target of 2,000 asks for need a shorter insertion delay
+at the west strip or a register nearer the bus inputs as the reference,
+and neither was tried.
 
 Not run
 -------

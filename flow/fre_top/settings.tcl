@@ -107,13 +107,17 @@ set clock_port_name clk
 # estimate lay within 13 ps of the extraction in every group.
 set clock_wire_layer M7
 
-# LVT throughout, as in the tile (specification, Clocking and clock gating)
-set clock_vt L
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set tile_clock_buffer BUFx24_ASAP7_75t_L
-set spine_buffer BUFx24_ASAP7_75t_L
-set pad_buffer BUFx4_ASAP7_75t_L
-set fine_pad_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# SLVT, as in release 1.0 (specification, Clocking and clock gating). An LVT tree put the
+# registers' mean arrival 57 ps later at SS, and with only the trunk, the spine and the tiles'
+# drivers SLVT still 29 ps later, which the scan enable's 1 ns crossing bound could not spare
+# on the global routes (top-c2: -29.6 and -17.8 ps after repair).
+set clock_vt SL
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set trunk_buffer BUFx12_ASAP7_75t_SL
+set tile_clock_buffer BUFx24_ASAP7_75t_SL
+set spine_buffer BUFx24_ASAP7_75t_SL
+set pad_buffer BUFx4_ASAP7_75t_SL
+set fine_pad_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set max_pad_rounds 12
 
 # scan enable and core reset trees
@@ -124,7 +128,7 @@ set scan_enable_fanout 24
 set repeater_pitch 80
 set tile_report build/fre_tile/reports/6_final_func.rpt
 set tree_level_delay 30
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set hold_margin 6
 
 # hold margins of the boundary paths, in ps: how much earlier each group of inputs is taken

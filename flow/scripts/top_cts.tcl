@@ -85,7 +85,7 @@ foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} { lappend sinks $iterm }
 }
 foreach iterm $sinks { $iterm disconnect }
-set fixed [clock_stage clk_trunk_root $clock_root_buffer \
+set fixed [clock_stage clk_trunk_root $trunk_buffer \
   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + $row_height}] $clock_net]
 set centre_x [lindex $spine_x $centre_point]
 lappend fixed [clock_stage clk_spine_$centre_point $spine_buffer $centre_x $channel_y \

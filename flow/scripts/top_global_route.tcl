@@ -50,7 +50,9 @@ puts "[llength $bus_nets] bus segments kept out of repair"
 # repair cannot close, a full pass ran for over 20 minutes. Setup repair therefore works on
 # the worst paths only.
 repair_design -slew_margin $route_slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns
+# A cloned gate landed where the fences left it no legal site, and legalization stopped on
+# the overlap (DPL-0033, top-c2), so repair here sizes and buffers but does not clone.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns -skip_gate_cloning
 hold_margins
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
