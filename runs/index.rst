@@ -480,3 +480,63 @@ deck.
      - not compared
      - netlists, abstracts, Liberty and views SDC identical; SPEF and GDS identical but for dates; databases differ from global route on, their DEF identical at every stage
      - repro-p2-whole-chain.rst
+   * - tile-c1
+     - fre_tile, the clock tree stage alone on top-r16's placement, tree structure and flavour
+     - clock tree
+     - not compared
+     - not compared
+     - not compared
+     - not run
+     - not run
+     - 599 clock cells and 199 dummy loads down to 261 and none; clock TT leakage 19.2 to 0.8 uW (estimates)
+     - tile-c1-clock-tree.rst
+   * - tile-c2
+     - fre_tile from its floorplan, split gates, boundary budget, hold margin 14 ps
+     - views
+     - +5.43
+     - 0
+     - +12.76
+     - 0
+     - 0 router markers
+     - 389 hold buffers; hold drift from the tree stage to the routed tile measured
+     - tile-c3-clock-tree-route.rst
+   * - tile-c3
+     - fre_tile from its floorplan, hold margin 8 ps, commit 53519f8
+     - views, sign-off (all but record pass)
+     - +5.06 (sign-off)
+     - 0
+     - +6.92 (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - 164 hold buffers; TT leakage 3.07 uW; clock power 1.60 mW of 11.56; skew 32.1 ps at SS
+     - tile-c3-clock-tree-route.rst
+   * - top-c1
+     - tile views against flat timing on top-r16; the top's tree stage alone on top-r16's placement
+     - clock tree
+     - not compared
+     - not compared
+     - not compared
+     - not run
+     - not run
+     - view error on named paths from up to +71.7 ps to within 0.6 ps (one path -12.6 ps); top clock TT leakage 25.7 to 2.3 uW with LVT (estimate)
+     - top-c1-tree-and-view.rst
+   * - top-c2
+     - fre_top on tile-c3's views, LVT tree
+     - global route
+     - -29.6 (after repair)
+     - not recorded
+     - +6.0
+     - 0
+     - not run
+     - stopped: setup on the scan enable's crossing bound; first start stopped on DPL-0033
+     - top-c2-lvt-tree.rst
+   * - top-c4
+     - fre_top from synthesis on tile-c3's views, SLVT tree without dummy loads, fine pads, new margins; commit 801b677
+     - views, sign-off (fails hold), own checks
+     - +23.25 (flow); flat +10.70
+     - 0
+     - -2.9 (sign-off)
+     - 0
+     - 0 router markers
+     - 2,136 hold buffers; TT leakage of the top 28.12 uW, of the macro 64.96 uW; port registers 32.1 ps from the mean at FF; tiles in the chain up to 33.9 ps apart
+     - top-c4-slvt-tree.rst

@@ -30,12 +30,19 @@ Both levels ended SIGNOFF PASS with the `lock` and `record` checks judged
 the Vt mix, clock figures, the four-state simulation, the scan flush of both
 levels and both floorplan checks. The table below comes from top-r16.
 
-The commits after `c974457` change records and documents only. The
-release's tile views match those of top-r14 and its top views those of
+The release's tile views match those of top-r14 and its top views those of
 top-r15, earlier builds of the same flow (record repro-p2): the netlists,
 DEF, abstracts, Liberty and SDC byte for byte, the SPEF and GDS but for
 their dates. The databases themselves differ from global route on, while
 the DEF written from each stage's database repeats.
+
+Release 1.0 stays buildable from its commit with the tools installed here:
+
+    git clone <this repository> fre-1.0 && cd fre-1.0 && git checkout c974457
+    make signoff SIGNOFF_FLAGS=--release    # empty build/, eight threads as pinned
+
+The work on release 1.1 (below) changes the flow after that commit, and
+nothing outside the repository that the release's `make signoff` reads.
 
 RTL freeze stands at commit `9deb287`. The outlines are fixed with it and
 are now the specification's goals on `die_area_um2` at each level.
@@ -69,6 +76,76 @@ are now the specification's goals on `die_area_um2` at each level.
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks with `--release` (389 s) | sign-off |
 | scan | every chain flushed | SCAN PASS: the tile's 4 chains and the top's 16 chains (2,816 cycles) on the final netlists | `make scan-tile`, `make scan-top` |
 | four-state simulation | no control output unknown after reset | XCHECK PASS on the final netlists, 600 cycles | `make xcheck` |
+
+
+## Release 1.1, in progress
+
+Release 1.1 recovers power and leakage in the clock networks and sets the
+hold budgets at the boundary between the tiles and the top, with the
+function, the RTL, the outlines and every target of the specification as
+in release 1.0. It is not made yet. The tile is rebuilt and passes every
+sign-off check but the record, while the top rebuilt on it (top-c4) misses
+hold by 2.9 ps at sign-off and fails the own clock figures check. The
+figures below come from the runs named beside them, at commits `53519f8`
+(tile) and `801b677` (top).
+
+| item | target | release 1.0 (top-r16) | now | run |
+|---|---|---|---|---|
+| tile TT leakage | at most 7 uW | 21.63 uW | 3.07 uW (3.64 before recovery) | tile-c3, `scripts/vt_mix.tcl` |
+| tile hold buffers | at most 222 | 444 | 164 | tile-c3, `make hold-census` |
+| tile clock power at the bench's activity | at most 3.0 mW | 3.94 mW of 14.01 | 1.60 mW of 11.56 | tile-c3, sign-off |
+| tile setup / hold, sign-off | at least +1.81 / +0.011 ps | +1.81 / +0.011 | +5.06 / +6.92 | tile-c3, sign-off |
+| tile clock tree, routed | 30 ps skew at SS, 20 at FF, port registers within 10 ps | 72 ps skew at SS, 33.9 ps port-register skew | 32.1 / 17.7 ps skew, port registers 5.2 / 5.9 ps from the mean | tile-c3 |
+| tile sign-off | SIGNOFF PASS | PASS | 27 checks pass, `record` fails on the moved figures until a `--record` run | tile-c3 |
+| top TT leakage (own cells) | at most 12 uW | 30.08 uW | 28.12 uW (34.89 before recovery), missed | top-c4, `make vt-mix` |
+| top hold buffers | at most 2,000 | 2,898 | 2,136 (2,008 on the bus inputs), missed | top-c4, `make hold-census` |
+| top sign-off power | at most 178 mW | 187.92 mW (168.13 in the tiles) | 157.9 mW: 19.13 in the top's cells and 12 x 11.56 in the tiles | top-c4, sign-off power check |
+| top setup / hold, sign-off | at least +12.17 / +6.69 ps | +12.17 / +6.69 | +10.7 / -2.9 ps (hold at `pt_in_valid`), both missed; flat setup +10.70, flat hold fails | top-c4, sign-off and `make flat-timing` |
+| macro TT leakage (top and 12 tiles) | at most 100 uW | 289.64 uW | 64.96 uW (78.57 before recovery) | top-c4, `make vt-mix` |
+| top clock figures | port registers within 30 ps of the mean; tiles next to each other in the chain within 18 ps at FF | 14.8 ps at FF; 25.3 ps | 32.1 ps at FF; 33.9 ps, both missed | top-c4, `make clock-figures` |
+
+Open for release 1.1:
+- the top's hold miss of 2.9 ps at sign-off on `pt_in_valid`, where the data
+  inputs' repair margin of the repair's own 6 ps was too little for that
+  path (top-c4); flat timing reads the same path at -23.1 ps, counted from
+  another reference register (see the weaknesses);
+- the top's clock balance at FF: the fine pads balance the tiles at SS on
+  the placement's estimate, and the routed top put them 31.1 ps apart at FF
+  and its port registers 32.1 ps from the mean;
+- the top's leakage (28.12 uW against 12) and hold buffers (2,136 against
+  2,000): the top's tree is SLVT because an LVT one moved the registers'
+  mean 57 ps later (top-c2), and the bus's inputs count from a reference
+  register taken early with no credit for the shared path (top-c1); a
+  shorter LVT tree is the next attempt;
+- the `--record` and `--release` runs of one clean build, the integration
+  notes and the hand-off views of release 1.1.
+
+What has been done for it:
+- the tile's clock tree, planned in the specification (Tile clock tree):
+  its 50 gates split into 173 gates of at most 24 registers that each drive
+  their registers directly, LVT throughout, no dummy loads; 599 clock cells
+  became 261 and the clock group's TT leakage 19.2 uW became 0.8 uW (records
+  tile-c1 and tile-c3);
+- the boundary hold budget (specification, Boundary hold budget): tile
+  inputs at 20 ps after the tile's mean and outputs held to 38 ps, with the
+  tile's hold margin set from the routed drift (8 ps); the change was
+  reviewed (doc/design_review.rst, D1 to D6);
+- the tile's timing views, whose setup and hold had left out the derates
+  and the input slew and whose clock-to-output arcs counted the load twice,
+  now read the named boundary paths within 0.6 ps of flat timing (record
+  top-c1);
+- the top's boundary margins taken from release 1.0's routed figures and the
+  corrected views, the tile drivers padded finely, and a clock figures check
+  that fails when tiles next to each other in the chain lie more than 18 ps
+  apart at FF (release 1.0: 25.3 ps);
+- `make hold-census`, the census of each level's hold buffers by unit and
+  path class, also run by `make signoff`;
+- `make handoff` lists the views only in `MANIFEST.md5` (release 1.0's
+  manifest has a line for itself with the checksum of an empty file).
+
+An LVT tree at the top moved its registers' mean arrival 57 ps later and
+missed setup on the scan enable's crossing bound on the global routes
+(record top-c2), so the top's tree stays SLVT for now, without dummy loads.
 
 Closed:
 - release 1.0 (commit `c974457`, run top-r16): one clean `make signoff`
@@ -108,8 +185,9 @@ Closed:
   copy whose stage 2 tag is a stage early;
 - the hand-off views, built by `make handoff` from the final databases
   (see below), and the integration notes;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,073 s
-  at commit `7883030` (and in 1,043 s at `c974457`, the release); a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,597 s
+  at commit `801b677` (1,700 s at `232b143`, 1,073 s at `7883030`, 1,043 s at
+  `c974457`, the release); a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
 
 Open:
 - The databases (`.odb`) of two builds differ from global route on,
@@ -120,18 +198,30 @@ Open:
   either level, so it has not run.
 
 Known weaknesses:
-- The tile meets hold at FF by 0.011 ps, so it has none of the 4 to 6 ps
-  margin that flat timing has been seen to need inside a block. The tile's
-  ECO raised it to 0.10 ps (eco-t1) but is not in the chain to GDS.
-- The leakage recovery gains little in the tile (2.6% of its TT leakage), because
-  the tile was already 93% RVT and the stage leaves its 486 SLVT clock
-  buffers and its registers alone.
+- In release 1.0 the tile meets hold at FF by 0.011 ps, so it has none of
+  the 4 to 6 ps margin that flat timing has been seen to need inside a
+  block. The tile's ECO raised it to 0.10 ps (eco-t1) but is not in the
+  chain to GDS. The rebuilt tile of tile-c3 meets it by 6.92 ps.
+- In release 1.0 the leakage recovery gains little in the tile (2.6% of its
+  TT leakage), because the stage leaves the SLVT clock tree, which holds 89%
+  of it, alone. The LVT tree of tile-c3 leaks 0.8 uW.
 - The top's leakage recovery uses a 10 ps setup margin, so the top's
   setup slack at SS falls from about 33 ps to about 12 ps (top-r16).
 - The cells that drive a tile's inputs keep their flavour at the top,
-  because the tile's timing model read the paths into a tile up to 37 ps
-  better than flat timing did (top-r13, first start). The model's error on
-  those paths is not otherwise explained.
+  because release 1.0's tile view read the paths into a tile up to 37 ps
+  better than flat timing did (top-r13, first start). The causes were found
+  and the views corrected (top-c1), but the rule stands until a top run
+  with the corrected views has been signed off.
+- The top's own timing views keep `write_timing_model`'s stock checks,
+  without the derates and the input slew that the tile's views now carry.
+- On release 1.0, the net from `u_tile_5`'s `out_re[2]` up the east strip to
+  `u_tile_6` reads 398 ps of slew in flat timing, over the 320 ps limit,
+  while the top's timing, through the tile's view, kept it under. Neither
+  sign-off nor an own check reads slew flat.
+- The project's flat timing takes the reference register for the port
+  budgets from every register, the tiles' included, while sign-off leaves
+  the tiles out, so the two count the top's port paths from different
+  registers (top-c1).
 - Where an M8 strap crosses a tile's south or north edge, the top's M5
   straps are cut back to the tile and the stacks across the edge are taken
   out (151 straps and 380 stack shapes), so those straps rest on the stacks
@@ -162,8 +252,11 @@ Known weaknesses:
 - The top's sign-off counts each tile at the power of the tile's own run
   in `build/signoff/fre_tile`; a top run without it reads the tiles at no
   power and a far lower IR drop (top-r7).
-- The boundary hold margins cost about 900 more hold buffers at the tree
-  stage (3,056 on top-r9 against 2,179 on top-r7).
+- A path from an input port counts from the mean-arrival register's clock,
+  taken early, against the capturing register's, taken late, with no credit
+  for the path the two share, so the 5% derates on the top's insertion
+  delay cost each of the bus's 513 inputs two to three hold buffers
+  (top-c1).
 - The top's IR drop rests on the bump plan's feed points: a chip whose
   bumps stand elsewhere must write the sources again from its own
   coordinates.
@@ -171,10 +264,12 @@ Known weaknesses:
   slew.
 - At the top, drc runs the deck on 174 of the die's 867 windows, the
   command's sample; the other windows have not been run.
-- The own port-register check (`make clock-figures`) runs at the top only.
-  The tile's sign-off reads its port registers 33.9 ps from the mean, inside
-  the sign-off's bound but above the 30 ps that the own check holds the top
-  to.
+- In release 1.0 the tile's sign-off reads its port registers 33.9 ps from
+  the mean, inside the sign-off's bound but above the 30 ps that the own
+  check holds the top to; `make signoff` now runs that check on the tile too
+  (tile-c3: 5.2 ps at SS).
+- The tile's routed skew is 32.1 ps at SS against the specification's 30 ps
+  (tile-c3).
 
 ## Tools
 
@@ -241,7 +336,8 @@ build (the command refuses the two flags together).
 | constraints | `*_func.sdc`, `*_shift.sdc` | both modes, budgets resolved | `flow/scripts/write_sdc.tcl` |
 | leakage | `leakage.txt` | TT, before and after recovery, per level and macro | `make vt-mix` |
 
-`MANIFEST.md5` lists every file. `make handoff` built them from the final
+`MANIFEST.md5` lists every view with its checksum (release 1.0's also had a
+line for itself, with the checksum of an empty file). `make handoff` built them from the final
 databases of the release build top-r16 in about 3 minutes (fre_top.gds
 101 MB with the tiles merged in).
 
