@@ -84,12 +84,19 @@ hold buffer. The data inputs were repaired with the repair's own 6 ps of
 margin on the global routes, which was too little for this path.
 
 Sign-off's setup at SS is +10.7 ps in func (release 1.0: +12.17 ps) and its
-hold at FF +10.1 ps at SS and -2.9 ps at FF. Every other check that had
-finished passed, the clocks check included (its bound is wider than the own
-check's 30 ps). The drc check, the goals and the record had not finished
-at the time this record was written (125 of the 174 windows of the
-command's sample done), so the run's verdict is not recorded here; with the
-hold miss it cannot be a pass.
+hold +10.1 ps at SS and -2.9 ps at FF. It ended in 3,437 s::
+
+   PASS  drc          3 of 3 items passed, 3436 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail fre_tile: build/signoff/fre_tile/report.json says FAIL
+   FAIL  record       17 of 19 items passed, 0 s
+           fail cell_area_um2: 3328.9, recorded as 3402.9 (within 68.1)
+           fail power_mw: 157.9, recorded as 187.92 (within 3.76)
+   SIGNOFF FAIL fre_top (not signed off): 27 passed; failed: slack, levels, record
+
+Every other check passed, the clocks check included (its bound is wider
+than the own check's 30 ps). ``levels`` fails because the tile's own run
+fails its record, and ``record`` on the moved figures.
 
 ``make flat-timing`` met setup (func at SS +10.70 ps, 76.56 ps across a tile
 edge) and failed hold at FF in func::

@@ -84,8 +84,9 @@ Release 1.1 recovers power and leakage in the clock networks and sets the
 hold budgets at the boundary between the tiles and the top, with the
 function, the RTL, the outlines and every target of the specification as
 in release 1.0. It is not made yet. The tile is rebuilt and passes every
-sign-off check but the record, while the top rebuilt on it (top-c4) misses
-hold by 2.9 ps at sign-off and fails the own clock figures check. The
+sign-off check but the record, while the top rebuilt on it (top-c4) ends
+SIGNOFF FAIL on a hold miss of 2.9 ps and on the moved record, and fails the
+own clock figures check. The
 figures below come from the runs named beside them, at commits `53519f8`
 (tile) and `801b677` (top).
 
@@ -103,6 +104,8 @@ figures below come from the runs named beside them, at commits `53519f8`
 | top setup / hold, sign-off | at least +12.17 / +6.69 ps | +12.17 / +6.69 | +10.7 / -2.9 ps (hold at `pt_in_valid`), both missed; flat setup +10.70, flat hold fails | top-c4, sign-off and `make flat-timing` |
 | macro TT leakage (top and 12 tiles) | at most 100 uW | 289.64 uW | 64.96 uW (78.57 before recovery) | top-c4, `make vt-mix` |
 | top clock figures | port registers within 30 ps of the mean; tiles next to each other in the chain within 18 ps at FF | 14.8 ps at FF; 25.3 ps | 32.1 ps at FF; 33.9 ps, both missed | top-c4, `make clock-figures` |
+
+Each miss of the rebuilt levels stands in `signoff/pending` with its figure.
 
 Open for release 1.1:
 - the top's hold miss of 2.9 ps at sign-off on `pt_in_valid`, where the data
