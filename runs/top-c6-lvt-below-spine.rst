@@ -58,3 +58,56 @@ the same on top-c6 would leave about 8 uW against the 12 uW target; this is
 an estimate, not a run. The hold misses are of the size that the ECO stage
 repairs, and the bus's 30 ps lead at SS puts the port registers at the
 30 ps bound.
+
+Carried on to the final database
+--------------------------------
+
+The routed database of top-c6 then ran the rest of the chain in the same
+folder, with the flow of commit ``2ceba22`` and the same tree settings, at
+four threads: the ECO stage, its extraction, the clock trim, the leakage
+recovery, fill and the final stage. The own checks below read its final
+database with the tile of tile-c3. It has not been signed off, and its
+views were not written.
+
+The ECO added 4 hold buffers and routed 38 nets again (7,634 s at 20.0 GB,
+beside the release run). The clock trim made no cell LVT, since the tree
+below the spine is LVT already and the trim only swaps SLVT cells. The
+leakage recovery made 1,765 cells RVT and took setup from +36.08 to
++10.05 ps, while hold stayed at +2.58 ps. A recovery run straight on the
+routed database, without the ECO, read 8.03 uW with setup +10.35 ps and
+hold +0.60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-c5 (release 1.1's flow)
+     - top-c6, final database
+   * - top TT leakage after recovery (``scripts/vt_mix.tcl``)
+     - 28.11 uW
+     - 8.04 uW
+   * - hold buffers (``make hold-census``)
+     - 2,096, 1,935 on the bus
+     - 1,703, 1,496 on the bus
+   * - setup / hold on the flow's extraction
+     - +10.27 / +4.85
+     - +10.05 / +2.58
+   * - flat timing, setup / hold (func), hold (shift)
+     - +10.27 / -5.97, -1.15
+     - +10.05 / -1.52 (``scan_in[7]`` into ``u_tile_9``), +2.58
+   * - port registers from the mean, SS / FF (limit 30)
+     - 23.6 / 23.0
+     - 29.6 / 25.8
+   * - tiles next to each other in the chain, worst pair at FF (limit 18)
+     - 19.2 (``u_tile_2``, ``u_tile_3``)
+     - 27.6 (``u_tile_8``, ``u_tile_9``), and 26.3 at ``u_tile_2``,
+       ``u_tile_3``
+
+top-c6 meets the top's leakage and hold-buffer targets that top-c5 misses,
+but two pairs of tiles lie far over the boundary budget at FF. Their clock
+pins spread 15.8 ps at FF (late arrivals 165.7 to 181.5 ps, 14.0 ps in
+top-c5). At ``u_tile_8`` and ``u_tile_9`` the late arrivals differ by
+14.3 ps, and the rest of the 27.6 ps comes from the 5% derates on the
+uncommon part of the two branches, which is longer in an LVT tree. Meeting the pair budget with an LVT tree needs tiles
+next to each other in the chain to share more of their branch, or a
+smaller spread at FF, which the trim cannot give on an LVT tree.
