@@ -10,7 +10,7 @@ register block on ``hclk`` at 400 MHz, asynchronous to ``clk``. Function,
 ports and registers are defined in the Andermatt-FRE specification and the
 Andermatt-FRE interface.
 
-Measured figures come from run top-r16, the build of release 1.0, which
+Measured figures come from run top-r17, the build of release 1.1, which
 built both levels from an empty build folder, signed off both and ran
 every own check. Each table names the run behind its figures.
 
@@ -29,12 +29,12 @@ Outline and pins
      - 508.24 x 163.88
      - 506.034 x 161.46
      - 83,290
-     - top-r16
+     - top-r17
    * - ``fre_tile``
      - 68.04 x 68.04
      - 65.88 x 65.88
      - 4,629.4
-     - top-r16
+     - top-r17
 
 The outlines were fixed at RTL freeze, the top's derived from the tile side
 (Andermatt-FRE specification, section Floorplan). The tiles stand in two
@@ -51,7 +51,7 @@ layer's wire, on a routing track clear of the supply straps.
    * - edge
      - layer
      - ports
-     - position (run top-r16)
+     - position (run top-r17)
    * - west
      - M4
      - ``smp_valid``, ``smp_data[39:0]``
@@ -136,8 +136,8 @@ their outlines. Chip wiring may cross the macro only on M8 and M9, in the
    * - layer
      - width (um)
      - pitch of a rail (um)
-     - first centre (um, run top-r16)
-     - straps of a rail (run top-r16)
+     - first centre (um, run top-r17)
+     - straps of a rail (run top-r17)
    * - M9, vertical
      - 2.0
      - 7.2
@@ -179,7 +179,7 @@ along each of those straps, nine to a strap. The outer VSS pads reach past
 the west and east edges of the die, while all feed points lie on straps
 inside it.
 
-.. list-table:: Bump plan of the IR analysis (um from the die's lower left corner, run top-r16)
+.. list-table:: Bump plan of the IR analysis (um from the die's lower left corner, run top-r17)
    :header-rows: 1
 
    * - rail
@@ -209,20 +209,20 @@ inside it.
      - run
    * - top grid
      - 2.3%
-     - 2.11% (14.8 mV, at ``u_tile_7``)
-     - 1.75% (12.3 mV, at ``u_tile_5``)
-     - 187.9 mW, tiles at 14.01 mW each
-     - top-r16
+     - 1.75% (12.2 mV, at ``u_tile_7``)
+     - 1.45% (10.1 mV, at ``u_tile_5``)
+     - 157.9 mW, tiles at 11.56 mW each
+     - top-r17
    * - tile
      - 0.7%
-     - 0.24% (1.67 mV)
-     - 0.25% (1.72 mV)
-     - 14.01 mW
-     - top-r16
+     - 0.20% (1.39 mV)
+     - 0.20% (1.37 mV)
+     - 11.56 mW
+     - top-r17
 
 The tile's analysis feeds each rail over its 13 M5 pin shapes.
 
-.. list-table:: Power and leakage (run top-r16)
+.. list-table:: Power and leakage (run top-r17)
    :header-rows: 1
 
    * - figure
@@ -230,27 +230,31 @@ The tile's analysis feeds each rail over its 13 M5 pin shapes.
      - ``fre_tile``
      - whole macro
    * - power at TT on the workload, func
-     - 19.8 mW
-     - 14.01 mW
-     - 187.9 mW
+     - 19.1 mW
+     - 11.56 mW
+     - 157.9 mW
    * - TT leakage before the Vt recovery
-     - 37.09 uW
-     - 22.20 uW
-     - 303.49 uW
+     - 35.24 uW
+     - 3.64 uW
+     - 78.92 uW
    * - TT leakage after the Vt recovery
-     - 30.08 uW
-     - 21.63 uW
-     - 289.64 uW
+     - 28.11 uW
+     - 3.07 uW
+     - 64.95 uW
    * - cells by threshold flavour after the Vt recovery (RVT, LVT, SLVT)
-     - 96.7%, 0.2%, 3.1% of 24,695
-     - 96.3%, 0.9%, 2.8% of 18,535
-     - 96.3%, 0.8%, 2.8% of 247,115
+     - 97.1%, 0.2%, 2.8% of 23,732
+     - 97.8%, 2.2%, 0.0% of 17,927
+     - 97.7%, 2.0%, 0.3% of 238,856
 
 Glitch power is not included, because the activity comes from a simulation
 without cell delays. The whole macro's figures are those of the top's own
 cells plus twelve tiles. The Vt recovery makes LVT and SLVT cells RVT where
-the timing allows. It leaves clock nets, registers, clock gates and the
-fan-in of the tiles' inputs at their flavour.
+the paths through them keep 10 ps of setup slack. Registers, clock gates,
+every cell on a clock net and the cells that drive the tiles' inputs keep
+their flavour. The clock trees therefore keep the flavours they were built
+with, LVT in the tile and SLVT at the top, except for the delay buffers and
+group roots that the top's clock trim has made LVT before the recovery
+(Andermatt-FRE specification, section Vt plan).
 
 Clocks
 ------
@@ -272,18 +276,33 @@ Clocks
      - 75 ps and 8 ps in func, 30 ps and 8 ps in shift
 
 ``clk`` enters at the middle of the south edge and drives the top's tree,
-whose sinks include each tile's clock pin. The top's tree is balanced
-against the tile's insertion delay, so the tile registers are clocked at the
-mean of the top registers (Andermatt-FRE specification, section Clocking and
-clock gating). ``hclk`` enters at the west end of the south edge and clocks
-only the register block and its side of the crossings. Clock gates are ICGx1
-cells whose test enable is driven by ``scan_en``.
+whose sinks include each tile's clock pin. The top's tree is SLVT and has no
+dummy loads. Its branches are balanced at SS against the tile's insertion
+delay, so the tile registers are clocked close to the mean of the top
+registers, and the tiles' clock pins are then evened out among themselves at
+FF. The first stage of the pass-through bus is clocked ahead of the other
+registers. After routing, a clock trim stage slows branches that arrive
+early by making their delay buffers or group roots LVT (Andermatt-FRE
+specification, section Clocking and clock gating). The tile's tree is LVT
+throughout and has no dummy loads, and each tile clock gate drives at most
+24 registers directly (section Tile clock tree). ``hclk`` enters at the west
+end of the south edge and clocks only the register block and its side of the
+crossings. Clock gates are ICG cells whose test enable is driven by
+``scan_en``. The top's gates are ICGx1, and the tile's are sized from ICGx1
+to ICGx4.
+
+Hold between the tiles and the top is budgeted at FF from the mean clock
+arrival at the tile's registers. A tile output changes no earlier than 38 ps
+after that mean, and a tile takes its inputs, including those driven by top
+registers, as changing no earlier than 20 ps after it. The 18 ps between
+the two is how far apart the clock pins of two tiles next to each other in
+the chain may lie (section Boundary hold budget).
 
 Because the port budgets count from the mean arrival at the macro's
 registers, the chip's clock tree should treat ``clk`` and ``hclk`` as sinks
 with the mean insertion delays below.
 
-.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r16)
+.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r17)
    :header-rows: 1
 
    * - figure
@@ -291,55 +310,62 @@ with the mean insertion delays below.
      - TT
      - FF
    * - ``clk``, mean arrival at the top's 2,469 registers
-     - 351.4
-     - 280.9
-     - 243.1
+     - 340.3
+     - 274.5
+     - 239.5
    * - ``clk``, earliest to latest at those registers
-     - 314.0 to 395.5
+     - 304.9 to 389.2
      - not reported
-     - 218.3 to 275.4
+     - 210.9 to 280.7
    * - ``clk``, latest arrival at the twelve tile clock pins
-     - 188.4 to 209.1
+     - 186.5 to 227.9
      - not reported
-     - 130.8 to 149.4
+     - 136.2 to 150.2
+   * - ``clk``, tile clock pins next to each other in the chain, worst pair
+       (limit 18 at FF)
+     - 43.1 (``u_tile_7``, ``u_tile_8``)
+     - not reported
+     - 19.2 (``u_tile_2``, ``u_tile_3``)
    * - ``clk``, mean arrival at a tile's registers from its clock pin
-     - 164.5
-     - 125.1
-     - 103.8
+     - 157.7
+     - 114.8
+     - 91.0
    * - ``clk``, port registers farthest from the mean, func
        (2,467 registers, limit 50)
-     - 20.7
-     - 14.3
-     - 14.9
+     - 23.6
+     - 23.0
+     - 23.1
    * - ``clk``, port registers farthest from the mean, shift
-       (1,165 registers, limit 500)
-     - 20.2
-     - 14.2
-     - 14.8
+       (1,167 registers, limit 500)
+     - 23.6
+     - 23.0
+     - 23.0
    * - ``clk``, spread of the port registers without ``scan_en``'s loads
-       (1,167 registers)
-     - 33.4
+       (1,169 registers)
+     - 35.4
      - not reported
-     - 23.3
+     - 38.3
    * - ``hclk``, mean arrival at its 258 registers
-     - 109.7
-     - 81.9
-     - 67.1
+     - 106.3
+     - 79.3
+     - 65.0
    * - ``hclk``, port registers farthest from the mean (253 registers,
        limit 125)
-     - 2.2
-     - 1.9
-     - 1.7
+     - 3.9
+     - 3.2
+     - 2.8
    * - clock pin slew, worst (limit 60)
      - not reported
-     - 19.3
+     - 21.0
      - not reported
 
-In func, ``scan_en`` reaches all scan flops, which makes nearly all
-``clk`` registers port registers. The rows of earliest and latest
-arrivals, tile clock pins and spread come from ``make clock-figures``, which
-leaves ``scan_en`` out and holds the port registers to 30 ps from the mean.
-The other rows come from the sign-off.
+In func, ``scan_en`` reaches all scan flops, which makes nearly all ``clk``
+registers port registers. The rows of earliest and latest arrivals, tile
+clock pins, tile pairs and spread come from ``make clock-figures``, which
+leaves ``scan_en`` out, holds the port registers to 30 ps from the mean and
+fails when tiles next to each other in the chain lie more than 18 ps apart
+at FF. The pair of ``u_tile_2`` and ``u_tile_3`` fails it (see Known
+weaknesses). The other rows come from the sign-off.
 
 Port timing
 -----------
@@ -349,7 +375,7 @@ as loaded with 4 fF. Each delay below is the maximum input or output delay,
 outside the macro, counted from the mean arrival of its clock at the
 macro's registers. The minimum is 0 ps throughout. The sign-off
 configurations hold the same budgets as the constraints. Each port has a
-buffer between it and the logic (run top-r16).
+buffer between it and the logic (run top-r17).
 
 .. list-table:: Port budgets (ps)
    :header-rows: 1
@@ -415,33 +441,36 @@ asynchronous.
      - ``fre_tile``
      - run
    * - setup, worst over all modes and corners
-     - +12.17 (func, SS)
-     - +1.81 (func, SS)
-     - top-r16
+     - +10.27 (func, SS)
+     - +5.06 (func, SS)
+     - top-r17
    * - hold, worst over all modes and corners
-     - +6.69 (FF)
-     - +0.011 (FF)
-     - top-r16
+     - +4.85 (FF)
+     - +6.92 (FF)
+     - top-r17
    * - flat timing across the hierarchy
-     - setup +12.17 (func, SS), hold +6.69 (func and shift, FF), hold
-       across a tile edge +6.95
+     - setup +10.27 (func, SS), hold -5.97 (func, FF) and -1.15 (shift,
+       FF) on the input ports' paths, hold across a tile edge +1.99
      -
-     - top-r16
+     - top-r17
    * - recovery of ``rst_n`` at the synchroniser
-     - +913.8 (SS)
+     - +913.2 (SS)
      -
-     - top-r16
+     - top-r17
    * - worst slew at SS (limit 320)
-     - 280
-     - 256
-     - top-r16
+     - 270
+     - 289
+     - top-r17
    * - drc, windows run by the deck
      - 174 of 867
      - 36 of 49
-     - top-r16
+     - top-r17
 
 The top's sign-off times each tile by its Liberty view. Flat timing reads
-the top and all twelve tiles from their netlists and parasitics.
+the top and all twelve tiles from their netlists and parasitics. It takes
+the port budgets' reference register from all registers, the tiles'
+included, while sign-off takes it from the top's own registers, so the two
+count the input ports' paths from different clock arrivals.
 
 Resets
 ------
@@ -498,32 +527,32 @@ many shift cycles as the chain has flops, inverted on a chain of odd length.
 In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout
 and its netlist.
 
-.. table:: Scan chains (run top-r16)
+.. table:: Scan chains (run top-r17)
 
    ==========  =====  =====  ==============
    chain       clock  flops  ``scan_out``
    ==========  =====  =====  ==============
    0           clk    2,310  true
-   1           clk    1,942  true
-   2           clk    1,949  inverted
-   3           clk    2,002  true
+   1           clk    1,941  inverted
+   2           clk    1,951  inverted
+   3           clk    2,000  true
    4           clk    2,559  inverted
-   5           clk    1,974  true
+   5           clk    1,973  inverted
    6           clk    2,558  true
-   7           clk    1,951  inverted
+   7           clk    1,953  inverted
    8           clk    1,922  true
    9           clk    2,557  inverted
-   10          clk    1,940  true
-   11          clk    2,559  inverted
-   12          clk    1,925  inverted
-   13          clk    2,560  true
+   10          clk    1,941  inverted
+   11          clk    2,558  true
+   12          clk    1,926  true
+   13          clk    2,559  inverted
    14          clk    2,431  inverted
    15          hclk   258    true
    tile, each  clk    639    inside 0 to 14
    ==========  =====  =====  ==============
 
 The flush simulation of the final netlists shifted all 16 chains without a
-wrong bit (run top-r16).
+wrong bit (run top-r17).
 
 Configuration
 -------------
@@ -618,11 +647,11 @@ Latency
    * - ``smp_*`` to ``fld_*``, LANES = 5
      - 147 (1 + 1 + 12 x 12 + 1)
      - at most 180
-     - 147, top bench (run top-r16)
+     - 147, top bench (run top-r17)
    * - one tile
      - 12
      - at most 14
-     - 12, tile bench (run top-r16)
+     - 12, tile bench (run top-r17)
    * - ``pt_in_*`` to ``pt_out_*``
      - 2
      -
@@ -723,21 +752,42 @@ other file to read them.
 Known weaknesses
 ----------------
 
-- The tile meets hold at FF with almost no margin (table Sign-off figures),
-  well below the 4 to 6 ps that flat timing has been seen to need inside a
-  block. Flat timing across the hierarchy meets hold.
-- The top's sign-off setup margin fell against run top-r10 when the drivers
-  of long nets were made four-fold in run top-r12. The cause has not been
-  traced.
-- Two registers of the control fan-out, ``working_enable[3]`` and
-  ``column_0_shift[22]``, left four pins over the 320 ps slew limit on the
-  routed top, so the leakage recovery makes them LVT, and the worst slew at
-  SS is then 280 ps (run top-r16).
-- After the Vt recovery the top's setup slack at SS is about 12 ps (run
-  top-r16), close to the 10 ps that the recovery keeps.
-- The top's VDD drop lies close to the top grid's share, and it holds only
-  for the bump plan above. A chip whose bumps stand elsewhere must write the
-  feed points again from its bump coordinates and repeat the IR analysis.
+- The top meets sign-off setup by 10.27 ps and hold by 4.85 ps (run
+  top-r17), less than release 1.0's 12.17 and 6.69 ps. The worst setup
+  paths lie inside the monitor, and the worst hold path runs from the
+  pass-through bus, which is clocked early, into the monitor. The Vt
+  recovery takes the top's setup slack at SS from 39.48 to 10.27 ps, close
+  to the 10 ps that it keeps.
+- Flat timing misses hold at FF on the input ports' paths, by 5.97 ps in
+  func and 1.15 ps in shift (run top-r17), while sign-off meets them. Flat
+  timing counts these paths from a reference register inside a tile and
+  sign-off from a top register (table Sign-off figures). Across a tile edge
+  flat timing meets hold by 1.99 ps.
+- The clock pins of ``u_tile_2`` and ``u_tile_3``, next to each other in the
+  chain, lie 19.2 ps apart at FF (run top-r17). This misses the 18 ps that
+  the boundary hold budget allows, and the clock trim had no further move
+  on ``u_tile_3``. The trim slows a tile about three times as much at SS as at
+  FF, so tiles next to each other lie up to 43.1 ps apart at SS (``u_tile_7``
+  and ``u_tile_8``), where no budget counts them. Sign-off meets hold at SS
+  by 17.37 ps.
+- The top's own cells leak 28.11 uW at TT after the Vt recovery (35.24 uW
+  before, run top-r17), which misses the release 1.1 target of 12 uW. The
+  top's tree stays SLVT, because an LVT tree put the registers' mean
+  arrival 57 ps later at SS and missed setup after repair on the global
+  routes (Andermatt-FRE specification, section Clocking and clock gating).
+  The whole macro leaks 64.95 uW.
+- The top has 2,096 hold buffers (run top-r17), which misses the target of
+  2,000. Of them, 1,935 sit on the pass-through bus's inputs, because each
+  input path counts from the reference register's clock taken early
+  against the capturing register's taken late, with no credit for the
+  shared spine. The bus's lead at SS, set on the placement estimate, was
+  taken by the routed west half of the spine, and why that half routes
+  later than the estimate has not been found.
+- The top's Liberty views keep the stock checks of ``write_timing_model``,
+  without the derates and the input slew that the tile's views carry.
+- The top's VDD drop of 1.75% (run top-r17) holds only for the bump plan
+  above. A chip whose bumps stand elsewhere must write the feed points
+  again from its bump coordinates and repeat the IR analysis.
 - The top's IR analysis counts each tile at the power of the tile's sign-off
   run. Without that run it reads the tiles at no power and a far lower drop.
 - At the top, the drc deck has run on a sample of the die's windows only

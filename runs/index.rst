@@ -551,12 +551,22 @@ deck.
      - 2,096 hold buffers; TT leakage of the top 28.11 uW, of the macro 64.95 uW; port registers 23.6 / 23.0 ps from the mean; tiles in the chain up to 19.2 ps apart at FF
      - top-c5-bus-lead-trim.rst
    * - top-c6
-     - fre_top from its tree stage on top-c4's placement, LVT below the spine, bus lead 30 ps; flow of e92c2c5 with changed tree settings, four threads
-     - extraction
-     - +38.73 (flow, before recovery)
+     - fre_top from its tree stage on top-c4's placement, LVT below the spine, bus lead 30 ps; flow of e92c2c5 with changed tree settings, four threads; carried on to the final database with the flow of 2ceba22
+     - final database, own checks (not signed off)
+     - +38.73 (routed, before recovery); +10.05 (final); flat +10.05
      - 0
-     - -4.43 (SS), -0.15 (FF)
+     - -4.43 (SS), -0.15 (FF) routed; +2.58 final; flat -1.52 on scan_in[7]
      - 0
      - 0 router markers
-     - 1,739 hold buffers before any ECO; TT leakage of the top 15.29 uW before recovery; port registers 30.4 ps from the mean at SS; tiles in the chain up to 27.6 ps apart at FF
+     - 1,703 hold buffers; TT leakage of the top 15.29 uW before recovery, 8.04 uW after; port registers 29.6 / 25.8 ps from the mean; tiles in the chain up to 27.6 ps apart at FF
      - top-c6-lvt-below-spine.rst
+   * - top-r17
+     - both levels from an empty build of commit 2ceba22, release 1.1
+     - GDS, sign-off of both levels with --release (SIGNOFF PASS), own checks; flat timing and clock figures fail
+     - +10.27 (sign-off); flat +10.27
+     - 0
+     - +4.85 (sign-off); flat -5.97 on input ports
+     - 0
+     - 0 router markers; deck clean
+     - views equal to top-c5's and tile-c3's; TT leakage of the macro 78.92 to 64.95 uW; 2,096 top hold buffers; tiles in the chain up to 19.2 ps apart at FF; 5 h 16 min
+     - top-r17-release.rst

@@ -9,128 +9,105 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-r15_route.png" width="640" alt="fre_top after detailed routing, run top-r15">
+<img src="runs/top-c5_route.png" width="640" alt="fre_top after detailed routing, run top-c5">
 
-*fre_top after detailed routing (run top-r15, whose layout release 1.0's
-top-r16 repeats): the twelve tiles and the top's cells coloured by unit, over
-the top's routed wires in light grey. The routed tile is drawn in
-`runs/tile-r3_route.png`.*
+*fre_top after detailed routing (run top-c5, whose layout release 1.1's
+run top-r17 repeats): the twelve tiles and the top's cells coloured by
+unit, over the top's routed wires in light grey. The routed tile is drawn
+in `runs/tile-c3_route.png`.*
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
 review table is `doc/design_review.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `c974457`, signed off by run top-r16
-(`runs/top-r16-release.rst`). A fresh clone with an empty build folder ran
-one `make signoff SIGNOFF_FLAGS=--release` at eight threads in 3 h 03 min.
-Both levels ended SIGNOFF PASS with the `lock` and `record` checks judged
-(the tile 28 checks, the top 30), and every own check passed: flat timing,
-the Vt mix, clock figures, the four-state simulation, the scan flush of both
-levels and both floorplan checks. The table below comes from top-r16.
+Release 1.1 is commit `2ceba22`, signed off by run top-r17
+(`runs/top-r17-release.rst`). It recovers power and leakage in the clock
+networks and sets the hold budgets at the boundary between the tiles and the
+top, with the function, the RTL, the outlines and every target of the
+specification as in release 1.0. A fresh clone with an empty build folder
+ran one `make signoff SIGNOFF_FLAGS=--release` at eight threads in 5 h 16
+min. Both levels ended SIGNOFF PASS with the `record` check judged. The
+clone had no locked limits beside it, so `lock` read N/A there, and each
+level's sign-off with `--release` was run again on the same build beside
+the locked limits: SIGNOFF PASS, the tile 28 checks and the top 30, `lock`
+included. Two own checks fail and stay listed: flat timing (hold on the
+input ports' paths) and clock figures (one pair of tiles 19.2 ps apart at
+FF). The Vt mix, the four-state simulation, the scan flush of both levels
+and both floorplan checks pass. The views equal those of the build of
+commit `e92c2c5` (tile-c3, top-c5) byte for byte, the SPEF but for its
+date. Release 1.1 misses some of its own targets (marked below). They are
+listed under Open with their causes, and runs top-c2 to top-c6 record the
+attempts at them.
 
-The release's tile views match those of top-r14 and its top views those of
-top-r15, earlier builds of the same flow (record repro-p2): the netlists,
-DEF, abstracts, Liberty and SDC byte for byte, the SPEF and GDS but for
-their dates. The databases themselves differ from global route on, while
-the DEF written from each stage's database repeats.
+The table gives each target against release 1.1 (run top-r17) and release
+1.0 (run top-r16), from the same scripts.
 
-Release 1.0 stays buildable from its commit with the tools installed here:
-
-    git clone <this repository> fre-1.0 && cd fre-1.0 && git checkout c974457
-    make signoff SIGNOFF_FLAGS=--release    # empty build/, eight threads as pinned
-
-The work on release 1.1 (below) changes the flow after that commit, and
-nothing outside the repository that the release's `make signoff` reads.
-
-RTL freeze stands at commit `9deb287`. The outlines are fixed with it and
-are now the specification's goals on `die_area_um2` at each level.
-`runs/index.rst` lists every run.
-
-| target | required | measured | run |
-|---|---|---|---|
-| tile latency | at most 14 cycles | 12 | tile bench, figure `bench_latency_cycles` |
-| tile lane rate | 100% | 100% | tile bench, run `workload` |
-| macro latency | at most 180 cycles | 147 | top bench, figure `bench_latency_cycles` |
-| macro throughput | at least 4 samples per cycle | 5 (LANES = 5) | top bench, run `workload` |
-| line and branch coverage | 90% at each level | 100% of lines and branches at both levels | sign-off, coverage |
-| bench mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 at both levels | sign-off, mutants |
-| tile outline | 4,600 to 4,660 um2 | 4,629.4 um2 (68.04 um square, core 65.88 um at 60.2% starting utilization) | sign-off goal `die_area_um2` |
-| tile setup (SS, 5% OCV, 30 ps) | no miss | +1.81 ps (TT +42.5, FF +65.2) | sign-off |
-| tile hold (FF) | no miss | +0.011 ps in func and shift | sign-off |
-| tile routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (metal traced to the cells' pins, ASAP7 has no device deck) | sign-off |
-| tile IR drop | 0.7% | 0.25% (1.72 mV) at 14.01 mW | sign-off |
-| tile Vt mix after recovery | RVT at least 35%, SLVT at most 25% | RVT 96.3%, LVT 0.9%, SLVT 2.8% of 18,535 cells (93.1%, 4.1%, 2.8% before); TT leakage 22.20 to 21.63 uW | `make vt-mix` |
-| tile size | about 22,000 cells | 17,662 synthesised, 18,537 placed | sign-off |
-| top outline | 83,000 to 83,600 um2 | 83,290 um2 (508.24 x 163.88 um) | sign-off goal `die_area_um2` |
-| top setup (SS, 5% OCV) | no miss | +12.17 ps in func (TT +137.7, FF +194.7); +32.94 ps on the flow's extraction before the leakage recovery | sign-off |
-| top hold (FF) | no miss | +6.69 ps in func and shift | sign-off |
-| flat timing across the hierarchy | no miss | setup +12.17 ps func at SS, +371.30 ps shift; hold +6.69 ps in func and shift at FF, +6.95 ps across a tile edge | `make flat-timing` |
-| top routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (the command's sample of the die's windows); no pin over the 320 ps slew limit (worst 280 ps) | sign-off |
-| top IR drop | 2.3% in the top grid | 2.11% VDD (14.8 mV at `u_tile_7`), 1.75% VSS at 187.92 mW, fed under the bumps' 16 um pads | sign-off |
-| top Vt mix after recovery | RVT at least 35%, SLVT at most 25% | RVT 96.7%, LVT 0.2%, SLVT 3.1% of 24,695 cells (89.6%, 6.1%, 4.3% before); TT leakage 37.09 to 30.08 uW | `make vt-mix` |
-| macro TT leakage (top and twelve tiles) | reported before and after recovery | 303.49 uW before, 289.64 uW after (RVT 92.7% to 96.3%) | `make vt-mix` |
-| top clock | port registers within 30 ps of the mean | 20.2 ps from the mean at SS, 14.8 ps at FF | `make clock-figures` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks with `--release` (2,287 s at 8 jobs) | sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks with `--release` (389 s) | sign-off |
-| scan | every chain flushed | SCAN PASS: the tile's 4 chains and the top's 16 chains (2,816 cycles) on the final netlists | `make scan-tile`, `make scan-top` |
-| four-state simulation | no control output unknown after reset | XCHECK PASS on the final netlists, 600 cycles | `make xcheck` |
-
-
-## Release 1.1, in progress
-
-Release 1.1 recovers power and leakage in the clock networks and sets the
-hold budgets at the boundary between the tiles and the top, with the
-function, the RTL, the outlines and every target of the specification as
-in release 1.0. It is not made yet: the `--record` run of the rebuilt levels
-is done and `runs/signoff.csv` renewed, and the `--release` run from a clean
-checkout is not. On that build the tile (tile-c3) and the top rebuilt on it
-(top-c5) then each ran sign-off again: SIGNOFF PASS fre_tile (28 checks) and
-SIGNOFF PASS fre_top (30 checks). Three of the job's targets for the top are
-still missed (below). The figures come from the runs named beside them, at
-commits `53519f8` (tile) and `e92c2c5` (top).
-
-| item | target | release 1.0 (top-r16) | now | run |
+| target | required | release 1.1 (top-r17) | release 1.0 (top-r16) | from |
 |---|---|---|---|---|
-| tile TT leakage | at most 7 uW | 21.63 uW | 3.07 uW (3.64 before recovery) | tile-c3, `scripts/vt_mix.tcl` |
-| tile hold buffers | at most 222 | 444 | 164 | tile-c3, `make hold-census` |
-| tile clock power at the bench's activity | at most 3.0 mW | 3.94 mW of 14.01 | 1.60 mW of 11.56 | tile-c3, sign-off |
-| tile setup / hold, sign-off | at least +1.81 / +0.011 ps | +1.81 / +0.011 | +5.06 / +6.92 | tile-c3, sign-off |
-| sign-off verdicts | SIGNOFF PASS | PASS, PASS | PASS (28 checks), PASS (30 checks) | tile-c3, top-c5 |
-| tile clock tree, routed | 30 ps skew at SS, 20 at FF, port registers within 10 ps | 72 ps skew at SS, 33.9 ps port-register skew | 32.1 / 17.7 ps skew, port registers 5.2 / 5.9 ps from the mean | tile-c3 |
-| top TT leakage (own cells) | at most 12 uW | 30.08 uW | 28.11 uW (35.24 before recovery), missed | top-c5, `make vt-mix` |
-| top hold buffers | at most 2,000 | 2,898 | 2,096 (1,935 on the bus inputs), missed | top-c5, `make hold-census` |
-| top sign-off power | at most 178 mW | 187.92 mW (168.13 in the tiles) | 157.89 mW, the tiles at 11.56 mW each | top-c5, sign-off power check |
-| top setup / hold, sign-off | at least +12.17 / +6.69 ps | +12.17 / +6.69 | +10.3 / +4.8 ps, both passing sign-off and both under release 1.0's | top-c5, sign-off |
-| flat timing of the top | clean | clean | setup +10.27; hold -5.97 (func) and -1.15 (shift) on the input ports' paths, +1.99 across a tile edge | top-c5, `make flat-timing` |
-| macro TT leakage (top and 12 tiles) | at most 100 uW | 289.64 uW | 64.95 uW (78.92 before recovery) | top-c5, `make vt-mix` |
-| top clock figures | port registers within 30 ps of the mean; tiles next to each other in the chain within 18 ps at FF | 14.8 ps at FF; 25.3 ps | 23.6 / 23.0 ps at SS / FF; 19.2 ps, missed | top-c5, `make clock-figures` |
+| tile latency | at most 14 cycles | 12 | 12 | tile bench, figure `bench_latency_cycles` |
+| tile lane rate | 100% | 100% | 100% | tile bench, run `workload` |
+| macro latency | at most 180 cycles | 147 | 147 | top bench, figure `bench_latency_cycles` |
+| macro throughput | at least 4 samples per cycle | 5 (LANES = 5) | 5 | top bench, run `workload` |
+| line and branch coverage | 90% at each level | 100% of lines and branches at both levels | the same | sign-off, coverage |
+| bench mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 at both levels | the same | sign-off, mutants |
+| tile outline | 4,600 to 4,660 um2 | 4,629.4 um2 (68.04 um square) | the same | sign-off goal `die_area_um2` |
+| top outline | 83,000 to 83,600 um2 | 83,290 um2 (508.24 x 163.88 um) | the same | sign-off goal `die_area_um2` |
+| tile setup (SS, 5% OCV, 30 ps) / hold (FF) | at least +1.81 / +0.011 ps | +5.06 / +6.92 ps | +1.81 / +0.011 ps | sign-off |
+| top setup (SS, 5% OCV) / hold (FF) | at least +12.17 / +6.69 ps | +10.27 / +4.85 ps, missed (both pass sign-off) | +12.17 / +6.69 ps | sign-off |
+| flat timing across the hierarchy | no miss | setup +10.27 ps; hold -5.97 ps (func) and -1.15 ps (shift) on the input ports' paths, missed; +1.99 ps across a tile edge | setup +12.17, hold +6.69 ps | `make flat-timing` |
+| tile routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass | the same | sign-off |
+| top routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 270 ps against 320 | the same; worst slew 280 ps | sign-off |
+| tile IR drop | 0.7% | 0.20% at 11.56 mW | 0.25% at 14.01 mW | sign-off |
+| top IR drop | 2.3% in the top grid | 1.75% VDD, 1.45% VSS at 157.89 mW | 2.11% VDD, 1.75% VSS at 187.92 mW | sign-off |
+| tile TT leakage | at most 7 uW | 3.07 uW (3.64 before recovery) | 21.63 uW (22.20) | `make vt-mix` |
+| top TT leakage, own cells | at most 12 uW | 28.11 uW (35.24 before recovery), missed | 30.08 uW (37.09) | `make vt-mix` |
+| macro TT leakage, top and 12 tiles | at most 100 uW | 64.95 uW (78.92 before recovery) | 289.64 uW (303.49) | `make vt-mix` |
+| Vt mix after recovery | RVT at least 35%, SLVT at most 25% at each level | tile RVT 97.8%, SLVT 0.0%; top RVT 97.1%, SLVT 2.8% | tile 96.3%, 2.8%; top 96.7%, 3.1% | `make vt-mix` |
+| tile hold buffers | at most 222 | 164 | 444 | `make hold-census` |
+| top hold buffers | at most 2,000 | 2,096 (1,935 on the bus's inputs), missed | 2,898 | `make hold-census` |
+| tile clock power at the bench's activity | at most 3.0 mW | 1.60 mW of 11.56 mW | 3.94 mW of 14.01 mW | sign-off, power |
+| top power at the bench's activity | at most 178 mW | 157.89 mW (clock group 4.86 mW of the top's own 19.12 mW) | 187.92 mW (5.24 of 19.79) | sign-off, power |
+| tile clock tree, routed | skew 30 ps at SS and 20 ps at FF; port registers within 10 ps of the mean | skew 32.1 ps at SS, missed, and 17.7 ps at FF; port registers 5.2 / 5.9 ps | 72 ps skew at SS; port registers 33.9 ps | `make clock-figures CLOCK_LEVEL=fre_tile` |
+| top clock figures | port registers within 30 ps of the mean; tiles next to each other in the chain within 18 ps at FF | 23.6 / 23.0 ps at SS / FF; 19.2 ps (`u_tile_2`, `u_tile_3`), missed | 20.2 / 14.8 ps; 25.3 ps | `make clock-figures` |
+| scan | every chain flushed | SCAN PASS: 4 tile chains, 16 top chains | the same | `make scan-tile`, `make scan-top` |
+| four-state simulation | no control output unknown after reset | XCHECK PASS, 600 cycles | the same | `make xcheck` |
+| sign-off | SIGNOFF PASS at both levels | PASS: tile 28 checks, top 30, with `--release` | the same | sign-off |
 
-Each miss stands in `signoff/pending` with its figure where a check reports it.
+Open in release 1.1, each listed with its cause:
+- The top's own cells leak 28.11 uW at TT against 12 uW. The top's tree is
+  SLVT, which carries most of it. An LVT tree (top-c2) missed setup after
+  repair on the global routes. Run top-c6 (LVT below the spine, SLVT trunk,
+  spine and tile drivers), carried to a final database at four threads but
+  not signed off, reads 8.04 uW, 1,703 hold buffers, and setup +10.05 and
+  hold +2.58 ps on the flow's extraction. It puts two pairs of tiles next to
+  each other in the chain 26.3 and 27.6 ps apart at FF against 18 ps,
+  because the 5% derates act on a longer uncommon part of an LVT tree, and
+  the clock trim only slows SLVT branches (record top-c6).
+- The top has 2,096 hold buffers against 2,000, 1,935 of them on the bus's
+  inputs. An input path counts from the reference register's clock taken
+  early against the capturing register's taken late, and the bus's 20 ps
+  lead at SS, set on the placement estimate, was taken by the routed west
+  half of the spine, whose delay over the estimate has no known cause.
+- The top's sign-off setup and hold, +10.27 and +4.85 ps, are under release
+  1.0's +12.17 and +6.69 ps. The worst setup paths lie inside the monitor,
+  where the leakage recovery keeps 10 ps, and the worst hold path runs from
+  the bus, which is clocked early, into the monitor.
+- Flat timing misses hold on the input ports' paths by 5.97 ps (func) and
+  1.15 ps (shift). It takes the port budgets' reference register from all
+  registers, the tiles' included, while sign-off takes it from the top's
+  own registers. The same databases with the reference taken from the
+  top's own registers (an experiment on the build of top-c5, not the
+  committed check) read hold +4.85 ps in both modes and +8.33 ps across a
+  tile edge.
+- The tiles `u_tile_2` and `u_tile_3`, next to each other in the chain, lie
+  19.2 ps apart at FF against the 18 ps of the boundary hold budget, and
+  the clock trim had no further move on `u_tile_3`.
+- The tile's routed skew is 32.1 ps at SS against the specification's
+  30 ps (tile-c3).
 
-Open for release 1.1:
-- the `--release` run of one clean build at the pinned thread count, then
-  the integration notes' figures and the hand-off views of release 1.1;
-- the top's leakage (28.11 uW against 12): the top's tree is SLVT because an
-  LVT one moved the registers' mean 57 ps later and its setup repair on the
-  global routes missed (top-c2); the third attempt, LVT below the spine with
-  SLVT trunk, spine and tile drivers, routed at four threads (top-c6), read
-  15.29 uW before recovery and +38.73 ps of setup on the routed top, so the
-  global routes' estimate had decided top-c2; it has not been through the
-  ECO, the trim, the recovery or sign-off, and its port registers (30.4 ps
-  at SS) and tile pairs (27.6 ps at FF) miss the clock figures;
-- the top's hold buffers (2,096 against 2,000), 1,935 of them on the bus's
-  inputs: the bus's 20 ps lead at SS on the estimate was taken by the
-  routed west half of the spine (top-c5);
-- the top's sign-off setup and hold, +10.3 and +4.8 ps against release 1.0's
-  +12.17 and +6.69 ps: the worst setup paths lie inside the monitor, and the
-  worst hold path runs from the bus, which launches early, into the monitor;
-- the tile pair `u_tile_2`, `u_tile_3` at 19.2 ps at FF, where the clock
-  trim had no further move;
-- flat timing's hold on the input ports' paths (see the weaknesses).
-
-What has been done for it:
+What release 1.1 changed against release 1.0:
 - the tile's clock tree, planned in the specification (Tile clock tree):
   its 50 gates split into 173 gates of at most 24 registers that each drive
   their registers directly, LVT throughout, no dummy loads; 599 clock cells
@@ -160,7 +137,28 @@ What has been done for it:
 - `make handoff` lists the views only in `MANIFEST.md5` (release 1.0's
   manifest has a line for itself with the checksum of an empty file).
 
+## Release 1.0
+
+Release 1.0 is commit `c974457`, signed off by run top-r16
+(`runs/top-r16-release.rst`), and stays buildable from its commit with the
+tools installed here:
+
+    git clone <this repository> fre-1.0 && cd fre-1.0 && git checkout c974457
+    make signoff SIGNOFF_FLAGS=--release    # empty build/, eight threads as pinned
+
+Its figures stand in the table above beside release 1.1's. RTL freeze
+stands at commit `9deb287`. The outlines are fixed with it and are the
+specification's goals on `die_area_um2` at each level. `runs/index.rst`
+lists every run.
+
+## Status
+
 Closed:
+- release 1.1 (commit `2ceba22`, run top-r17): one clean `make signoff`
+  with `--release`, SIGNOFF PASS at both levels, the Vt mix, scan flush,
+  four-state simulation and floorplan checks passing, flat timing and
+  clock figures failing as listed above, and its views equal to those of
+  the build of `e92c2c5` (top-c5, tile-c3);
 - release 1.0 (commit `c974457`, run top-r16): one clean `make signoff`
   with `--release`, SIGNOFF PASS at both levels and every own check
   passing, and its views repeating those of earlier builds (repro-p2);
@@ -198,8 +196,8 @@ Closed:
   copy whose stage 2 tag is a stage early;
 - the hand-off views, built by `make handoff` from the final databases
   (see below), and the integration notes;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,527 s
-  at commit `e92c2c5` (1,597 s at `801b677`, 1,700 s at `232b143`, 1,073 s at `7883030`, 1,043 s at
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,419 s
+  at commit `2ceba22`, release 1.1 (1,527 s at `e92c2c5`, 1,597 s at `801b677`, 1,700 s at `232b143`, 1,073 s at `7883030`, 1,043 s at
   `c974457`, the release); a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
 
 Open:
@@ -214,27 +212,23 @@ Known weaknesses:
 - In release 1.0 the tile meets hold at FF by 0.011 ps, so it has none of
   the 4 to 6 ps margin that flat timing has been seen to need inside a
   block. The tile's ECO raised it to 0.10 ps (eco-t1) but is not in the
-  chain to GDS. The rebuilt tile of tile-c3 meets it by 6.92 ps.
+  chain to GDS. Release 1.1's tile meets it by 6.92 ps (top-r17).
 - In release 1.0 the leakage recovery gains little in the tile (2.6% of its
   TT leakage), because the stage leaves the SLVT clock tree, which holds 89%
-  of it, alone. The LVT tree of tile-c3 leaks 0.8 uW.
-- The top's leakage recovery uses a 10 ps setup margin, so the top's
-  setup slack at SS falls from about 33 ps to about 12 ps (top-r16).
+  of it, alone. Release 1.1's LVT tile tree leaks 0.8 uW (tile-c3).
+- The top's leakage recovery keeps a 10 ps setup margin, so the top's
+  setup slack at SS falls from +39.48 to +10.27 ps (top-r17).
 - The cells that drive a tile's inputs keep their flavour at the top,
   because release 1.0's tile view read the paths into a tile up to 37 ps
   better than flat timing did (top-r13, first start). The causes were found
-  and the views corrected (top-c1), but the rule stands until a top run
-  with the corrected views has been signed off.
+  and the views corrected (top-c1), and release 1.1's top was signed off on
+  the corrected views, but the rule has not been lifted and tried.
 - The top's own timing views keep `write_timing_model`'s stock checks,
   without the derates and the input slew that the tile's views now carry.
 - On release 1.0, the net from `u_tile_5`'s `out_re[2]` up the east strip to
   `u_tile_6` reads 398 ps of slew in flat timing, over the 320 ps limit,
   while the top's timing, through the tile's view, kept it under. Neither
   sign-off nor an own check reads slew flat.
-- The project's flat timing takes the reference register for the port
-  budgets from every register, the tiles' included, while sign-off leaves
-  the tiles out, so the two count the top's port paths from different
-  registers (top-c1).
 - The top's clock trim slows a tile about three times as much at SS as at
   FF, so tiles next to each other in the chain lie up to 43.1 ps apart at
   SS (`u_tile_7` and `u_tile_8`, top-c5), where no budget counts them;
@@ -290,8 +284,6 @@ Known weaknesses:
   the mean, inside the sign-off's bound but above the 30 ps that the own
   check holds the top to; `make signoff` now runs that check on the tile too
   (tile-c3: 5.2 ps at SS).
-- The tile's routed skew is 32.1 ps at SS against the specification's 30 ps
-  (tile-c3).
 
 ## Tools
 
@@ -358,10 +350,11 @@ build (the command refuses the two flags together).
 | constraints | `*_func.sdc`, `*_shift.sdc` | both modes, budgets resolved | `flow/scripts/write_sdc.tcl` |
 | leakage | `leakage.txt` | TT, before and after recovery, per level and macro | `make vt-mix` |
 
-`MANIFEST.md5` lists every view with its checksum (release 1.0's also had a
-line for itself, with the checksum of an empty file). `make handoff` built them from the final
-databases of the release build top-r16 in about 3 minutes (fre_top.gds
-101 MB with the tiles merged in).
+`MANIFEST.md5` lists every view with its checksum, 19 lines (release
+1.0's also had a line for itself, with the checksum of an empty file).
+`make handoff` built them from the final databases of the release build
+top-r17 in 4 min 05 s (fre_top.gds 100 MB with the tiles merged in), and
+`md5sum -c MANIFEST.md5` passed on every line.
 
 ## Layout of the repository
 
