@@ -65,6 +65,7 @@ module fre_ahb_registers (
   logic core_in_reset;
   logic acknowledge_synced;
   logic result_synced;
+  logic fabric_reset_late;
   logic handshake_clear;
   logic busy;
   logic acknowledge_seen;
@@ -174,17 +175,21 @@ module fre_ahb_registers (
 
   assign core_in_reset = ~core_rst_n_synced;
 
-  // the registered copy holds the handshake cleared one cycle past hresetn, long enough
-  // for an acknowledge toggle cleared by the core to pass the synchroniser
+  // The registered copy of hresetn is the fabric reset level that crosses into clk. This
+  // side's halves of both handshakes are cleared from the second edge after it rises until the
+  // edge in which it falls, so the core sees the fabric reset before a cleared toggle, and the
+  // clear still ends one cycle past hresetn, once a toggle cleared by the core has passed the
+  // synchroniser. Until the clear, an edge that samples hresetn low changes no toggle.
   always_ff @(posedge hclk) begin
     fabric_reset <= ~hresetn;
+    fabric_reset_late <= fabric_reset;
   end
 
-  assign handshake_clear = ~hresetn | fabric_reset | core_in_reset;
+  assign handshake_clear = (fabric_reset & fabric_reset_late) | core_in_reset;
 
   // apply
   assign apply = write_control & hwdata[0];
-  assign accept = apply & ~busy & ~core_in_reset;
+  assign accept = apply & ~busy & ~core_in_reset & hresetn;
   assign refuse = apply & (busy | core_in_reset);
 
   always_ff @(posedge hclk) begin
@@ -215,7 +220,7 @@ module fre_ahb_registers (
   end
 
   // result capture, returned as the acknowledge
-  assign capture = (result_synced != result_acknowledge) & ~handshake_clear;
+  assign capture = (result_synced != result_acknowledge) & ~handshake_clear & hresetn;
 
   always_ff @(posedge hclk) begin
     if (handshake_clear) begin
