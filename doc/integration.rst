@@ -485,26 +485,32 @@ Resets
    * - ``rst_n``
      - core reset, active low, asserted asynchronously, released through a
        two-flop synchroniser on ``clk`` and one reset register
-     - 20 ns, with both clocks running
+     - 20 ns, with both clocks running at their nominal rates
      - samples are accepted from the fourth rising ``clk`` edge (fifth if
        the first synchroniser flop misses the release), pass-through words
        from the fifth or sixth
    * - ``hresetn``
      - fabric reset, active low, synchronous to ``hclk``
-     - 4 ``hclk`` cycles, with both clocks running
-     - the register block accepts a transfer in the first ``hclk`` cycle
+     - 4 ``hclk`` cycles, with both clocks running at their nominal rates
+     - the register block accepts an address phase sampled at the first
+       ``hclk`` edge that samples ``hresetn`` high
 
 Both clocks must run during either reset, because the core registers
 behind the synchroniser have synchronous resets and each reset also crosses
 into the other domain. Either reset may be applied alone. Each domain's
 reset, synchronised into the other domain, clears that domain's half of both
 handshakes, and no phantom toggle follows. While the core is in reset,
-samples and pass-through words are dropped and APPLY is refused.
+samples are dropped and APPLY is refused, and pass-through words captured
+from the third rising ``clk`` edge after ``rst_n`` falls are dropped until
+the bus leaves reset. The lengths at other clock rates are given in the
+Andermatt-FRE interface, section Resets.
 
 Software must repeat the configuration after each core reset, because
 ``rst_n`` returns the working configuration to its reset values (all stages
-disabled). STATUS.CORE_RESET_SEEN shows that this has happened. What each
-reset clears and keeps is listed in the Andermatt-FRE interface, section
+disabled). STATUS.CORE_RESET_SEEN shows that this has happened. A core
+reset that ends while ``hresetn`` is low can leave CORE_RESET_SEEN clear, so
+software configures again after every fabric reset. What each reset clears
+and keeps is listed in the Andermatt-FRE interface, section
 Resets.
 
 After the resets have been released, software waits until
@@ -584,7 +590,7 @@ not read.
    * - 0x008
      - STATUS
      - RO, W1C
-     - 0
+     - 0, CORE_IN_RESET aside
      - BUSY, REFUSED, CORE_RESET_SEEN, CORE_IN_RESET, RESULT_NEW,
        OVERRUNS
    * - 0x010
@@ -620,7 +626,8 @@ A configuration is loaded as follows:
 2. Write 1 to CONTROL.APPLY. The block copies all shadows into the transfer
    register, sets STATUS.BUSY and requests the core.
 3. Poll STATUS until BUSY is 0, which takes at most 6 ``hclk`` cycles from
-   the APPLY data phase. If REFUSED is set, the APPLY met BUSY or the core
+   the ``hclk`` edge that ends the APPLY data phase, with both clocks at
+   their nominal rates. If REFUSED is set, the APPLY met BUSY or the core
    reset. Clear it by writing 1 and write APPLY again.
 
 The core loads all working copies in one ``clk`` edge, and the new values
@@ -631,8 +638,8 @@ gives the edge at which each tile changes over.
 
 When the monitor is enabled, STATUS.RESULT_NEW is set each time a window's
 sum arrives. Software reads RESULT_LO and then RESULT_HI. A window that ends
-while the previous result is still crossing into ``hclk`` is lost and
-counted in STATUS.OVERRUNS.
+while the previous result is still held is lost and counted in
+STATUS.OVERRUNS.
 
 Latency
 -------

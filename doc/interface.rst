@@ -141,8 +141,9 @@ A word presented with ``pt_in_valid`` high in the cycle before edge t leaves
 on ``pt_out_data`` with ``pt_out_valid`` high right after edge t + 1, so it
 is seen by the receiver at edge t + 2. There are exactly two register stages.
 ``pt_out_data`` holds the last valid word while ``pt_out_valid`` is low.
-Words presented while the core domain is in reset are dropped. The bus and
-the sample stream share no logic.
+Words captured from the third rising ``clk`` edge after ``rst_n`` falls are
+dropped until the bus leaves reset. The two before are still delivered. The
+bus and the sample stream share no logic.
 
 Tile ports
 ----------
@@ -210,7 +211,8 @@ NONSEQ or SEQ and ``hready`` is high. Every OKAY transfer has no wait state.
 A transfer gets the two-cycle ERROR response and has no effect when
 ``hsize`` is not a word (3'b010), when ``haddr[1:0]`` is not zero, or when
 the address is not in the table below. IDLE and BUSY transfers get OKAY with
-no effect. Writes to read-only fields are ignored. Reserved bits read 0.
+no effect. Outside the two ERROR cycles, ``hreadyout`` is high and ``hresp``
+is OKAY. Writes to read-only fields are ignored. Reserved bits read 0.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -234,7 +236,7 @@ no effect. Writes to read-only fields are ignored. Reserved bits read 0.
    * - 0x008
      - STATUS
      - RO, W1C
-     - 0
+     - 0, CORE_IN_RESET aside
      - see STATUS fields
    * - 0x010
      - STAGE_ENABLE
@@ -260,8 +262,8 @@ no effect. Writes to read-only fields are ignored. Reserved bits read 0.
      - MONITOR_WINDOW
      - RW
      - 0x0400
-     - [15:0] shadow window length in ``clk`` cycles; a write of a value
-       below 16 stores 16
+     - [15:0] shadow window length in ``clk`` cycles; a write whose bits
+       [15:0] are below 16 stores 16
    * - 0x030
      - RESULT_LO
      - RO
@@ -298,7 +300,8 @@ no effect. Writes to read-only fields are ignored. Reserved bits read 0.
    * - 3
      - CORE_IN_RESET
      - RO
-     - the core reset as seen in the fabric domain
+     - the core reset as seen in the fabric domain, not cleared by
+       ``hresetn``
    * - 4
      - RESULT_NEW
      - RO
@@ -307,7 +310,7 @@ no effect. Writes to read-only fields are ignored. Reserved bits read 0.
      - OVERRUNS
      - RO
      - windows lost before the latest result because the one before it was
-       still crossing, saturating at 255
+       still held, saturating at 255
 
 The shadow registers read back what was written. The working copies in the
 core domain cannot be read.
@@ -321,8 +324,9 @@ accepted APPLY copies all five shadows into a transfer register in the same
 ``hclk`` edge, sets BUSY and sends a request to the core. The core loads all
 working copies from the transfer register in one ``clk`` edge and returns an
 acknowledge, which clears BUSY. The transfer register has no reset and does
-not change while BUSY is set. A transfer takes at most 6 ``hclk`` cycles
-from the APPLY data phase to BUSY clear.
+not change while BUSY is set. With both clocks at their nominal rates, a
+transfer takes at most 6 ``hclk`` cycles from the ``hclk`` edge that ends the
+APPLY data phase to BUSY clear.
 
 The outcome wherever requests meet:
 
@@ -345,16 +349,19 @@ The outcome wherever requests meet:
    * - shadow write in the same cycle as an APPLY
      - not possible on AHB-Lite, since transfers are sequential
    * - ``hresetn`` during a transfer
-     - the fabric side clears BUSY, the shadows and the request; the core
-       either has loaded the whole transfer register or loads nothing, so the
-       working copies are all old or all new
+     - an APPLY whose data phase ends in the first edge that samples
+       ``hresetn`` low is not accepted. The fabric side clears BUSY, the
+       shadows and the request, and the core either has loaded the whole
+       transfer register or loads nothing, so the working copies are all old
+       or all new
    * - ``rst_n`` during a transfer
      - the working copies return to their reset values, BUSY clears once
        the fabric side sees the core reset, and CORE_RESET_SEEN is set
+       unless the core reset ends while ``hresetn`` is low
    * - a read of RESULT_LO while a new result arrives
-     - RESULT_LO returns the value before that edge or after it, and
-       RESULT_HI returns the high word of the same result, because the read
-       of RESULT_LO latches it
+     - RESULT_LO returns the value before that edge, RESULT_HI returns the
+       high word of the same result, because the read of RESULT_LO latches
+       it, and RESULT_NEW stays set for the arriving result
    * - a W1C write to STATUS in the same edge as a new REFUSED or
        CORE_RESET_SEEN event
      - the event wins and the bit stays set
@@ -391,15 +398,18 @@ RESULT_LO with RESULT_HI holds every sum. While the working monitor enable is 1,
 runs every cycle, valid or not. At the end of every WINDOW cycles the sum of
 that window is held and sent to the fabric domain, and the next window
 starts from zero in the next cycle. While the monitor is disabled, and in
-the edge in which a transfer loads the working copies, the counter and the
-sum are cleared, so the first window after an enable or a new WINDOW starts
-with the next cycle and covers exactly WINDOW cycles.
+the edge w in which a transfer loads the working copies (see Configuration
+timing), the counter and the sum are cleared, so the first window after the
+load covers the outputs shown after edges w + 1 to w + WINDOW. A load
+discards the window in progress without counting it. A window that ends
+with the output of edge w is complete.
 
-A held result stays until the fabric side has captured it into RESULT_LO
-and RESULT_HI. A window that ends while a result is still held is lost and
-counted, and that count travels with the next result into STATUS.OVERRUNS.
-At the minimum WINDOW of 16 no window is lost while both clocks run at
-their nominal rates.
+A window's sum is held 7 ``clk`` cycles after its last output and is
+captured into RESULT_LO 2 to 3 ``hclk`` cycles later. It stays held until the
+acknowledge returns, 2 to 3 ``clk`` cycles after the capture. A window that
+ends while a result is still held is lost and counted, and that count
+travels with the next result into STATUS.OVERRUNS. At the minimum WINDOW of
+16 no window is lost while both clocks run at their nominal rates.
 
 Resets
 ------
@@ -419,21 +429,30 @@ Resets
      - the register block, the shadows, RESULT_LO and RESULT_HI
    * - ``hresetn`` low
      - 4 ``hclk`` cycles with both clocks running
-     - the register block, the shadows, STATUS, the results and the fabric
-       halves of both handshakes; the core halves once synchronised
+     - the register block, the shadows, STATUS (CORE_IN_RESET aside), the
+       results and the fabric halves of both handshakes; the core halves
+       once synchronised
      - the datapath, which keeps running on its working copies, and the
        working copies themselves
 
-While the core domain is in reset, samples and pass-through words are
-dropped, ``fld_valid`` and ``pt_out_valid`` are low and APPLY is refused.
-After ``rst_n`` falls, ``fld_valid`` is low from the second rising edge of
-``clk`` and ``pt_out_valid`` from the fourth, until words accepted after the
-release arrive.
+While the core domain is in reset, samples are dropped and APPLY is
+refused. After ``rst_n`` falls, ``fld_valid`` is low from the second rising
+edge of ``clk`` and ``pt_out_valid`` from the fourth, until words accepted
+after the release arrive.
 The core reset passes a two-flop synchroniser and one reset register, so
 the first sample accepted after ``rst_n`` rises is captured at the fourth
 rising edge of ``clk`` after the release, or at the fifth where the first
 synchroniser flop misses the release. That sample is computed as in any
 other block. The pass-through stage 1 takes its reset through one more
 register and accepts from the fifth or sixth edge, and stage 2 trails it by
-one register, so no accepted word is dropped at stage 2. The register block accepts a transfer in the first
-``hclk`` cycle after ``hresetn`` rises.
+one register, so no accepted word is dropped at stage 2. The register block
+accepts an address phase sampled at the first ``hclk`` edge that samples
+``hresetn`` high.
+
+The minimum lengths hold with both clocks at their nominal rates. At other
+rates, ``rst_n`` must last at least 20 ``clk`` cycles and 4 ``hclk`` cycles
+plus 2 ns. ``hresetn`` must last at least 2 + ⌈(2 ns + 3 Tclk) / Thclk⌉ and
+1 + ⌈(2 ns + 4 Tclk) / Thclk⌉ ``hclk`` cycles, where Tclk and Thclk are the
+clock periods. Each domain sees the other's reset before its cleared
+toggles only while Thclk ≤ 4 Tclk - 1 ns and Tclk ≤ 2 Thclk - 1 ns, so with
+``clk`` at 1.0 GHz ``hclk`` must not be slower than 333 MHz.

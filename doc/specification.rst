@@ -305,12 +305,20 @@ a handshake.
      - ``clk``
      - reset synchroniser
 
-The core reset register and the registered copy of ``hresetn`` cross as
-reset levels. Each, synchronised into the other domain, clears that domain's
-half of both handshakes as well as its own reset does. Both halves of a
-handshake are therefore cleared together, and no phantom toggle follows a
-reset of one domain alone. Timing bounds each crossing path to one core
-period with set_max_delay and no hold check.
+The core reset register and the registered copy of ``hresetn`` (the
+fabric reset) cross as reset levels. Each, synchronised into the other
+domain, clears that domain's half of both handshakes as well as its own
+reset does. Each domain clears its own half later than its reset level
+leaves, so that the other domain sees the reset before any cleared toggle.
+The core clears its toggles three ``clk`` cycles after the core reset
+register falls. The register block clears its own from the second ``hclk``
+edge after the fabric reset rises, and an edge that samples ``hresetn`` low
+neither accepts an APPLY nor captures a result. Its clear ends in the edge
+in which the fabric reset falls, one cycle after ``hresetn`` rises, so a
+transfer in the first cycle after the reset is accepted. Both halves of a handshake are therefore cleared
+together, and no phantom toggle follows a reset of one domain alone. Timing
+bounds each crossing path to one core period with set_max_delay and no hold
+check.
 
 Resets
 ------
@@ -319,12 +327,35 @@ Resets
 of the core domain has a synchronous reset, because ASAP7 has no scan flop
 with an asynchronous reset. ``hresetn`` is the fabric reset, synchronous to
 ``hclk``. The minimum lengths are 20 ns for ``rst_n`` and 4 ``hclk`` cycles
-for ``hresetn``, with both clocks running. The ``rst_n`` length covers the
-synchroniser and the core reset register (4 cycles), the seven registers of
-the column chain to the farthest tile (so each tile sees at least 9 cycles
-of reset), and the synchroniser into ``hclk`` (3 ``hclk`` cycles). The
-``hresetn`` length covers its synchroniser into ``clk``. What each reset
-clears and keeps is tabled in the interface reference, section Resets.
+for ``hresetn``, with both clocks running at their nominal rates. They are
+derived with T the ``clk`` period, Th the ``hclk`` period, every crossing
+path up to D = 1 ns, and one synchroniser miss (a first flop that takes a
+changed level one edge late) anywhere in the exchange. The figures in
+parentheses are the nominal ones.
+
+* The core sees a fabric reset before the register block's cleared toggles
+  while T + D ≤ 2 Th (2 ns against 5 ns). The register block sees a core
+  reset before the core's cleared toggles while Th + D ≤ 4 T (3.5 ns
+  against 4 ns).
+* ``rst_n`` covers the synchroniser and the core reset register (4 cycles)
+  and the seven registers of the column chain to the farthest tile, so that
+  each tile sees at least 9 cycles of reset (20 T). It also holds the
+  core's clear until the register block's cleared toggles have arrived,
+  which takes 2 D + 4 Th - 2 T (10 ns), and the register block's clear
+  until the core's cleared toggles have arrived, which takes
+  3 T + D + 2 Th (9 ns).
+* ``hresetn``, N ``hclk`` cycles long, holds the register block's clear
+  until the core's cleared toggles have arrived. Because every ``hclk``
+  edge lies a whole number of periods after the first edge that samples
+  ``hresetn`` low, this needs N ≥ 1 + ⌈(2 D + 4 T) / Th⌉ and
+  N ≥ 2 + ⌈(2 D + 3 T) / Th⌉ (4 and 4). The core's clear lasts until the
+  register block's toggles, cleared two cycles late, have arrived while
+  (N - 2) Th ≥ D + 2 T (5 ns against 3 ns).
+
+At other rates the same terms give the lengths, and the first item bounds
+the ratio of the clocks. With ``clk`` at 1.0 GHz, ``hclk`` must not be
+slower than 333 MHz. What each reset clears and keeps is tabled in the
+interface reference, section Resets.
 
 Every clock gate whose registers are cleared by a reset is also enabled by
 that reset, because a register whose gate is held off never sees a
