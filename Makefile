@@ -211,8 +211,8 @@ signoff-ci-%:
 early-fre_tile: ci-tile
 	signoff run signoff/fre_tile.toml -j $(SIGNOFF_CORES) --early $(TILE)/3_2_scan_stitch.odb --out build/signoff/early_fre_tile
 
-ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile ci-top early-fre_top xcheck scan-tile \
-    monitor-proof monitor-proof-test
+ci: model-test signoff-ci-fre_tile signoff-ci-fre_top ci-tile early-fre_tile ci-top early-fre_top xcheck reset-skew \
+    scan-tile monitor-proof monitor-proof-test
 
 clean-tile:
 	rm -rf $(TILE) build/stamps/build/fre_tile
@@ -358,6 +358,29 @@ XCHECK_OUT ?= build/xcheck
 xcheck: $(XCHECK_TOP) $(XCHECK_TILE) $(call stamp,tb/fre_top_xcheck_tb.sv tb/fre_sequential_cells.v \
         scripts/xcheck.sh scripts/scan_netlist.tcl)
 	XCHECK_MODELS=$(XCHECK_MODELS) scripts/xcheck.sh $(XCHECK_OUT) $(XCHECK_TOP) $(XCHECK_TILE)
+
+# fabric reset skew test of the top testbench, on the RTL in RESET_SKEW_RTL
+# The test holds a synchroniser flop inside the design, so it is built with FRE_TB_PROBE in a
+# folder of its own and is not one of design.json's runs. A run passes when its last line,
+# Verilator's own lines aside, is BENCH PASS.
+RESET_SKEW_RTL ?= rtl
+RESET_SKEW_OUT ?= build/reset_skew
+RESET_SKEW_PHASES := 370 1330 2090
+.PHONY: reset-skew
+reset-skew:
+	mkdir -p $(RESET_SKEW_OUT)
+	MAKEFLAGS= verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  -DFRE_TB_PROBE -j 2 --top-module fre_top_tb --Mdir $(RESET_SKEW_OUT)/obj -o bench \
+	  $(RESET_SKEW_RTL)/fre_pkg.sv $(filter-out %/fre_pkg.sv,$(sort $(wildcard $(RESET_SKEW_RTL)/fre_*.sv))) \
+	  tb/fre_sequential_cells.v tb/fre_top_tb.sv > $(RESET_SKEW_OUT)/build.log 2>&1 || { tail -n 20 $(RESET_SKEW_OUT)/build.log; exit 1; }
+	status=0; \
+	for phase in $(RESET_SKEW_PHASES); do \
+	  log=$(RESET_SKEW_OUT)/hclk_phase_$$phase.log; \
+	  $(RESET_SKEW_OUT)/obj/bench +test=fabric_reset_skew +hclk_phase_ps=$$phase +period_ns=1 > $$log 2>&1 || true; \
+	  grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' || { grep -E '^failed' $$log || true; status=1; }; \
+	  echo "hclk phase $$phase ps: $$(grep -E '^BENCH' $$log | tail -n 1)"; \
+	done; \
+	exit $$status
 
 # scan shift simulation through every chain of a level's database
 SCAN_STAGE ?= 3_4_place

@@ -339,10 +339,17 @@ module fre_top_tb;
     for (int index = 0; index < EXPECTED_SIZE; index++) expected[index] = 0;
     for (int index = 0; index < PLAN_SIZE; index++) plan[index] = 0;
     base = {"tests/cases/top/", test_name};
+`ifdef FRE_TB_PROBE
+    if (test_name == "fabric_reset_skew") skew_plan();
+    else begin
+`endif
     $readmemh({base, ".stimulus.hex"}, stimulus);
     $readmemh({base, ".expected.hex"}, expected);
     $readmemh({base, ".plan.hex"}, plan);
     read_plan();
+`ifdef FRE_TB_PROBE
+    end
+`endif
 
     next_event = 0;
     outputs_checked = 0;
@@ -2047,8 +2054,384 @@ module fre_top_tb;
     end
   endtask
 
+`ifdef FRE_TB_PROBE
+  // fabric reset skew
+
+  // the fabric reset synchroniser's first flop is held at 0 for the clk edge that would take the
+  // raised fabric_reset, as a metastable sample that resolves to the old value would. The request
+  // and the result acknowledge then reach clk a cycle ahead of the fabric reset, unless the
+  // register block holds them until the core has seen it.
+  localparam int SKEW_WINDOW = 64;
+  // a window's sum is held 7 clk edges after the edge that shows its last output
+  localparam int SKEW_RESULT_DELAY = 7;
+  localparam logic [76:0] SKEW_MONITOR = {12'h000, 16'h0000, 32'h0000_0000, 1'b1, 16'd64};
+  localparam logic [76:0] SKEW_KEPT = {12'hA5A, 16'h1234, 32'h5678_9ABC, 1'b0, 16'd64};
+  localparam logic [76:0] SKEW_LATE = {12'h5A5, 16'hEDCB, 32'hA987_6543, 1'b0, 16'd64};
+
+  // core side after each clk edge, loads and takes by the edge that makes them
+  bit skew_load [EDGE_SIZE];
+  bit skew_take [EDGE_SIZE];
+  bit skew_seen [EDGE_SIZE];
+  bit skew_clear [EDGE_SIZE];
+  bit skew_held [EDGE_SIZE];
+  bit skew_request [EDGE_SIZE];
+  bit skew_acknowledge [EDGE_SIZE];
+  logic [15:0] skew_count [EDGE_SIZE];
+  logic [52:0] skew_hold [EDGE_SIZE];
+  logic [76:0] skew_working [EDGE_SIZE];
+
+  // fabric side, sampled in the middle of each hclk cycle
+  bit skew_fabric_hresetn;
+  bit skew_fabric_apply;
+  bit skew_fabric_request;
+  bit skew_fabric_acknowledge;
+  int skew_captures;
+
+  // the run under way
+  string skew_run;
+  int skew_rise;
+  bit skew_rise_hresetn;
+  bit skew_rise_apply;
+  bit skew_rise_request;
+  bit skew_rise_acknowledge;
+  int skew_rise_captures;
+  int skew_last_edge;
+  int skew_clear_off;
+  int skew_checks;
+  string skew_failed [$];
+
+  task automatic skew_plan();
+    for (int index = 0; index < STIMULUS_SIZE; index++) stimulus[index] = {1'b1, random_samples()};
+    stimulus_length = STIMULUS_SIZE;
+    base_length = 0;
+    end_cycle = 12000;
+    step_total = 0;
+    event_total = 0;
+    candidate_total = 0;
+    sustain_low = 0;
+    sustain_high = 0;
+    background = 0;
+    skew_checks = 0;
+    skew_captures = 0;
+  endtask
+
+  function automatic int skew_step(input int kind, input int cycle, input int arg, input int arg2,
+                                   input logic [76:0] config_word);
+    step_kind[step_total] = kind;
+    step_cycle[step_total] = cycle;
+    step_arg[step_total] = arg;
+    step_arg2[step_total] = arg2;
+    step_config[step_total] = config_word;
+    request_edge[step_total] = -1;
+    step_reset[step_total] = -1;
+    current_step = step_total;
+    step_total++;
+    return current_step;
+  endfunction
+
+  task automatic skew_core_side();
+    int now;
+    forever begin
+      @(negedge clk);
+      if (probing) continue;
+      now = edge_count;
+      if (now + 1 >= EDGE_SIZE) fail("bench: the fabric reset skew test ran past its edge records");
+      skew_load[now + 1] = dut.u_control_fanout.configuration_load;
+      skew_take[now + 1] = dut.u_monitor.take;
+      skew_seen[now] = dut.u_control_fanout.fabric_reset_seen;
+      skew_clear[now] = dut.u_control_fanout.handshake_clear;
+      skew_held[now] = dut.u_monitor.result_held;
+      skew_request[now] = dut.u_control_fanout.request_synced;
+      skew_acknowledge[now] = dut.u_control_fanout.acknowledge;
+      skew_count[now] = dut.u_monitor.count;
+      skew_hold[now] = dut.u_monitor.result_hold[52:0];
+      skew_working[now] = {dut.u_control_fanout.working_enable, dut.u_control_fanout.working_shift,
+                           dut.u_control_fanout.monitor_enable, dut.u_control_fanout.monitor_window};
+      if (now >= 6) check_passthrough(now);
+      if (now >= 1 && scan_out !== 16'h0 && scan_out_edge < 0) begin
+        scan_out_edge = now;
+        scan_out_first = scan_out;
+      end
+      record_term(now);
+      drive(now + 1);
+    end
+  endtask
+
+  task automatic skew_fabric_side();
+    forever begin
+      @(negedge hclk);
+      #0.5;
+      skew_fabric_hresetn = hresetn;
+      skew_fabric_apply = dut.u_registers.apply;
+      skew_fabric_request = dut.u_registers.request;
+      skew_fabric_acknowledge = dut.u_registers.result_acknowledge;
+      if (dut.u_registers.capture) skew_captures++;
+    end
+  endtask
+
+  // waits for the next fabric reset and, with hold, keeps the synchroniser's first flop at 0
+  // through the first clk edge after fabric_reset rises
+  task automatic skew_reset_edge(input bit hold);
+    real phase;
+    @(posedge dut.u_registers.fabric_reset);
+    skew_rise = edge_count;
+    skew_rise_hresetn = skew_fabric_hresetn;
+    skew_rise_apply = skew_fabric_apply;
+    skew_rise_request = skew_fabric_request;
+    skew_rise_acknowledge = skew_fabric_acknowledge;
+    skew_rise_captures = skew_captures;
+    phase = $realtime / clk_period - 0.5;
+    phase = phase - $floor(phase);
+    if (phase < 0.05 || phase > 0.95) fail("bench: hclk edges meet clk edges at this hclk_phase_ps");
+    if (hold) force dut.u_control_fanout.u_fabric_reset_sync.first = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    if (hold) release dut.u_control_fanout.u_fabric_reset_sync.first;
+  endtask
+
+  task automatic skew_check(input bit passed, input string what);
+    skew_checks++;
+    if (passed) $display("  ok      %s", what);
+    else begin
+      $display("  FAILED  %s", what);
+      skew_failed.push_back({skew_run, ": ", what});
+    end
+  endtask
+
+  // two windows past the end of the core's clear, then the checks every run shares
+  task automatic skew_settle(input bit hold, input logic [76:0] working);
+    int seen_edge;
+    int request_edge;
+    int clear_on;
+    int load_edge;
+    int changed_edge;
+    int target;
+    if (skew_rise < 0) fail($sformatf("%s: no rise of u_registers.fabric_reset seen", skew_run));
+    while (hresetn !== 1'b1 || edge_count < skew_rise + 8 || dut.u_control_fanout.handshake_clear) @(posedge hclk);
+    target = edge_count + 2 * SKEW_WINDOW + 16;
+    while (edge_count < target) @(posedge hclk);
+    skew_last_edge = edge_count - 2;
+
+    seen_edge = -1;
+    request_edge = -1;
+    clear_on = -1;
+    skew_clear_off = -1;
+    for (int edge_number = skew_rise + 1; edge_number <= skew_last_edge; edge_number++) begin
+      if (seen_edge < 0 && skew_seen[edge_number]) seen_edge = edge_number;
+      if (request_edge < 0 && !skew_request[edge_number]) request_edge = edge_number;
+      if (clear_on < 0 && skew_clear[edge_number]) clear_on = edge_number;
+      if (clear_on >= 0 && skew_clear_off < 0 && !skew_clear[edge_number]) skew_clear_off = edge_number;
+    end
+    $display("%s: fabric_reset rises after clk edge %0d, fabric_reset_seen rises at edge %0d, request_synced falls at edge %0d",
+             skew_run, skew_rise, seen_edge, request_edge);
+    if (skew_seen[skew_rise] || seen_edge != skew_rise + (hold ? 3 : 2))
+      fail($sformatf("%s: fabric_reset_seen rises %0d clk edges after fabric_reset, expected %0d%s", skew_run,
+                     seen_edge - skew_rise, hold ? 3 : 2, hold ? ", so the hold on u_fabric_reset_sync.first did not take" : ""));
+    if (!skew_rise_request || !skew_acknowledge[skew_rise])
+      fail($sformatf("%s: request %0d and acknowledge %0d before the fabric reset, expected both 1",
+                     skew_run, skew_rise_request, skew_acknowledge[skew_rise]));
+    if (skew_clear_off < 0) fail($sformatf("%s: the core's handshake clear does not end", skew_run));
+
+    load_edge = -1;
+    for (int edge_number = skew_last_edge; edge_number > skew_rise; edge_number--)
+      if (skew_load[edge_number]) load_edge = edge_number;
+    skew_check(load_edge < 0, load_edge < 0 ? "no configuration load" :
+               $sformatf("no configuration load: load at edge %0d, window count %0d", load_edge, skew_count[load_edge - 1]));
+
+    changed_edge = -1;
+    for (int edge_number = skew_last_edge; edge_number >= skew_rise; edge_number--)
+      if (skew_working[edge_number] !== working) changed_edge = edge_number;
+    skew_check(changed_edge < 0, changed_edge < 0 ? $sformatf("working copies kept at %h", working) :
+               $sformatf("working copies kept at %h: %h from edge %0d", working, skew_working[changed_edge], changed_edge));
+  endtask
+
+  // the results go on at the 64-cycle grid of the last one before the reset, except where the
+  // core's clear stands; returns the first grid edge after the clear
+  task automatic skew_check_grid(output int next_grid);
+    int last_take;
+    int next_take;
+    int stray;
+    last_take = -1;
+    for (int edge_number = skew_rise; edge_number > skew_rise - 2 * SKEW_WINDOW && last_take < 0; edge_number--)
+      if (skew_take[edge_number]) last_take = edge_number;
+    if (last_take < 0) fail($sformatf("%s: no monitor result taken in the two windows before the fabric reset", skew_run));
+    if (skew_hold[last_take] != window_sum(last_take - SKEW_RESULT_DELAY - SKEW_WINDOW + 1, SKEW_WINDOW))
+      fail($sformatf("%s: the result taken at edge %0d is not the sum of the %0d outputs up to edge %0d",
+                     skew_run, last_take, SKEW_WINDOW, last_take - SKEW_RESULT_DELAY));
+    next_grid = last_take;
+    while (next_grid <= skew_clear_off) next_grid += SKEW_WINDOW;
+    if (next_grid + SKEW_WINDOW > skew_last_edge) fail($sformatf("%s: the run ends before the grid edge %0d", skew_run, next_grid));
+    next_take = -1;
+    stray = -1;
+    for (int edge_number = skew_last_edge; edge_number > last_take; edge_number--) begin
+      if (skew_take[edge_number] && edge_number > skew_clear_off) next_take = edge_number;
+      if (skew_take[edge_number] && (edge_number - last_take) % SKEW_WINDOW != 0) stray = edge_number;
+      if (!skew_take[edge_number] && (edge_number - last_take) % SKEW_WINDOW == 0 && !skew_clear[edge_number - 1])
+        stray = edge_number;
+    end
+    skew_check(next_take == next_grid && stray < 0,
+               $sformatf("results on the grid of edge %0d: next result at edge %0d, grid edge %0d%s", last_take, next_take,
+                         next_grid, stray < 0 ? "" : $sformatf(", first departure at edge %0d", stray)));
+  endtask
+
+  // shared start: the configuration loaded, so that request and acknowledge stand at 1, and
+  // results polled on the bus for a while
+  task automatic skew_start(input string name, input bit hold, input logic [76:0] config_word);
+    logic [31:0] stale;
+    if (hold) skew_run = {name, ", hold"};
+    else skew_run = {name, ", no hold"};
+    skew_rise = -1;
+    apply(config_word, skew_run);
+    // the last result taken before the load is read away unchecked, because after a load by
+    // the fabric reset of the run before it lies off the bench's grid
+    read_word(RESULT_LO, stale);
+    idle_until(edge_count + 3 * SKEW_WINDOW);
+  endtask
+
+  // hresetn for 4 hclk cycles in the middle of a window, with the bus idle
+  task automatic skew_grid(input bit hold);
+    int last_take;
+    int target;
+    int step;
+    int next_grid;
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint wanted;
+    skew_start("grid", hold, SKEW_MONITOR);
+    last_take = -1;
+    for (int edge_number = edge_count; edge_number > 0 && last_take < 0; edge_number--)
+      if (skew_take[edge_number]) last_take = edge_number;
+    target = last_take + 20;
+    while (target < edge_count + 16) target += SKEW_WINDOW;
+    step = skew_step(FABRIC_RESET, target, 4, 0, 0);
+    fork
+      skew_reset_edge(hold);
+    join_none
+    step_fabric_reset(step);
+
+    status = 0;
+    for (int polls = 0; polls < 60 && !status[RESULT_NEW]; polls++) read_word(STATUS, status);
+    if (!status[RESULT_NEW]) fail($sformatf("%s: no monitor result after the fabric reset", skew_run));
+    read_word(RESULT_LO, low);
+    read_word(RESULT_HI, high);
+    if (skew_captures - skew_rise_captures != 1)
+      fail($sformatf("%s: %0d results arrived before RESULT_LO was read", skew_run, skew_captures - skew_rise_captures));
+
+    skew_settle(hold, SKEW_MONITOR);
+    if (skew_count[skew_rise + 2] < 4 || skew_count[skew_rise + 2] > SKEW_WINDOW - 5)
+      fail($sformatf("%s: the fabric reset comes at window count %0d, too close to a window's end", skew_run,
+                     skew_count[skew_rise + 2]));
+    skew_check_grid(next_grid);
+    wanted = window_sum(next_grid - SKEW_RESULT_DELAY - SKEW_WINDOW + 1, SKEW_WINDOW);
+    skew_check({high[20:0], low} == wanted,
+               $sformatf("first result read after the reset is %0d, the window up to edge %0d sums to %0d",
+                         {high[20:0], low}, next_grid - SKEW_RESULT_DELAY, wanted));
+  endtask
+
+  // APPLY in the data phase that ends at the edge that first samples hresetn low
+  task automatic skew_late_apply(input bit hold);
+    int step;
+    logic [76:0] transfer;
+    skew_start("late apply", hold, SKEW_KEPT);
+    step = skew_step(APPLY_FABRIC_RESET, edge_count + 120, 0, 4, SKEW_LATE);
+    fork
+      skew_reset_edge(hold);
+    join_none
+    step_apply_fabric_reset(step);
+    skew_settle(hold, SKEW_KEPT);
+    if (!skew_rise_apply || skew_rise_hresetn)
+      fail($sformatf("%s: the APPLY's data phase does not end at the edge that first samples hresetn low", skew_run));
+    transfer = {dut.u_registers.transfer_enable, dut.u_registers.transfer_shift,
+                dut.u_registers.transfer_monitor_enable, dut.u_registers.transfer_window};
+    skew_check(transfer === SKEW_KEPT, $sformatf("transfer register kept at %h: %h", SKEW_KEPT, transfer));
+  endtask
+
+  // hresetn right after a result is taken, while the fabric side's acknowledge stands at 1, so
+  // its clear is a toggle and the held result is not yet captured
+  task automatic skew_held_result(input bit hold);
+    int take_edge;
+    int captures;
+    int release_edge;
+    int next_grid;
+    int id;
+    skew_start("held result", hold, SKEW_MONITOR);
+    take_edge = -1;
+    for (int cycles = 0; take_edge < 0; cycles++) begin
+      @(negedge clk);
+      if (dut.u_monitor.take && dut.u_registers.result_acknowledge) take_edge = edge_count + 1;
+      if (cycles > 4 * SKEW_WINDOW) fail($sformatf("%s: no result taken with the acknowledge at 1", skew_run));
+    end
+    @(posedge clk);
+    captures = skew_captures;
+    fork
+      skew_reset_edge(hold);
+    join_none
+    push(fabric_reset_entry(4), id);
+    reset_shadows();
+    push_read(STATUS, id);
+    wait_for(id);
+    expect_okay(id, skew_run);
+    if (result_data[id % SLOTS] !== 32'h0)
+      fail($sformatf("%s: first STATUS read after the reset is %h, expected 0", skew_run, result_data[id % SLOTS]));
+    check_reset_values(skew_run);
+    fabric_reset_seen = 1;
+
+    skew_settle(hold, SKEW_MONITOR);
+    if (!skew_rise_acknowledge || !skew_held[skew_rise] || skew_rise < take_edge)
+      fail($sformatf("%s: no result held with the acknowledge at 1 when the fabric reset rose", skew_run));
+    if (skew_rise_captures != captures) fail($sformatf("%s: the held result was captured", skew_run));
+    release_edge = -1;
+    for (int edge_number = skew_clear_off; edge_number > take_edge; edge_number--)
+      if (skew_held[edge_number - 1] && !skew_held[edge_number]) release_edge = edge_number;
+    skew_check(release_edge > 0 && skew_clear[release_edge - 1],
+               $sformatf("held result released by the core's clear: released at edge %0d, clear from edge %0d",
+                         release_edge, skew_rise + (hold ? 3 : 2)));
+    skew_check_grid(next_grid);
+  endtask
+
+  task automatic skew_control();
+    int id;
+    started = 0;
+    push_read(ID, id);
+    wait_for(id);
+    started = 1;
+    expect_okay(id, "first access after the power-up fabric reset");
+    if (result_data[id % SLOTS] !== ID_VALUE)
+      fail($sformatf("first read after power-up returns %h, not the ID", result_data[id % SLOTS]));
+    repeat (4) @(posedge hclk);
+    expect_read(STATUS, 0, "STATUS after power-up");
+    last_poll_edge = edge_count;
+
+    for (int hold = 0; hold < 2; hold++) skew_grid(hold);
+    for (int hold = 0; hold < 2; hold++) skew_late_apply(hold);
+    for (int hold = 0; hold < 2; hold++) skew_held_result(hold);
+
+    if (skew_failed.size() > 0) begin
+      foreach (skew_failed[index]) $display("failed: %s", skew_failed[index]);
+      fail($sformatf("%0d of %0d fabric reset skew checks failed", skew_failed.size(), skew_checks));
+    end
+    $display("fabric reset skew: %0d checks passed", skew_checks);
+    finish(skew_step(FINISH, edge_count, 0, 0, 0));
+  endtask
+`endif
+
   initial begin
     setup();
+`ifdef FRE_TB_PROBE
+    if (test_name == "fabric_reset_skew")
+      fork
+        core_reset_pulse(-1, 0.0, 30.0 * clk_period);
+        core_clock();
+        fabric_clock();
+        skew_core_side();
+        skew_fabric_side();
+        bus();
+        skew_control();
+        watchdog();
+      join_none
+    else
+`endif
     fork
       core_reset_pulse(-1, 0.0, 30.0 * clk_period);
       core_clock();
