@@ -18,9 +18,14 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
+# each cell's master and place, since joining the fences below can move a cell that repair left
+# as it was
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 set block [ord::get_db_block]
 set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+foreach inst [$block getInsts] { dict set before [$inst getName] [cell_state $inst] }
 
 # margins in percent of the slew limit and in ps
 set eco_slew_margin 5
@@ -37,7 +42,7 @@ join_fences
 set changed_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} { incr changed_count }
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} { incr changed_count }
 }
 if {!$changed_count && [llength [$block getInsts]] == [dict size $before]} {
   global_route -end_incremental
@@ -46,13 +51,13 @@ if {!$changed_count && [llength [$block getInsts]] == [dict size $before]} {
   exit
 }
 
-# new and resized cells only
+# new, resized and moved cells only
 # The other cells are locked while the changed ones are legalized, so that no wire loses its
-# pin.
+# pin. A cell that a fence took in has moved and is legalized with the new ones (top-r18).
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   } else {
     lappend changed $inst
