@@ -553,7 +553,8 @@ TOP_VIEWS := $(TOP)/fre_top.lef $(TOP)/fre_top_slow.lib $(TOP)/fre_top_typical.l
 .PHONY: top-views
 top-views: $(TOP_VIEWS)
 
-$(TOP)/fre_top_%.lib: $(call top_stage,$(TOP)/6_final.odb,flow/scripts/abstract.tcl) $(call stamp,$(TOP)/6_final.spef)
+$(TOP)/fre_top_%.lib: $(call top_stage,$(TOP)/6_final.odb,flow/scripts/abstract.tcl flow/scripts/view_checks.py \
+                       flow/fre_top/views.tcl) $(call stamp,$(TOP)/6_final.spef)
 	mkdir -p $(TOP)/logs
 	LEVEL=fre_top BUILD_DIR=$(TOP) VIEW_CORNER=$* VIEW_STAGE=6_final \
 	  $(OPENROAD) -log $(TOP)/logs/views_$*.log flow/scripts/abstract.tcl

@@ -43,11 +43,26 @@ report_worst_slack -max
 report_worst_slack -min
 
 set model $build/${level}_$corner.lib
+if {[file exists flow/$level/views.tcl]} {
+  source flow/$level/views.tcl
+}
 if {![info exists view_input_slews]} {
   write_timing_model -library_name ${level}_$corner -cell_name $level $model
 } else {
-  # clock slew at the tile's pin, as the top's tree delivers it
-  set_input_transition [dict get $view_clock_slew $corner] [get_ports clk]
+  # the tile's settings name its one clock
+  if {![info exists view_clocks]} {
+    set view_clocks clk
+    set view_clock_slew [dict create clk $view_clock_slew]
+    set view_uncertainty [dict create clk $view_uncertainty]
+  }
+  if {![info exists view_unchecked_inputs]} {
+    set view_unchecked_inputs {}
+  }
+
+  # clock slew at each clock pin
+  foreach clock $view_clocks {
+    set_input_transition [dict get $view_clock_slew $clock $corner] [get_ports $clock]
+  }
 
   write_timing_model -library_name ${level}_$corner -cell_name $level $model
 
@@ -55,28 +70,41 @@ if {![info exists view_input_slews]} {
   # write_timing_model sets the derates aside and takes every input at no slew, so its checks
   # missed the 5% on the tile's own data and clock paths and the slew the top delivers: the top
   # read paths into a tile up to 42.6 ps optimistic at SS (release 1.0). The checks are found
-  # again here with the SDC's derates, at each slew of the table, and replace the model's.
-  set clock_period [get_property [get_clocks clk] period]
+  # again here with the SDC's derates, at each slew of the table, for each clock that captures
+  # the input, and replace the model's.
   set inputs {}
   foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk VDD VSS}} { lappend inputs $port }
+    if {[get_full_name $port] ni [list {*}$view_clocks VDD VSS {*}$view_unchecked_inputs]} {
+      lappend inputs $port
+    }
   }
-  set_input_delay 0 -clock clk $inputs
   set figures $build/${level}_${corner}_checks.txt
   set channel [open $figures w]
-  foreach slew $view_input_slews {
-    set_input_transition $slew $inputs
-    foreach port $inputs {
-      foreach edge {rise fall} {
-        foreach check {max min} {
-          set ends [find_timing_paths -path_delay $check -${edge}_from $port -group_path_count 1 -endpoint_path_count 1]
-          if {![llength $ends]} continue
-          set slack [expr {[[lindex $ends 0] slack] * 1e12}]
-          set margin [expr {$check eq "max" ? $clock_period - [dict get $view_uncertainty max] - $slack : -$slack - [dict get $view_uncertainty min]}]
-          puts $channel [format "check %s %s %s %s %.4f" [get_full_name $port] $edge $check $slew $margin]
+  foreach clock $view_clocks {
+    set clock_period [get_property [get_clocks $clock] period]
+    set uncertainty [dict get $view_uncertainty $clock]
+    set_input_delay 0 -clock $clock $inputs
+    # the first slew finds the inputs that the clock captures, the others time only those
+    set captured $inputs
+    foreach slew $view_input_slews {
+      set_input_transition $slew $inputs
+      set timed {}
+      foreach port $captured {
+        foreach edge {rise fall} {
+          foreach check {max min} {
+            set ends [find_timing_paths -path_delay $check -${edge}_from $port -to [get_clocks $clock] \
+                        -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} continue
+            if {[lindex $timed end] ne $port} { lappend timed $port }
+            set slack [expr {[[lindex $ends 0] slack] * 1e12}]
+            set margin [expr {$check eq "max" ? $clock_period - [dict get $uncertainty max] - $slack : -$slack - [dict get $uncertainty min]}]
+            puts $channel [format "check %s %s %s %s %s %.4f" [get_full_name $port] $clock $edge $check $slew $margin]
+          }
         }
       }
+      set captured $timed
     }
+    unset_input_delay -clock [get_clocks $clock] $inputs
   }
 
   # clock to output, early arrival at the fast corner
@@ -85,16 +113,20 @@ if {![info exists view_input_slews]} {
   if {$corner eq "fast"} {
     set_input_transition 0 $inputs
     unset_timing_derate
-    set_output_delay 0 -clock clk [all_outputs]
-    foreach port [all_outputs] {
-      foreach edge {rise fall} {
-        foreach check {max min} {
-          set ends [find_timing_paths -path_delay $check -${edge}_to $port -group_path_count 1 -endpoint_path_count 1]
-          if {![llength $ends]} continue
-          puts $channel [format "output %s %s %s %.4f" [get_full_name $port] $edge $check \
-            [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]]
+    foreach clock $view_clocks {
+      set_output_delay 0 -clock $clock [all_outputs]
+      foreach port [all_outputs] {
+        foreach edge {rise fall} {
+          foreach check {max min} {
+            set ends [find_timing_paths -path_delay $check -from [get_clocks $clock] -${edge}_to $port \
+                        -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} continue
+            puts $channel [format "output %s %s %s %s %.4f" [get_full_name $port] $clock $edge $check \
+              [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]]
+          }
         }
       }
+      unset_output_delay -clock [get_clocks $clock] [all_outputs]
     }
   }
   close $channel

@@ -13,11 +13,11 @@ with open(margins_file) as lines:
     for line in lines:
         words = line.split()
         if words[0] == 'check':
-            _, port, edge, check, slew, margin = words
-            checks[(port, edge, check)][float(slew)] = float(margin)
+            _, port, clock, edge, check, slew, margin = words
+            checks[(port, clock, edge, check)][float(slew)] = float(margin)
         elif words[0] == 'output':
-            _, port, edge, check, arrival = words
-            arrivals[(port, edge)][check] = float(arrival)
+            _, port, clock, edge, check, arrival = words
+            arrivals[(port, clock, edge)][check] = float(arrival)
 
 with open(stock) as lines:
     text = lines.read()
@@ -36,18 +36,22 @@ check_table = re.compile(r'(rise|fall)_constraint\(scalar\) \{\s*values\("(-?[\d
 delay_table = re.compile(r'(cell_rise|cell_fall)\((template_\d+)\) \{(\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\);')
 replaced = 0
 shifted = 0
+kept = []
 
 
 def new_timing(port, block):
     global replaced, shifted
     kind = re.search(r'timing_type : (\w+);', block).group(1)
+    related = re.search(r'related_pin : "([^"]+)";', block)
+    clock = related.group(1) if related else None
     if kind in ('setup_rising', 'hold_rising'):
         check = 'max' if kind == 'setup_rising' else 'min'
 
         def table(match):
             global replaced
-            key = (port, match.group(1), check)
+            key = (port, clock, match.group(1), check)
             if key not in checks:
+                kept.append('%s %s %s %s' % key)
                 return match.group(0)
             replaced += 1
             values = ', '.join('%.5f' % checks[key][slew] for slew in slews)
@@ -58,7 +62,7 @@ def new_timing(port, block):
         def shift(match):
             global shifted
             edge = 'rise' if match.group(1) == 'cell_rise' else 'fall'
-            key = (port, edge)
+            key = (port, clock, edge)
             if key not in arrivals or 'min' not in arrivals[key]:
                 return match.group(0)
             offset = arrivals[key]['min'] - arrivals[key]['max']
@@ -83,3 +87,5 @@ if not replaced or (early_outputs and not shifted):
 with open(output, 'w') as lines:
     lines.write(text)
 print('%s: %d check tables, %d delay tables shifted to the early arrival' % (output, replaced, shifted))
+for key in kept:
+    print('stock check kept: %s' % key)
