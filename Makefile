@@ -17,7 +17,9 @@ ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # libraries loaded for placement and repair, first one for flops and taps
 PLACE_VT := RVT LVT SLVT
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+# ORFS runs one job at a time: its two synthesis targets share a recipe that rewrites mem.json,
+# and under make -j the two ran together, so that one read the file while the other wrote it
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
 .PHONY: all ci tile-synth tile-place ci-tile tile-check clean-tile model-test early-fre_tile early-fre_top FORCE
