@@ -745,6 +745,23 @@ delay. It is written from the func constraints without
 ``set_driving_cell``, so that the driver's delay is not added to each arc.
 Shift timing is in the constraints only.
 
+``write_timing_model`` alone sets the derates aside, takes every input at no
+slew and keeps only the late clock-to-output arrival. The views of both
+levels are corrected for all three. Each input's setup and hold are timed
+again with the 5% derates at input slews of 5 to 320 ps, against the clock
+that captures the input, and stand as tables over the pin's slew. The views
+are written at the clock slew that each level sees at its clock pins: at the
+tile, what the top's tree delivers (13, 11 and 9 ps at SS, TT and FF), and
+at the top, what the sign-off constraints' BUFx4 driver gives (16, 11 and 8
+ps at ``clk`` and 49, 32 and 23 ps at ``hclk``, at SS, TT and FF). The fast
+view's clock-to-output arcs are moved to the early arrival, so the shortest
+paths to ``hrdata`` through the read multiplexer are in it. The arc of
+``rst_n``, which is bounded by a maximum delay and has no hold check, stays
+as the model writes it. On named paths at the top's ports the corrected
+views read every input within 0.01 ps of flat timing and every output within
+1.84 ps, where the stock model read up to 55.7 ps optimistic for setup and
+177.8 ps for hold (``hrdata[31]``) (run top-v1).
+
 The parasitics have one extraction corner. The sign-off's slow and fast
 timing read the same parasitics with the corner's Liberty, because the ASAP7
 platform ships one set of extraction rules (``rcx_patterns.rules``).
@@ -790,8 +807,10 @@ Known weaknesses
   shared spine. The bus's lead at SS, set on the placement estimate, was
   taken by the routed west half of the spine, and why that half routes
   later than the estimate has not been found.
-- The top's Liberty views keep the stock checks of ``write_timing_model``,
-  without the derates and the input slew that the tile's views carry.
+- The top's views read the outputs on ``hclk`` up to 1.84 ps optimistic
+  for setup against flat timing (run top-v1). Their clock slews at ``clk``
+  and ``hclk`` are settings measured on run top-r18, and ``rst_n`` keeps the
+  stock arc of ``write_timing_model``.
 - The top's VDD drop of 1.75% (run top-r17) holds only for the bump plan
   above. A chip whose bumps stand elsewhere must write the feed points
   again from its bump coordinates and repeat the IR analysis.

@@ -354,7 +354,8 @@ parentheses are the nominal ones.
 
 At other rates the same terms give the lengths, and the first item bounds
 the ratio of the clocks. With ``clk`` at 1.0 GHz, ``hclk`` must not be
-slower than 333 MHz. What each reset clears and keeps is tabled in the
+slower than 333 MHz. Within that bound both of the ``rst_n`` terms for the
+handshakes stay below 20 T. What each reset clears and keeps is tabled in the
 interface reference, section Resets.
 
 Every clock gate whose registers are cleared by a reset is also enabled by
@@ -805,8 +806,17 @@ tables indexed by that slew. The fast view's clock-to-output arcs are moved
 to the early arrival. On the release build the corrected views read the
 named boundary paths within 0.6 ps of flat timing, except the path from
 ``u_tile_5`` to ``u_tile_6``, whose 398 ps of slew lies beyond the tables and
-which reads 12.6 ps pessimistic (record top-c1). The top's own views keep the
-stock checks.
+which reads 12.6 ps pessimistic (record top-c1).
+
+The top's views are corrected in the same way, with each input timed against
+the clock that captures it (``clk`` or ``hclk``) and with the clock slew
+that the sign-off constraints' BUFx4 driver gives at ``clk`` and ``hclk``
+(16, 11 and 8 ps at ``clk`` and 49, 32 and 23 ps at ``hclk``, at SS, TT and
+FF). ``rst_n`` keeps the stock arc, because it is bounded by a maximum delay
+from the pin and has no hold check. On named paths at the top's ports the
+corrected views read every input within 0.01 ps of flat timing and every
+output within 1.84 ps, where the stock model read up to 55.7 ps optimistic
+for setup and 177.8 ps for hold (``hrdata[31]``) (record top-v1).
 
 Timing targets
 --------------
