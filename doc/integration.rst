@@ -12,7 +12,10 @@ Andermatt-FRE interface.
 
 Measured figures come from run top-r17, the build of release 1.1, which
 built both levels from an empty build folder, signed off both and ran
-every own check. Each table names the run behind its figures.
+every own check. Each table names the run behind its figures. Run
+top-r18, the current build, lays the top out again with the register
+block's new fabric reset order. Its sign-off figures are in the README, and
+the known weaknesses below give its figures where they differ.
 
 Outline and pins
 ----------------
@@ -776,32 +779,32 @@ other file to read them.
 Known weaknesses
 ----------------
 
-- The top meets sign-off setup by 10.27 ps and hold by 4.85 ps (run
-  top-r17), less than release 1.0's 12.17 and 6.69 ps. The worst setup
+- The top meets sign-off setup by 10.33 ps and hold by 6.44 ps (run
+  top-r18; top-r17 10.27 and 4.85 ps), less than release 1.0's 12.17 and
+  6.69 ps. The worst setup
   paths lie inside the monitor, and the worst hold path runs from the
   pass-through bus, which is clocked early, into the monitor. The Vt
-  recovery takes the top's setup slack at SS from 39.48 to 10.27 ps, close
-  to the 10 ps that it keeps.
-- Flat timing misses hold at FF on the input ports' paths, by 5.97 ps in
-  func and 1.15 ps in shift (run top-r17), while sign-off meets them. Flat
+  recovery takes the top's setup slack at SS to within 0.33 ps of the 10 ps
+  that it keeps.
+- Flat timing misses hold at FF on the input ports' paths, by 8.14 ps in
+  func and 2.06 ps in shift (run top-r18), while sign-off meets them. Flat
   timing counts these paths from a reference register inside a tile and
   sign-off from a top register (table Sign-off figures). Across a tile edge
-  flat timing meets hold by 1.99 ps.
+  flat timing meets hold by 1.40 ps.
 - The clock pins of ``u_tile_2`` and ``u_tile_3``, next to each other in the
-  chain, lie 19.2 ps apart at FF (run top-r17). This misses the 18 ps that
+  chain, lie 18.4 ps apart at FF (run top-r18). This misses the 18 ps that
   the boundary hold budget allows, and the clock trim had no further move
-  on ``u_tile_3``. The trim slows a tile about three times as much at SS as at
+  on them. The trim slows a tile about three times as much at SS as at
   FF, so tiles next to each other lie up to 43.1 ps apart at SS (``u_tile_7``
-  and ``u_tile_8``), where no budget counts them. Sign-off meets hold at SS
-  by 17.37 ps.
-- The top's own cells leak 28.11 uW at TT after the Vt recovery (35.24 uW
-  before, run top-r17), which misses the release 1.1 target of 12 uW. The
+  and ``u_tile_8``, run top-r17), where no budget counts them.
+- The top's own cells leak 26.99 uW at TT after the Vt recovery (34.23 uW
+  before, run top-r18), which misses the release 1.1 target of 12 uW. The
   top's tree stays SLVT, because an LVT tree put the registers' mean
   arrival 57 ps later at SS and missed setup after repair on the global
   routes (Andermatt-FRE specification, section Clocking and clock gating).
-  The whole macro leaks 64.95 uW.
-- The top has 2,096 hold buffers (run top-r17), which misses the target of
-  2,000. Of them, 1,935 sit on the pass-through bus's inputs, because each
+  The whole macro leaks 63.83 uW.
+- The top has 2,085 hold buffers (run top-r18), which misses the target of
+  2,000. Of them, 1,914 sit on the pass-through bus's inputs, because each
   input path counts from the reference register's clock taken early
   against the capturing register's taken late, with no credit for the
   shared spine. The bus's lead at SS, set on the placement estimate, was
@@ -811,7 +814,7 @@ Known weaknesses
   for setup against flat timing (run top-v1). Their clock slews at ``clk``
   and ``hclk`` are settings measured on run top-r18, and ``rst_n`` keeps the
   stock arc of ``write_timing_model``.
-- The top's VDD drop of 1.75% (run top-r17) holds only for the bump plan
+- The top's VDD drop of 1.75% (runs top-r17 and top-r18) holds only for the bump plan
   above. A chip whose bumps stand elsewhere must write the feed points
   again from its bump coordinates and repeat the IR analysis.
 - The top's IR analysis counts each tile at the power of the tile's sign-off
@@ -824,9 +827,11 @@ Known weaknesses
 - The platform's FF Liberty of the RVT SIMPLE cells carries a different
   date from the SS one, and OpenSTA warns (STA-1111) of XOR, XNOR and
   half-adder arcs that differ between the two.
-- The reset synchroniser has no mutants, and two of the top's reset
-  protections rest on a timing argument in the specification rather than on
-  a failing test.
+- The reset synchroniser has no mutants. That the register block sees a
+  core reset before the core's cleared toggles rests on the specification's
+  timing argument alone. The opposite order has a probe test that skews
+  only the rising fabric reset, on the RTL. Both orders hold only within
+  the clock ratios that the specification derives.
 - The top bench observes only the ``hclk`` scan chain end to end, because
   the tiles run as RTL in the final-netlist simulations. The equivalence
   checks compare the tiles' rewired scan inputs only at 0. The flush

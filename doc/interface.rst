@@ -450,9 +450,9 @@ accepts an address phase sampled at the first ``hclk`` edge that samples
 ``hresetn`` high.
 
 The minimum lengths hold with both clocks at their nominal rates. At other
-rates, ``rst_n`` must last at least 20 ``clk`` cycles and 4 ``hclk`` cycles
-plus 2 ns. ``hresetn`` must last at least 2 + ⌈(2 ns + 3 Tclk) / Thclk⌉ and
-1 + ⌈(2 ns + 4 Tclk) / Thclk⌉ ``hclk`` cycles, where Tclk and Thclk are the
-clock periods. Each domain sees the other's reset before its cleared
-toggles only while Thclk ≤ 4 Tclk - 1 ns and Tclk ≤ 2 Thclk - 1 ns, so with
-``clk`` at 1.0 GHz ``hclk`` must not be slower than 333 MHz.
+rates, with Tclk and Thclk the clock periods, each domain sees the other's
+reset before its cleared toggles only while Thclk ≤ 4 Tclk - 1 ns and
+Tclk ≤ 2 Thclk - 1 ns, so with ``clk`` at 1.0 GHz ``hclk`` must not be
+slower than 333 MHz. Within those bounds ``rst_n`` must last at least 20
+``clk`` cycles, and ``hresetn`` at least 2 + ⌈(2 ns + 3 Tclk) / Thclk⌉ and
+1 + ⌈(2 ns + 4 Tclk) / Thclk⌉ ``hclk`` cycles.

@@ -570,3 +570,33 @@ deck.
      - 0 router markers; deck clean
      - views equal to top-c5's and tile-c3's; TT leakage of the macro 78.92 to 64.95 uW; 2,096 top hold buffers; tiles in the chain up to 19.2 ps apart at FF; 5 h 16 min
      - top-r17-release.rst
+   * - check-r1
+     - the top testbench's fabric reset skew test on the RTL of 2ceba22 and 3e3fd3a
+     - RTL simulation, Verilator
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 10 of 22 items fail on release 1.1's register block, all 22 pass on 3e3fd3a, at three hclk phases
+     - check-r1-fabric-reset-skew.rst
+   * - top-r18
+     - both levels from an empty build at eight threads, the register block of 3e3fd3a; tile as release 1.1
+     - GDS, sign-off of the top with --record (SIGNOFF PASS) and of the tile (SIGNOFF PASS), own checks; flat timing and clock figures fail
+     - +10.33 (sign-off); flat +10.33
+     - 0
+     - +6.44 (sign-off); flat -8.14 on input ports
+     - 0
+     - 0 router markers; deck clean
+     - TT leakage of the macro 77.91 to 63.83 uW; 2,085 top hold buffers; tiles in the chain up to 18.4 ps apart at FF; the ECO stage stopped once on DPL-0033 and was fixed
+     - top-r18-reset-order.rst
+   * - top-v1
+     - the top's timing views of top-r18, corrected and stock, against flat timing on named port paths
+     - views, OpenSTA
+     - inputs within 0.01 ps of flat, outputs within 1.84 ps (stock up to +55.7)
+     - not timed
+     - inputs within 0.01 ps, outputs within 1.21 ps (stock up to +177.8 on hrdata[31])
+     - not run
+     - not run
+     - clock slews at clk and hclk from the constraints' driver on top-r18
+     - top-v1-top-views.rst

@@ -9,16 +9,85 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-c5_route.png" width="640" alt="fre_top after detailed routing, run top-c5">
+<img src="runs/top-r18_route.png" width="640" alt="fre_top after detailed routing, run top-r18">
 
-*fre_top after detailed routing (run top-c5, whose layout release 1.1's
-run top-r17 repeats): the twelve tiles and the top's cells coloured by
-unit, over the top's routed wires in light grey. The routed tile is drawn
-in `runs/tile-c3_route.png`.*
+*fre_top after detailed routing (run top-r18, the current build): the
+twelve tiles and the top's cells coloured by unit, over the top's routed
+wires in light grey. Release 1.1's top (top-c5, top-r17) is drawn in
+`runs/top-c5_route.png` and the routed tile in `runs/tile-c3_route.png`.*
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
 review table is `doc/design_review.rst`.
+
+## Current build: run top-r18
+
+Main builds run top-r18 (`runs/top-r18-reset-order.rst`), whose figures in
+this README come from the build of commit `6b00b2e`. It is release 1.1's
+design with two changes. The register block clears its halves of both
+handshakes only from the second `hclk` edge after the fabric reset level
+leaves, so the core always sees a fabric reset before a cleared toggle, and
+a fabric reset alone no longer reloads the core's configuration (commit
+`3e3fd3a`, `make reset-skew`, record check-r1). The top's timing views now
+carry the corrections of the tile's (record top-v1). The specification
+derives both reset lengths again, and the interface reference and
+integration notes give twelve outcomes that they had left open.
+
+Both levels were built from an empty build folder at eight threads, and the
+table below gives their figures. The tile's flow and RTL are release 1.1's,
+its views equal release 1.1's byte for byte, and its sign-off ended SIGNOFF
+PASS (28 checks). The top was built again from synthesis by `make
+top-final`. Its sign-off with `--record`, which renewed the top's rows of
+`runs/signoff.csv`, ended SIGNOFF PASS (29 checks, the record not compared
+in that run, `lock` passed). The own checks ran on the final databases, each
+by its make target: the Vt mix, the four-state simulation, the scan flush of
+both levels and both floorplan checks pass, and flat timing (hold on the
+input ports' paths) and clock figures (one pair of tiles 18.4 ps apart at
+FF) fail, as listed below. `make handoff` built the 19 views in 4 min 03 s,
+and `md5sum -c MANIFEST.md5` passed on every line.
+
+Open at top-r18, each listed with its cause:
+- The top's own cells leak 26.99 uW at TT against 12 uW, because the top's
+  tree stays SLVT (release 1.1's list below gives the attempts, top-c2 and
+  top-c6).
+- The top has 2,085 hold buffers against 2,000, 1,914 of them on the bus's
+  inputs, for the cause given under release 1.1.
+- The top's sign-off setup and hold, +10.33 and +6.44 ps, are under release
+  1.0's +12.17 and +6.69 ps, for the causes given under release 1.1.
+- Flat timing misses hold on the input ports' paths by 8.14 ps (func) and
+  2.06 ps (shift), because it takes the port budgets' reference register
+  among all registers, the tiles' included, while sign-off takes it among
+  the top's own.
+- The tiles `u_tile_2` and `u_tile_3`, next to each other in the chain, lie
+  18.4 ps apart at FF against 18 ps, and the clock trim had no further move
+  on them.
+- The tile's routed skew is 32.1 ps at SS against 30 ps (tile-c3).
+- The top's views read the outputs on `hclk` up to 1.84 ps optimistic for
+  setup (top-v1).
+- No `--release` sign-off and no single `make signoff` start ran on this
+  build; its parts ran by their own targets (record top-r18).
+
+What top-r18 changed against release 1.1:
+- the register block's fabric reset order (commit `3e3fd3a`): its clear
+  starts at the second `hclk` edge after the registered fabric reset
+  rises and still ends one cycle after `hresetn`, and an edge that
+  samples `hresetn` low neither accepts an APPLY nor captures a result;
+  `make reset-skew` (in `make ci`) holds the fabric reset synchroniser's
+  first flop for one edge and fails 10 of 22 items on release 1.1's
+  register block (check-r1);
+- the minimum reset lengths derived with a 1 ns crossing path each way and
+  one synchroniser miss, and the lengths and clock ratios at other rates
+  (specification, Resets; interface, Resets);
+- the top's timing views, corrected as the tile's: setup and hold with the
+  derates at input slews of 5 to 320 ps against the clock that captures
+  each input, the clock slew of the constraints' driver at `clk` and
+  `hclk`, and the fast view's clock-to-output arcs at the early arrival
+  (record top-v1);
+- the top's ECO stage legalizes a cell that joining the fences moved,
+  which stopped it once on top-r18 (DPL-0033);
+- ORFS runs one job at a time, because under `make -j 2` its two synthesis
+  targets ran together and one read `mem.json` while the other wrote it,
+  the cause of the CI failure at `0d021c3`.
 
 ## Release 1.1
 
@@ -41,39 +110,39 @@ date. Release 1.1 misses some of its own targets (marked below). They are
 listed under Open with their causes, and runs top-c2 to top-c6 record the
 attempts at them.
 
-The table gives each target against release 1.1 (run top-r17) and release
-1.0 (run top-r16), from the same scripts.
+The table above gives release 1.1's figures (run top-r17) beside the
+current build's and release 1.0's (run top-r16), from the same scripts.
 
-| target | required | release 1.1 (top-r17) | release 1.0 (top-r16) | from |
-|---|---|---|---|---|
-| tile latency | at most 14 cycles | 12 | 12 | tile bench, figure `bench_latency_cycles` |
-| tile lane rate | 100% | 100% | 100% | tile bench, run `workload` |
-| macro latency | at most 180 cycles | 147 | 147 | top bench, figure `bench_latency_cycles` |
-| macro throughput | at least 4 samples per cycle | 5 (LANES = 5) | 5 | top bench, run `workload` |
-| line and branch coverage | 90% at each level | 100% of lines and branches at both levels | the same | sign-off, coverage |
-| bench mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 at both levels | the same | sign-off, mutants |
-| tile outline | 4,600 to 4,660 um2 | 4,629.4 um2 (68.04 um square) | the same | sign-off goal `die_area_um2` |
-| top outline | 83,000 to 83,600 um2 | 83,290 um2 (508.24 x 163.88 um) | the same | sign-off goal `die_area_um2` |
-| tile setup (SS, 5% OCV, 30 ps) / hold (FF) | at least +1.81 / +0.011 ps | +5.06 / +6.92 ps | +1.81 / +0.011 ps | sign-off |
-| top setup (SS, 5% OCV) / hold (FF) | at least +12.17 / +6.69 ps | +10.27 / +4.85 ps, missed (both pass sign-off) | +12.17 / +6.69 ps | sign-off |
-| flat timing across the hierarchy | no miss | setup +10.27 ps; hold -5.97 ps (func) and -1.15 ps (shift) on the input ports' paths, missed; +1.99 ps across a tile edge | setup +12.17, hold +6.69 ps | `make flat-timing` |
-| tile routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass | the same | sign-off |
-| top routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 270 ps against 320 | the same; worst slew 280 ps | sign-off |
-| tile IR drop | 0.7% | 0.20% at 11.56 mW | 0.25% at 14.01 mW | sign-off |
-| top IR drop | 2.3% in the top grid | 1.75% VDD, 1.45% VSS at 157.89 mW | 2.11% VDD, 1.75% VSS at 187.92 mW | sign-off |
-| tile TT leakage | at most 7 uW | 3.07 uW (3.64 before recovery) | 21.63 uW (22.20) | `make vt-mix` |
-| top TT leakage, own cells | at most 12 uW | 28.11 uW (35.24 before recovery), missed | 30.08 uW (37.09) | `make vt-mix` |
-| macro TT leakage, top and 12 tiles | at most 100 uW | 64.95 uW (78.92 before recovery) | 289.64 uW (303.49) | `make vt-mix` |
-| Vt mix after recovery | RVT at least 35%, SLVT at most 25% at each level | tile RVT 97.8%, SLVT 0.0%; top RVT 97.1%, SLVT 2.8% | tile 96.3%, 2.8%; top 96.7%, 3.1% | `make vt-mix` |
-| tile hold buffers | at most 222 | 164 | 444 | `make hold-census` |
-| top hold buffers | at most 2,000 | 2,096 (1,935 on the bus's inputs), missed | 2,898 | `make hold-census` |
-| tile clock power at the bench's activity | at most 3.0 mW | 1.60 mW of 11.56 mW | 3.94 mW of 14.01 mW | sign-off, power |
-| top power at the bench's activity | at most 178 mW | 157.89 mW (clock group 4.86 mW of the top's own 19.12 mW) | 187.92 mW (5.24 of 19.79) | sign-off, power |
-| tile clock tree, routed | skew 30 ps at SS and 20 ps at FF; port registers within 10 ps of the mean | skew 32.1 ps at SS, missed, and 17.7 ps at FF; port registers 5.2 / 5.9 ps | 72 ps skew at SS; port registers 33.9 ps | `make clock-figures CLOCK_LEVEL=fre_tile` |
-| top clock figures | port registers within 30 ps of the mean; tiles next to each other in the chain within 18 ps at FF | 23.6 / 23.0 ps at SS / FF; 19.2 ps (`u_tile_2`, `u_tile_3`), missed | 20.2 / 14.8 ps; 25.3 ps | `make clock-figures` |
-| scan | every chain flushed | SCAN PASS: 4 tile chains, 16 top chains | the same | `make scan-tile`, `make scan-top` |
-| four-state simulation | no control output unknown after reset | XCHECK PASS, 600 cycles | the same | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | PASS: tile 28 checks, top 30, with `--release` | the same | sign-off |
+| target | required | top-r18 (this build) | release 1.1 (top-r17) | release 1.0 (top-r16) | from |
+|---|---|---|---|---|---|
+| tile latency | at most 14 cycles | 12 | 12 | 12 | tile bench, figure `bench_latency_cycles` |
+| tile lane rate | 100% | 100% | 100% | 100% | tile bench, run `workload` |
+| macro latency | at most 180 cycles | 147 | 147 | 147 | top bench, figure `bench_latency_cycles` |
+| macro throughput | at least 4 samples per cycle | 5 | 5 (LANES = 5) | 5 | top bench, run `workload` |
+| line and branch coverage | 90% at each level | 100% of lines and branches at both levels | 100% of lines and branches at both levels | the same | sign-off, coverage |
+| bench mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 at both levels | 30 of 30 and 20 of 20 at both levels | the same | sign-off, mutants |
+| tile outline | 4,600 to 4,660 um2 | 4,629.4 um2 | 4,629.4 um2 (68.04 um square) | the same | sign-off goal `die_area_um2` |
+| top outline | 83,000 to 83,600 um2 | 83,290 um2 (508.24 x 163.88 um) | 83,290 um2 (508.24 x 163.88 um) | the same | sign-off goal `die_area_um2` |
+| tile setup (SS, 5% OCV, 30 ps) / hold (FF) | at least +1.81 / +0.011 ps | +5.06 / +6.92 ps | +5.06 / +6.92 ps | +1.81 / +0.011 ps | sign-off |
+| top setup (SS, 5% OCV) / hold (FF) | at least +12.17 / +6.69 ps | +10.33 / +6.44 ps, missed (both pass sign-off) | +10.27 / +4.85 ps, missed (both pass sign-off) | +12.17 / +6.69 ps | sign-off |
+| flat timing across the hierarchy | no miss | setup +10.33 ps; hold -8.14 ps (func) and -2.06 ps (shift) on the input ports' paths, missed; +1.40 ps across a tile edge | setup +10.27 ps; hold -5.97 ps (func) and -1.15 ps (shift) on the input ports' paths, missed; +1.99 ps across a tile edge | setup +12.17, hold +6.69 ps | `make flat-timing` |
+| tile routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass | 0 router markers; drc and lvs pass | the same | sign-off |
+| top routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 281 ps against 320 | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 270 ps against 320 | the same; worst slew 280 ps | sign-off |
+| tile IR drop | 0.7% | 0.20% at 11.56 mW | 0.20% at 11.56 mW | 0.25% at 14.01 mW | sign-off |
+| top IR drop | 2.3% in the top grid | 1.75% VDD, 1.45% VSS at 157.92 mW | 1.75% VDD, 1.45% VSS at 157.89 mW | 2.11% VDD, 1.75% VSS at 187.92 mW | sign-off |
+| tile TT leakage | at most 7 uW | 3.07 uW (3.64) | 3.07 uW (3.64 before recovery) | 21.63 uW (22.20) | `make vt-mix` |
+| top TT leakage, own cells | at most 12 uW | 26.99 uW (34.23 before recovery), missed | 28.11 uW (35.24 before recovery), missed | 30.08 uW (37.09) | `make vt-mix` |
+| macro TT leakage, top and 12 tiles | at most 100 uW | 63.83 uW (77.91) | 64.95 uW (78.92 before recovery) | 289.64 uW (303.49) | `make vt-mix` |
+| Vt mix after recovery | RVT at least 35%, SLVT at most 25% at each level | tile 97.8%, 0.0%; top 97.1%, 2.8% | tile RVT 97.8%, SLVT 0.0%; top RVT 97.1%, SLVT 2.8% | tile 96.3%, 2.8%; top 96.7%, 3.1% | `make vt-mix` |
+| tile hold buffers | at most 222 | 164 | 164 | 444 | `make hold-census` |
+| top hold buffers | at most 2,000 | 2,085 (1,914 on the bus's inputs), missed | 2,096 (1,935 on the bus's inputs), missed | 2,898 | `make hold-census` |
+| tile clock power at the bench's activity | at most 3.0 mW | 1.60 mW of 11.56 mW | 1.60 mW of 11.56 mW | 3.94 mW of 14.01 mW | sign-off, power |
+| top power at the bench's activity | at most 178 mW | 157.92 mW (clock group 4.87 mW of the top's own 19.14 mW) | 157.89 mW (clock group 4.86 mW of the top's own 19.12 mW) | 187.92 mW (5.24 of 19.79) | sign-off, power |
+| tile clock tree, routed | skew 30 ps at SS and 20 ps at FF; port registers within 10 ps of the mean | skew 32.1 ps at SS, missed; port registers 5.2 / 5.9 ps | skew 32.1 ps at SS, missed, and 17.7 ps at FF; port registers 5.2 / 5.9 ps | 72 ps skew at SS; port registers 33.9 ps | `make clock-figures CLOCK_LEVEL=fre_tile` |
+| top clock figures | port registers within 30 ps of the mean; tiles next to each other in the chain within 18 ps at FF | 23.8 / 22.2 ps at SS / FF; 18.4 ps (`u_tile_2`, `u_tile_3`), missed | 23.6 / 23.0 ps at SS / FF; 19.2 ps (`u_tile_2`, `u_tile_3`), missed | 20.2 / 14.8 ps; 25.3 ps | `make clock-figures` |
+| scan | every chain flushed | SCAN PASS: 4 tile chains, 16 top chains | SCAN PASS: 4 tile chains, 16 top chains | the same | `make scan-tile`, `make scan-top` |
+| four-state simulation | no control output unknown after reset | XCHECK PASS, 600 cycles | XCHECK PASS, 600 cycles | the same | `make xcheck` |
+| sign-off | SIGNOFF PASS at both levels | PASS: tile 28 checks; top 29 checks, with `--record` and without `--release` | PASS: tile 28 checks, top 30, with `--release` | the same | sign-off |
 
 Open in release 1.1, each listed with its cause:
 - The top's own cells leak 28.11 uW at TT against 12 uW. The top's tree is
@@ -154,6 +223,11 @@ lists every run.
 ## Status
 
 Closed:
+- the register block's fabric reset order and the top's corrected timing
+  views, laid out and signed off in run top-r18 (SIGNOFF PASS at both
+  levels, own checks as listed above), with the probe test `make
+  reset-skew` (check-r1) and the views' comparison with flat timing
+  (top-v1);
 - release 1.1 (commit `2ceba22`, run top-r17): one clean `make signoff`
   with `--release`, SIGNOFF PASS at both levels, the Vt mix, scan flush,
   four-state simulation and floorplan checks passing, flat timing and
@@ -165,7 +239,8 @@ Closed:
 - the specification and interface, the review table (R1 to R12, and S1 to S3
   of the second review), the bit-exact model and its tests;
 - the RTL of both levels, frozen at commit `9deb287`, with the outlines
-  (tile die 68.04 um square, top die 508.24 x 163.88 um);
+  (tile die 68.04 um square, top die 508.24 x 163.88 um), and the register
+  block's fabric reset order changed at `3e3fd3a`;
 - the benches of both levels, with the sign-off command's design, bench,
   mutants and coverage checks passing at both levels;
 - the constraints of both levels by mode, and the sign-off configurations'
@@ -196,7 +271,9 @@ Closed:
   copy whose stage 2 tag is a stage early;
 - the hand-off views, built by `make handoff` from the final databases
   (see below), and the integration notes;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,419 s
+- CI: `.ci/run` from a clean checkout with an empty HOME passed in 2,000 s
+  at commit `c422f07`, and a local replica at `45a9cb6`, with
+  `make reset-skew` and ORFS at one job, in 27 min; it passed in 1,419 s
   at commit `2ceba22`, release 1.1 (1,527 s at `e92c2c5`, 1,597 s at `801b677`, 1,700 s at `232b143`, 1,073 s at `7883030`, 1,043 s at
   `c974457`, the release); a run at `0d021c3` failed once in the top's synthesis, where ORFS's `mem_dump.py` read Yosys's `mem.json` as malformed JSON, a file that read whole and equal to the release build's afterwards.
 
@@ -223,8 +300,9 @@ Known weaknesses:
   better than flat timing did (top-r13, first start). The causes were found
   and the views corrected (top-c1), and release 1.1's top was signed off on
   the corrected views, but the rule has not been lifted and tried.
-- The top's own timing views keep `write_timing_model`'s stock checks,
-  without the derates and the input slew that the tile's views now carry.
+- The top's timing views read the outputs on `hclk` up to 1.84 ps
+  optimistic for setup against flat timing, and their clock slews at `clk`
+  and `hclk` are settings measured on top-r18 (top-v1).
 - On release 1.0, the net from `u_tile_5`'s `out_re[2]` up the east strip to
   `u_tile_6` reads 398 ps of slew in flat timing, over the 320 ps limit,
   while the top's timing, through the tile's view, kept it under. Neither
@@ -246,9 +324,14 @@ Known weaknesses:
   zero at its inputs, while sign-off reads +0.011 ps.
 - `repair_tie_fanout -max_fanout 16` gave every tied input its own tie cell
   (53 tie cells remain with the monitor flattened).
-- The reset synchroniser has no mutants (top-m1), and two of the top's reset
-  protections rest on a timing argument in the specification rather than on
-  a failing test.
+- The reset synchroniser has no mutants (top-m1). The order in which the
+  register block sees a core reset before the core's cleared toggles rests
+  on the specification's timing argument alone; the opposite order has the
+  probe test of check-r1, which skews only the rising fabric reset, on the
+  RTL alone.
+- The reset orders hold only within the clock ratios that the
+  specification derives (with `clk` at 1.0 GHz, `hclk` not slower than
+  333 MHz); no test runs the clocks at other rates.
 - Verilator's random start state may leave some flops unrandomised where
   modules are inlined, so the random-start runs cover R7 less fully than
   they appear to.
@@ -308,7 +391,8 @@ runs, two jobs at a time:
 - `signoff run --early` on both stitched databases;
 - the four-state simulation of the synthesized netlists (`make xcheck`),
   the scan shift simulation of the placed tile (`make scan-tile`), and the
-  monitor proof with its self-test (`make monitor-proof monitor-proof-test`).
+  monitor proof with its self-test (`make monitor-proof monitor-proof-test`),
+  and the fabric reset skew test of the top testbench (`make reset-skew`).
 
 The tile's placed views feed the top in CI, which stops short of routing.
 
@@ -333,6 +417,7 @@ build (the command refuses the two flags together).
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 | `make flat-timing`, `make vt-mix`, `make clock-figures`, `make ir-sources` | flat timing across the hierarchy, threshold mix and TT leakage before and after recovery, clock insertion and port-register skew, IR feed points |
 | `make scan-tile`, `make scan-top`, `make xcheck` | scan flush simulation of each level and four-state simulation, on the stage that `SCAN_STAGE` or `XCHECK_STAGE` names |
+| `make reset-skew` | the top testbench's fabric reset skew test, on the RTL in `RESET_SKEW_RTL` |
 | `make tile-check`, `make top-check` | the floorplan check of a level on the stage that `CHECK_STAGE` names |
 
 ## Hand-off views
@@ -352,9 +437,9 @@ build (the command refuses the two flags together).
 
 `MANIFEST.md5` lists every view with its checksum, 19 lines (release
 1.0's also had a line for itself, with the checksum of an empty file).
-`make handoff` built them from the final databases of the release build
-top-r17 in 4 min 05 s (fre_top.gds 100 MB with the tiles merged in), and
-`md5sum -c MANIFEST.md5` passed on every line.
+`make handoff` built them from the final databases of top-r18 in 4 min
+03 s (fre_top.gds 100 MB with the tiles merged in), and `md5sum -c
+MANIFEST.md5` passed on every line (release 1.1's top-r17: 4 min 05 s).
 
 ## Layout of the repository
 
