@@ -588,7 +588,8 @@ handoff: $(call HANDOFF_VIEWS,$(TILE),fre_tile) $(call HANDOFF_VIEWS,$(TOP),fre_
 	cd $(HANDOFF) && find . -type f ! -name '*.log' ! -name MANIFEST.md5 | sort | xargs md5sum > MANIFEST.md5
 	cat $(HANDOFF)/MANIFEST.md5
 
-build/vt_mix/vt_mix.txt:
+# the hand-off's leakage report follows the databases that it reads
+build/vt_mix/vt_mix.txt: $(call stamp,$(VT_TILE_DB) $(VT_TOP_DB) $(VT_TILE_BEFORE) $(VT_TOP_BEFORE))
 	$(MAKE) --no-print-directory vt-mix
 
 # full sign-off of both levels from the committed files, at the pinned thread count

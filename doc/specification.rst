@@ -428,14 +428,28 @@ the placement estimate nor the global routes foresaw. The routed top is
 therefore repaired and trimmed on its own wires before the leakage
 recovery. The ECO stage repairs slew, setup and hold on the extraction of
 the routed top (hold with 4 ps of margin) and routes what it changed, and
-the tree is then trimmed on the ECO's extraction. A tile whose clock pin
-arrives more than 3 ps before the latest tile's at FF, or a group of top
-registers more than 15 ps before the registers' mean at FF, has one of its
-delay buffers, or its group root, made LVT from SLVT, one move at a time
-while a move brings it nearer. A swap keeps every cell and wire where it is,
-but slows a cell more at SS than at FF while a wire's error is the same at
-both, so no move goes to RVT, and a tile's driver keeps its flavour so that
-its clock pin keeps the slew that the tile's views were written for. A
+the tree is then trimmed on the ECO's extraction.
+
+Flat timing takes the port budgets' reference register from all registers
+of the macro, the tiles' included, and the tiles' registers are most of
+them. On top-r18 that register's early arrival at FF lay 16.5 ps (func) and
+10.5 ps (shift) before the top's own reference register, so 273 input paths
+that met hold at the top missed it flat by up to 8.14 ps. After its own
+repair the ECO stage therefore repairs the hold of the inputs on ``clk``
+once more, with their minimum delays 17 ps earlier and 1 ps of margin. The
+17 ps belongs to this clock tree and is measured again when the tree
+changes.
+
+A tile whose clock pin arrives more than 3 ps before the latest tile's at
+FF, or a group of top registers more than 12 ps before the registers' mean
+at FF, has one of its delay buffers, or its group root, made slower by one
+threshold flavour, one move at a time while a move brings it nearer. A swap
+keeps every cell and wire where it is, but slows a cell more at SS than at
+FF while a wire's error is the same at both. A group's moves therefore stop
+at LVT. A tile's delay buffers may go on to RVT, because the tiles'
+boundary budget is counted at FF and the paths between tiles have hundreds
+of ps of setup slack at SS. A tile's driver keeps its flavour so that its
+clock pin keeps the slew that the tile's views were written for. A
 branch moves only as far as the paths into it keep 8 ps of hold slack at
 either corner and the paths out of it 15 ps of setup slack at SS, and the
 registers' mean may rise by 2 ps at most. The bus's groups and the group of

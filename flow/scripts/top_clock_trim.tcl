@@ -9,8 +9,11 @@ source flow/scripts/vt_swap.tcl
 # by making one of its delay buffers, or a group's root, LVT from SLVT, one move at a time
 # while a move brings it nearer its target. A swap keeps every cell and wire where it is. It
 # slows a cell more at SS than at FF, the more so from LVT to RVT, while a wire's error is
-# the same at both, so no move goes to RVT. A tile's driver keeps its flavour, so that its
-# clock pin keeps the slew that the tile's views were written for.
+# the same at both, so a group's moves stop at LVT. A tile's delay buffers may go on to RVT,
+# since the tiles' boundary budget is counted at FF only and the paths between tiles keep
+# hundreds of ps of setup slack at SS (top-r18 left u_tile_3 7.5 ps under its target with
+# every delay buffer LVT). A tile's driver keeps its flavour, so that its clock pin keeps the
+# slew that the tile's views were written for.
 # The tiles are brought up to the latest tile at FF, where their boundary budget is counted,
 # and a group of top registers more than trim_group_window before the registers' mean at FF
 # up to that window. The bus's groups, which the tree clocks ahead on purpose, and the group
@@ -218,8 +221,10 @@ proc failing {kind floor} {
   return $found
 }
 
-proc slower {inst} {
-  if {[string match *_SL [[$inst getMaster] getName]]} { return [flavour $inst L] }
+proc slower {inst branch} {
+  set master [[$inst getMaster] getName]
+  if {[string match *_SL $master]} { return [flavour $inst L] }
+  if {[string match u_tile_* $branch] && [string match *_L $master]} { return [flavour $inst R] }
   return NULL
 }
 
@@ -258,7 +263,7 @@ dict for {branch data} $branches {
   while {$target - $now_fast > $trim_tolerance} {
     set best ""
     foreach inst [dict get $data cells] {
-      set master [slower $inst]
+      set master [slower $inst $branch]
       if {$master eq "NULL"} continue
       set original [$inst getMaster]
       swap $inst $master
@@ -326,7 +331,7 @@ dict for {branch data} $branches {
 }
 set count 0
 dict for {branch labels} $moved { incr count [llength $labels] }
-note [format "clock trim: %d cells made LVT, %d branches undone; registers' mean %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
+note [format "clock trim: %d cells made slower, %d branches undone; registers' mean %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
   $count [llength $undone] $mean_slow $after_slow $mean_fast $after_fast]
 note [format "clock trim: after, setup %.2f ps, hold %.2f ps" $setup_after $hold_after]
 close $report

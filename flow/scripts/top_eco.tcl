@@ -31,10 +31,26 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [cell_state $in
 set eco_slew_margin 5
 set eco_hold_margin 4
 set_dont_touch [get_nets bus_bank*_net*]
+
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+
+# inputs on clk against the macro's reference register
+# Flat timing picks the port budgets' reference register among all registers, the tiles'
+# included, and on top-r18 it sat 16.5 ps (func) and 10.5 ps (shift) earlier at FF than the
+# top's own reference, so 273 input paths met hold here and missed it flat by up to 8.14 ps.
+# Their hold is therefore repaired once more against a reference that much earlier, at a
+# margin of its own, since every path that this pass takes on already meets sign-off with the
+# full margin. The lead is a figure of this clock tree and is measured again whenever the
+# tree stage changes.
+set flat_reference_lead 17
+set flat_hold_margin 1
+set_input_delay {*}$core -min [expr {-$flat_reference_lead}] [get_ports {smp_* pt_in_*}]
+set_input_delay {*}$core -min [expr {-$flat_reference_lead}] [get_ports $core_scan_in]
+report_worst_slack -min
+repair_timing -hold -hold_margin $flat_hold_margin -setup_margin 0
 join_fences
 
 # Nothing is routed again when repair added, removed or resized no cell, so that the routing
