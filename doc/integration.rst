@@ -10,13 +10,6 @@ register block on ``hclk`` at 400 MHz, asynchronous to ``clk``. Function,
 ports and registers are defined in the Andermatt-FRE specification and the
 Andermatt-FRE interface.
 
-Measured figures come from run top-r17, the build of release 1.1, which
-built both levels from an empty build folder, signed off both and ran
-every own check. Each table names the run behind its figures. Run
-top-r18, the current build, lays the top out again with the register
-block's new fabric reset order. Its sign-off figures are in the README, and
-the known weaknesses below give its figures where they differ.
-
 Outline and pins
 ----------------
 
@@ -32,12 +25,12 @@ Outline and pins
      - 508.24 x 163.88
      - 506.034 x 161.46
      - 83,290
-     - top-r17
+     - top-r19
    * - ``fre_tile``
      - 68.04 x 68.04
      - 65.88 x 65.88
      - 4,629.4
-     - top-r17
+     - top-r19
 
 The outlines were fixed at RTL freeze, the top's derived from the tile side
 (Andermatt-FRE specification, section Floorplan). The tiles stand in two
@@ -54,7 +47,7 @@ layer's wire, on a routing track clear of the supply straps.
    * - edge
      - layer
      - ports
-     - position (run top-r17)
+     - position (run top-r19)
    * - west
      - M4
      - ``smp_valid``, ``smp_data[39:0]``
@@ -76,7 +69,8 @@ layer's wire, on a routing track clear of the supply straps.
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``,
        ``hwrite``, ``hsize``, ``hwdata``, ``hready``, ``hrdata``,
        ``hreadyout``, ``hresp``
-     - x = 3.08 to 19.79, in that order at a 0.192 um pitch
+     - x = 3.08 to 19.79, in that order, 0.192 um apart but for six
+       steps of 0.048 to 0.432 um
    * - south
      - M5
      - ``scan_en``, ``clk``, ``rst_n``
@@ -139,8 +133,8 @@ their outlines. Chip wiring may cross the macro only on M8 and M9, in the
    * - layer
      - width (um)
      - pitch of a rail (um)
-     - first centre (um, run top-r17)
-     - straps of a rail (run top-r17)
+     - first centre (um, run top-r19)
+     - straps of a rail (run top-r19)
    * - M9, vertical
      - 2.0
      - 7.2
@@ -177,12 +171,13 @@ sign-off run.
 The bump plan has a 50 um pitch on each rail and a 16 um pad on the M9
 straps. Pad columns are 50 um apart with VSS half a pitch off VDD, and rows
 are 25 um apart and alternate between the rails. Each pad covers two or
-three M9 straps of its rail. Under each pad a feed point lies every 2 um
+three M9 straps of its rail, except the three VSS pads at the east edge,
+which cover one. Under each pad a feed point lies every 2 um
 along each of those straps, nine to a strap. The outer VSS pads reach past
 the west and east edges of the die, while all feed points lie on straps
 inside it.
 
-.. list-table:: Bump plan of the IR analysis (um from the die's lower left corner, run top-r17)
+.. list-table:: Bump plan of the IR analysis (um from the die's lower left corner, run top-r19)
    :header-rows: 1
 
    * - rail
@@ -214,18 +209,18 @@ inside it.
      - 2.3%
      - 1.75% (12.2 mV, at ``u_tile_7``)
      - 1.45% (10.1 mV, at ``u_tile_5``)
-     - 157.9 mW, tiles at 11.56 mW each
-     - top-r17
+     - 158.1 mW, tiles at 11.56 mW each
+     - top-r19
    * - tile
      - 0.7%
      - 0.20% (1.39 mV)
      - 0.20% (1.37 mV)
      - 11.56 mW
-     - top-r17
+     - top-r19
 
 The tile's analysis feeds each rail over its 13 M5 pin shapes.
 
-.. list-table:: Power and leakage (run top-r17)
+.. list-table:: Power and leakage (run top-r19)
    :header-rows: 1
 
    * - figure
@@ -233,21 +228,22 @@ The tile's analysis feeds each rail over its 13 M5 pin shapes.
      - ``fre_tile``
      - whole macro
    * - power at TT on the workload, func
-     - 19.1 mW
+     - 19.3 mW
      - 11.56 mW
-     - 157.9 mW
-   * - TT leakage before the Vt recovery
-     - 35.24 uW
+     - 158.1 mW
+   * - TT leakage of the routed database, before the ECO, the clock trim
+       and the Vt recovery
+     - 34.23 uW
      - 3.64 uW
-     - 78.92 uW
+     - 77.91 uW
    * - TT leakage after the Vt recovery
-     - 28.11 uW
+     - 27.05 uW
      - 3.07 uW
-     - 64.95 uW
+     - 63.89 uW
    * - cells by threshold flavour after the Vt recovery (RVT, LVT, SLVT)
-     - 97.1%, 0.2%, 2.8% of 23,732
+     - 97.2%, 0.1%, 2.7% of 24,234
      - 97.8%, 2.2%, 0.0% of 17,927
-     - 97.7%, 2.0%, 0.3% of 238,856
+     - 97.7%, 2.0%, 0.3% of 239,358
 
 Glitch power is not included, because the activity comes from a simulation
 without cell delays. The whole macro's figures are those of the top's own
@@ -256,8 +252,9 @@ the paths through them keep 10 ps of setup slack. Registers, clock gates,
 every cell on a clock net and the cells that drive the tiles' inputs keep
 their flavour. The clock trees therefore keep the flavours they were built
 with, LVT in the tile and SLVT at the top, except for the delay buffers and
-group roots that the top's clock trim has made LVT before the recovery
-(Andermatt-FRE specification, section Vt plan).
+group roots that the top's clock trim has made LVT, or RVT for a tile's
+delay buffers, before the recovery (Andermatt-FRE specification, section Vt
+plan).
 
 Clocks
 ------
@@ -285,10 +282,11 @@ delay, so the tile registers are clocked close to the mean of the top
 registers, and the tiles' clock pins are then evened out among themselves at
 FF. The first stage of the pass-through bus is clocked ahead of the other
 registers. After routing, a clock trim stage slows branches that arrive
-early by making their delay buffers or group roots LVT (Andermatt-FRE
-specification, section Clocking and clock gating). The tile's tree is LVT
-throughout and has no dummy loads, and each tile clock gate drives at most
-24 registers directly (section Tile clock tree). ``hclk`` enters at the west
+early by making their delay buffers or group roots LVT, and a tile's delay
+buffers may go on to RVT (Andermatt-FRE specification, section Clocking and
+clock gating). The tile's tree is LVT throughout and has no dummy loads,
+and each tile clock gate drives at most 24 registers directly (section
+Tile clock tree). ``hclk`` enters at the west
 end of the south edge and clocks only the register block and its side of the
 crossings. Clock gates are ICG cells whose test enable is driven by
 ``scan_en``. The top's gates are ICGx1, and the tile's are sized from ICGx1
@@ -301,11 +299,14 @@ registers, as changing no earlier than 20 ps after it. The 18 ps between
 the two is how far apart the clock pins of two tiles next to each other in
 the chain may lie (section Boundary hold budget).
 
-Because the port budgets count from the mean arrival at the macro's
-registers, the chip's clock tree should treat ``clk`` and ``hclk`` as sinks
-with the mean insertion delays below.
+The top's views and sign-off count the port budgets from the mean clock
+arrival at the top's own registers, while flat timing counts them from the
+mean over all registers of the macro. In run top-r19 the top's mean lies
+2.3 ps after the flat mean at SS and 16.2 ps after it at FF. The chip's
+clock tree should treat ``clk`` and ``hclk`` as sinks with the mean
+insertion delays of the top's registers below.
 
-.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r17)
+.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r19)
    :header-rows: 1
 
    * - figure
@@ -313,53 +314,58 @@ with the mean insertion delays below.
      - TT
      - FF
    * - ``clk``, mean arrival at the top's 2,469 registers
-     - 340.3
-     - 274.5
-     - 239.5
-   * - ``clk``, earliest to latest at those registers
-     - 304.9 to 389.2
+     - 341.0
+     - 275.1
+     - 240.0
+   * - ``clk``, mean arrival at all 33,141 registers of the macro, the
+       tiles' 30,672 included (flat timing)
+     - 338.7
      - not reported
-     - 210.9 to 280.7
+     - 223.8
+   * - ``clk``, earliest to latest at the top's registers
+     - 305.1 to 391.1
+     - not reported
+     - 211.7 to 281.4
    * - ``clk``, latest arrival at the twelve tile clock pins
-     - 186.5 to 227.9
+     - 189.3 to 226.6
      - not reported
-     - 136.2 to 150.2
+     - 138.3 to 150.1
    * - ``clk``, tile clock pins next to each other in the chain, worst pair
        (limit 18 at FF)
-     - 43.1 (``u_tile_7``, ``u_tile_8``)
+     - 33.7 (``u_tile_7``, ``u_tile_8``)
      - not reported
-     - 19.2 (``u_tile_2``, ``u_tile_3``)
+     - 15.0 (``u_tile_7``, ``u_tile_8``)
    * - ``clk``, mean arrival at a tile's registers from its clock pin
      - 157.7
      - 114.8
      - 91.0
    * - ``clk``, port registers farthest from the mean, func
        (2,467 registers, limit 50)
+     - 24.7
      - 23.6
-     - 23.0
-     - 23.1
+     - 23.2
    * - ``clk``, port registers farthest from the mean, shift
-       (1,167 registers, limit 500)
+       (1,169 registers, limit 500)
+     - 24.7
      - 23.6
-     - 23.0
-     - 23.0
+     - 23.2
    * - ``clk``, spread of the port registers without ``scan_en``'s loads
-       (1,169 registers)
-     - 35.4
+       (1,171 registers)
+     - 37.1
      - not reported
-     - 38.3
-   * - ``hclk``, mean arrival at its 258 registers
-     - 106.3
-     - 79.3
-     - 65.0
-   * - ``hclk``, port registers farthest from the mean (253 registers,
+     - 36.6
+   * - ``hclk``, mean arrival at its 259 registers
+     - 106.9
+     - 79.9
+     - 65.6
+   * - ``hclk``, port registers farthest from the mean (252 registers,
        limit 125)
-     - 3.9
+     - 4.4
+     - 3.6
      - 3.2
-     - 2.8
    * - clock pin slew, worst (limit 60)
      - not reported
-     - 21.0
+     - 23.8
      - not reported
 
 In func, ``scan_en`` reaches all scan flops, which makes nearly all ``clk``
@@ -367,8 +373,9 @@ registers port registers. The rows of earliest and latest arrivals, tile
 clock pins, tile pairs and spread come from ``make clock-figures``, which
 leaves ``scan_en`` out, holds the port registers to 30 ps from the mean and
 fails when tiles next to each other in the chain lie more than 18 ps apart
-at FF. The pair of ``u_tile_2`` and ``u_tile_3`` fails it (see Known
-weaknesses). The other rows come from the sign-off.
+at FF. In run top-r19 the check passes, with ``u_tile_7`` and ``u_tile_8``
+the worst pair at FF. The row over all the macro's registers comes from
+flat timing, and the other rows from the sign-off.
 
 Port timing
 -----------
@@ -376,9 +383,9 @@ Port timing
 Each input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output
 as loaded with 4 fF. Each delay below is the maximum input or output delay,
 outside the macro, counted from the mean arrival of its clock at the
-macro's registers. The minimum is 0 ps throughout. The sign-off
+top's own registers (see Clocks). The minimum is 0 ps throughout. The sign-off
 configurations hold the same budgets as the constraints. Each port has a
-buffer between it and the logic (run top-r17).
+buffer between it and the logic (run top-r19).
 
 .. list-table:: Port budgets (ps)
    :header-rows: 1
@@ -444,36 +451,37 @@ asynchronous.
      - ``fre_tile``
      - run
    * - setup, worst over all modes and corners
-     - +10.27 (func, SS)
+     - +10.21 (func, SS)
      - +5.06 (func, SS)
-     - top-r17
+     - top-r19
    * - hold, worst over all modes and corners
-     - +4.85 (FF)
+     - +7.11 (FF)
      - +6.92 (FF)
-     - top-r17
+     - top-r19
    * - flat timing across the hierarchy
-     - setup +10.27 (func, SS), hold -5.97 (func, FF) and -1.15 (shift,
-       FF) on the input ports' paths, hold across a tile edge +1.99
+     - setup +10.21 (func, SS), hold +2.90 (func, FF) and +7.11 (shift,
+       FF), hold across a tile edge +2.90 (func, FF)
      -
-     - top-r17
+     - top-r19
    * - recovery of ``rst_n`` at the synchroniser
-     - +913.2 (SS)
+     - +913.5 (SS)
      -
-     - top-r17
+     - top-r19
    * - worst slew at SS (limit 320)
-     - 270
+     - 291
      - 289
-     - top-r17
+     - top-r19
    * - drc, windows run by the deck
      - 174 of 867
      - 36 of 49
-     - top-r17
+     - top-r19
 
 The top's sign-off times each tile by its Liberty view. Flat timing reads
-the top and all twelve tiles from their netlists and parasitics. It takes
-the port budgets' reference register from all registers, the tiles'
-included, while sign-off takes it from the top's own registers, so the two
-count the input ports' paths from different clock arrivals.
+the top and all twelve tiles from their netlists and parasitics. Sign-off
+takes the port budgets' reference register from the top's own registers
+and flat timing from all the macro's registers, and the top's ECO stage
+repairs the hold of the inputs on ``clk`` against both (Andermatt-FRE
+specification, section Clocking and clock gating).
 
 Resets
 ------
@@ -536,32 +544,32 @@ many shift cycles as the chain has flops, inverted on a chain of odd length.
 In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout
 and its netlist.
 
-.. table:: Scan chains (run top-r17)
+.. table:: Scan chains (run top-r19)
 
    ==========  =====  =====  ==============
    chain       clock  flops  ``scan_out``
    ==========  =====  =====  ==============
    0           clk    2,310  true
-   1           clk    1,941  inverted
+   1           clk    1,942  true
    2           clk    1,951  inverted
-   3           clk    2,000  true
-   4           clk    2,559  inverted
-   5           clk    1,973  inverted
+   3           clk    2,002  true
+   4           clk    2,557  inverted
+   5           clk    1,972  true
    6           clk    2,558  true
-   7           clk    1,953  inverted
-   8           clk    1,922  true
-   9           clk    2,557  inverted
-   10          clk    1,941  inverted
-   11          clk    2,558  true
-   12          clk    1,926  true
-   13          clk    2,559  inverted
-   14          clk    2,431  inverted
-   15          hclk   258    true
+   7           clk    1,955  inverted
+   8           clk    2,559  inverted
+   9           clk    2,559  inverted
+   10          clk    1,939  inverted
+   11          clk    2,557  inverted
+   12          clk    1,929  inverted
+   13          clk    2,557  inverted
+   14          clk    1,792  true
+   15          hclk   259    inverted
    tile, each  clk    639    inside 0 to 14
    ==========  =====  =====  ==============
 
 The flush simulation of the final netlists shifted all 16 chains without a
-wrong bit (run top-r17).
+wrong bit (run top-r19).
 
 Configuration
 -------------
@@ -657,11 +665,11 @@ Latency
    * - ``smp_*`` to ``fld_*``, LANES = 5
      - 147 (1 + 1 + 12 x 12 + 1)
      - at most 180
-     - 147, top bench (run top-r17)
+     - 147, top bench (run top-r19)
    * - one tile
      - 12
      - at most 14
-     - 12, tile bench (run top-r17)
+     - 12, tile bench (run top-r19)
    * - ``pt_in_*`` to ``pt_out_*``
      - 2
      -
@@ -753,8 +761,8 @@ slew and keeps only the late clock-to-output arrival. The views of both
 levels are corrected for all three. Each input's setup and hold are timed
 again with the 5% derates at input slews of 5 to 320 ps, against the clock
 that captures the input, and stand as tables over the pin's slew. The views
-are written at the clock slew that each level sees at its clock pins: at the
-tile, what the top's tree delivers (13, 11 and 9 ps at SS, TT and FF), and
+are written at a clock slew set for each level's clock pins: at the tile,
+13, 11 and 9 ps at SS, TT and FF, taken from release 1.0's top tree, and
 at the top, what the sign-off constraints' BUFx4 driver gives (16, 11 and 8
 ps at ``clk`` and 49, 32 and 23 ps at ``hclk``, at SS, TT and FF). The fast
 view's clock-to-output arcs are moved to the early arrival, so the shortest
@@ -779,42 +787,46 @@ other file to read them.
 Known weaknesses
 ----------------
 
-- The top meets sign-off setup by 10.33 ps and hold by 6.44 ps (run
-  top-r18; top-r17 10.27 and 4.85 ps), less than release 1.0's 12.17 and
-  6.69 ps. The worst setup
-  paths lie inside the monitor, and the worst hold path runs from the
+- The top meets sign-off setup by 10.21 ps and hold by 7.11 ps (run
+  top-r19), while release 1.0 met them by 12.17 and 6.69 ps. The worst
+  setup paths lie inside the monitor, and the worst hold path runs from the
   pass-through bus, which is clocked early, into the monitor. The Vt
-  recovery takes the top's setup slack at SS to within 0.33 ps of the 10 ps
+  recovery takes the top's setup slack at SS to within 0.21 ps of the 10 ps
   that it keeps.
-- Flat timing misses hold at FF on the input ports' paths, by 8.14 ps in
-  func and 2.06 ps in shift (run top-r18), while sign-off meets them. Flat
-  timing counts these paths from a reference register inside a tile and
-  sign-off from a top register (table Sign-off figures). Across a tile edge
-  flat timing meets hold by 1.40 ps.
-- The clock pins of ``u_tile_2`` and ``u_tile_3``, next to each other in the
-  chain, lie 18.4 ps apart at FF (run top-r18). This misses the 18 ps that
-  the boundary hold budget allows, and the clock trim had no further move
-  on them. The trim slows a tile about three times as much at SS as at
-  FF, so tiles next to each other lie up to 43.1 ps apart at SS (``u_tile_7``
-  and ``u_tile_8``, run top-r17), where no budget counts them.
-- The top's own cells leak 26.99 uW at TT after the Vt recovery (34.23 uW
-  before, run top-r18), which misses the release 1.1 target of 12 uW. The
-  top's tree stays SLVT, because an LVT tree put the registers' mean
-  arrival 57 ps later at SS and missed setup after repair on the global
-  routes (Andermatt-FRE specification, section Clocking and clock gating).
-  The whole macro leaks 63.83 uW.
-- The top has 2,085 hold buffers (run top-r18), which misses the target of
-  2,000. Of them, 1,914 sit on the pass-through bus's inputs, because each
-  input path counts from the reference register's clock taken early
-  against the capturing register's taken late, with no credit for the
-  shared spine. The bus's lead at SS, set on the placement estimate, was
-  taken by the routed west half of the spine, and why that half routes
-  later than the estimate has not been found.
+- Flat timing meets hold because the top's ECO stage repairs the inputs on
+  ``clk`` with their minimum delays 17 ps earlier than the constraints. That
+  lead was measured on top-r18's clock tree and is a setting of the stage,
+  not a figure that the flow derives, so it must be measured again when the
+  tree changes.
+- The top has 2,560 hold buffers (run top-r19) against the target of
+  2,000, and 2,342 of them sit on the pass-through bus's inputs. Each input
+  path counts from the reference register's clock taken early against the
+  capturing register's taken late, with no credit for the shared spine, and
+  the bus's lead at SS, set on the placement estimate, was taken by the
+  routed west half of the spine. The ECO stage's pass for flat timing added
+  475 of them, more than the 273 paths that missed flat hold before it,
+  because the stage reads these paths a few ps worse than the final
+  database (the worst of them meets flat hold by 4.37 ps against a margin
+  of 1 ps).
+- Tiles next to each other in the chain lie up to 15.0 ps apart at FF but
+  33.7 ps at SS (``u_tile_7`` and ``u_tile_8``, run top-r19), where no budget
+  counts them, because the clock trim slows a tile more at SS than at FF.
+- The top's own cells leak 27.05 uW at TT after the Vt recovery (run
+  top-r19), which misses the target of 12 uW. The top's tree stays SLVT,
+  because an LVT tree put the registers' mean arrival 57 ps later at SS and
+  missed setup after repair on the global routes (Andermatt-FRE
+  specification, section Clocking and clock gating). The whole macro leaks
+  63.89 uW.
+- The tile's views are written at a clock slew of 13, 11 and 9 ps at SS, TT
+  and FF, while the top's tree of top-r19 delivers 15.2 to 17.8 ps, 10.9 to
+  13.6 ps and 9.7 to 12.8 ps at the tiles' clock pins. How far this moves the
+  tiles' boundary arcs has not been measured.
 - The top's views read the outputs on ``hclk`` up to 1.84 ps optimistic
-  for setup against flat timing (run top-v1). Their clock slews at ``clk``
-  and ``hclk`` are settings measured on run top-r18, and ``rst_n`` keeps the
-  stock arc of ``write_timing_model``.
-- The top's VDD drop of 1.75% (runs top-r17 and top-r18) holds only for the bump plan
+  for setup against flat timing (run top-v1, on top-r18's views, not
+  repeated on top-r19). Their clock slews at ``clk`` and ``hclk`` are
+  settings measured on run top-r18, and ``rst_n`` keeps the stock arc of
+  ``write_timing_model``.
+- The top's VDD drop of 1.75% (run top-r19) holds only for the bump plan
   above. A chip whose bumps stand elsewhere must write the feed points
   again from its bump coordinates and repeat the IR analysis.
 - The top's IR analysis counts each tile at the power of the tile's sign-off

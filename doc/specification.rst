@@ -972,7 +972,8 @@ swap that the two flavours have the same size and the same pin shapes, so
 the routed wires stay on their pins. The filled, streamed, signed-off and
 handed-over database is the recovered one. At the top the recovery starts
 from the trimmed tree (Clocking and clock gating), whose swaps of clock
-buffers from SLVT to LVT use the same footprint check.
+buffers from SLVT to LVT, and of a tile's delay buffers on to RVT, use the
+same footprint check.
 
 Size
 ----

@@ -111,6 +111,18 @@ puts $channel [format "flat %s, %s mode, %s corner, clocks %s" $kind $mode $corn
 puts $channel "top [file tail $::env(TOP_NETLIST)] with [file tail $::env(TOP_SPEF)], [llength $tiles] tiles [file tail $::env(TILE_NETLIST)] with [file tail $::env(TILE_SPEF)]"
 puts $channel [format "worst slack %.2f ps, TNS %.1f ps" $worst $total]
 puts $channel "spef warnings [llength $spef_warnings], unannotated drivers $unannotated, partial $partial, unconstrained endpoints [llength $unconstrained]"
+
+# reference registers of the port budgets, and the mean they stand for
+foreach clock {clk hclk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {corner value} $means {
+    puts $channel [format "%s: mean arrival %.1f ps over %d registers" $clock [sta::time_sta_ui $value] [dict size $pins]]
+  }
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts $channel "$clock: reference register $pin"
+}
 close $channel
 report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay $check -format full_clock_expanded -fields {slew capacitance fanout} >> $report
