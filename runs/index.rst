@@ -590,6 +590,16 @@ deck.
      - 0 router markers; deck clean
      - TT leakage of the macro 77.91 to 63.83 uW; 2,085 top hold buffers; tiles in the chain up to 18.4 ps apart at FF; the ECO stage stopped once on DPL-0033 and was fixed
      - top-r18-reset-order.rst
+   * - top-r19
+     - top-r18's routed top from the ECO stage on, with a second hold pass on the clk inputs for flat timing's reference register and RVT steps for the tiles' delay buffers in the clock trim
+     - GDS, sign-off of the top with --record (SIGNOFF PASS) and of the tile (SIGNOFF PASS), every own check passing
+     - +10.21 (sign-off); flat +10.21
+     - 0
+     - +7.11 (sign-off); flat +2.90 func, +7.11 shift
+     - 0
+     - 0 router markers; deck clean
+     - 2,560 top hold buffers (475 from the new pass); tiles in the chain up to 15.0 ps apart at FF; macro TT leakage 63.89 uW
+     - top-r19-flat-hold.rst
    * - top-v1
      - the top's timing views of top-r18, corrected and stock, against flat timing on named port paths
      - views, OpenSTA

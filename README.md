@@ -9,9 +9,9 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-r18_route.png" width="640" alt="fre_top after detailed routing, run top-r18">
+<img src="runs/top-r19_route.png" width="640" alt="fre_top after detailed routing, run top-r19">
 
-*fre_top after detailed routing (run top-r18, the current build): the
+*fre_top after detailed routing (run top-r19, the current build): the
 twelve tiles and the top's cells coloured by unit, over the top's routed
 wires in light grey. Release 1.1's top (top-c5, top-r17) is drawn in
 `runs/top-c5_route.png` and the routed tile in `runs/tile-c3_route.png`.*
@@ -20,54 +20,54 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
 review table is `doc/design_review.rst`.
 
-## Current build: run top-r18
+## Current build: run top-r19
 
-Main builds run top-r18 (`runs/top-r18-reset-order.rst`), whose figures in
-this README come from the build of commit `6b00b2e`. It is release 1.1's
-design with two changes. The register block clears its halves of both
-handshakes only from the second `hclk` edge after the fabric reset level
-leaves, so the core always sees a fabric reset before a cleared toggle, and
-a fabric reset alone no longer reloads the core's configuration (commit
-`3e3fd3a`, `make reset-skew`, record check-r1). The top's timing views now
-carry the corrections of the tile's (record top-v1). The specification
-derives both reset lengths again, and the interface reference and
-integration notes give twelve outcomes that they had left open.
+The current build is run top-r19 (`runs/top-r19-flat-hold.rst`), and the
+figures in this README and in the integration notes come from the build of
+commit `e3c7048`. It is release 1.1's design with the register block's
+fabric reset order of commit `3e3fd3a` (`make reset-skew`, record check-r1)
+and the top's corrected timing views (record top-v1), laid out as run
+top-r18 and then carried on from the top's ECO stage with two changes. The
+ECO stage repairs the hold of the inputs on `clk` a second time, with their
+minimum delays 17 ps earlier, because flat timing takes the port budgets'
+reference register among all the macro's registers and that register sat
+16.5 ps earlier at FF than the top's own on top-r18. The clock trim may
+make a tile's delay buffers RVT after LVT.
 
-Both levels were built from an empty build folder at eight threads, and the
-table below gives their figures. The tile's flow and RTL are release 1.1's,
-its views equal release 1.1's byte for byte, and its sign-off ended SIGNOFF
-PASS (28 checks). The top was built again from synthesis by `make
-top-final`. Its sign-off with `--record`, which renewed the top's rows of
-`runs/signoff.csv`, ended SIGNOFF PASS (29 checks, the record not compared
-in that run, `lock` passed). The own checks ran on the final databases, each
-by its make target: the Vt mix, the four-state simulation, the scan flush of
-both levels and both floorplan checks pass, and flat timing (hold on the
-input ports' paths) and clock figures (one pair of tiles 18.4 ps apart at
-FF) fail, as listed below. `make handoff` built the 19 views in 4 min 03 s,
-and `md5sum -c MANIFEST.md5` passed on every line.
+**top-r19 is not signed off.** Both levels end SIGNOFF PASS (the tile 28
+checks, the top 29 with `--record`, which renewed the top's rows of
+`runs/signoff.csv`), and every own check passes on the final databases:
+flat timing in both modes, clock figures at both levels, the Vt mix, the
+four-state simulation, the scan flush of both levels and both floorplan
+checks. These ran by their own make targets on a build that was restarted
+from the top's ECO stage, not as one `make signoff` from a clean checkout,
+and no `--release` sign-off ran, so the specification's rule for a signed-off
+design is not met. `make handoff` built the 19 views in 233 s, and `md5sum
+-c MANIFEST.md5` passed on every line.
 
-Open at top-r18, each listed with its cause:
-- The top's own cells leak 26.99 uW at TT against 12 uW, because the top's
+Open at top-r19, each listed with its cause:
+- No single `make signoff` from a clean checkout and no `--release`
+  sign-off ran on this build (record top-r19).
+- The top has 2,560 hold buffers against 2,000, 2,342 of them on the bus's
+  inputs. The ECO stage's pass for flat timing added 475 for 273 paths that
+  missed flat hold, because the stage reads those paths a few ps worse than
+  the final database. The rest has the cause given under release 1.1.
+- The top's own cells leak 27.05 uW at TT against 12 uW, because the top's
   tree stays SLVT (release 1.1's list below gives the attempts, top-c2 and
   top-c6).
-- The top has 2,085 hold buffers against 2,000, 1,914 of them on the bus's
-  inputs, for the cause given under release 1.1.
-- The top's sign-off setup and hold, +10.33 and +6.44 ps, are under release
-  1.0's +12.17 and +6.69 ps, for the causes given under release 1.1.
-- Flat timing misses hold on the input ports' paths by 8.14 ps (func) and
-  2.06 ps (shift), because it takes the port budgets' reference register
-  among all registers, the tiles' included, while sign-off takes it among
-  the top's own.
-- The tiles `u_tile_2` and `u_tile_3`, next to each other in the chain, lie
-  18.4 ps apart at FF against 18 ps, and the clock trim had no further move
-  on them.
+- The top's sign-off setup, +10.21 ps, is under release 1.0's +12.17 ps,
+  for the cause given under release 1.1. Hold, +7.11 ps, meets release
+  1.0's +6.69 ps.
+- The ECO stage's 17 ps lead for flat timing is a setting measured on this
+  clock tree, and must be measured again when the tree changes.
 - The tile's routed skew is 32.1 ps at SS against 30 ps (tile-c3).
+- The tile's views are written at clock slews of 13, 11 and 9 ps, while the
+  top's tree delivers up to 17.8, 13.6 and 12.8 ps at the tiles' clock pins
+  at SS, TT and FF. The effect on the tiles' arcs has not been measured.
 - The top's views read the outputs on `hclk` up to 1.84 ps optimistic for
-  setup (top-v1).
-- No `--release` sign-off and no single `make signoff` start ran on this
-  build; its parts ran by their own targets (record top-r18).
+  setup (top-v1, on top-r18's views).
 
-What top-r18 changed against release 1.1:
+What top-r18 and top-r19 changed against release 1.1:
 - the register block's fabric reset order (commit `3e3fd3a`): its clear
   starts at the second `hclk` edge after the registered fabric reset
   rises and still ends one cycle after `hresetn`, and an edge that
@@ -78,21 +78,25 @@ What top-r18 changed against release 1.1:
 - the minimum reset lengths derived with a 1 ns crossing path each way and
   one synchroniser miss, and the lengths and clock ratios at other rates
   (specification, Resets; interface, Resets);
-- the top's timing views, corrected as the tile's: setup and hold with the
-  derates at input slews of 5 to 320 ps against the clock that captures
-  each input, the clock slew of the constraints' driver at `clk` and
-  `hclk`, and the fast view's clock-to-output arcs at the early arrival
-  (record top-v1);
-- the top's ECO stage legalizes a cell that joining the fences moved,
-  which stopped it once on top-r18 (DPL-0033);
+- the top's timing views, corrected as the tile's (record top-v1);
+- the top's ECO stage legalizes a cell that joining the fences moved
+  (top-r18, DPL-0033), and repairs the inputs on `clk` a second time for
+  flat timing's reference register (top-r19: flat hold from -8.14 to
+  +2.90 ps in func and from -2.06 to +7.11 ps in shift);
+- the top's clock trim may make a tile's delay buffers RVT, which brought
+  the worst pair of tiles next to each other in the chain from 18.4 to
+  15.0 ps at FF (top-r19);
 - ORFS runs one job at a time, because under `make -j 2` its two synthesis
   targets ran together and one read `mem.json` while the other wrote it,
-  the cause of the CI failure at `0d021c3`.
+  the cause of the CI failure at `0d021c3`;
+- the hand-off's leakage report is made again when the databases that it
+  reads change.
 
 ## Release 1.1
 
-Release 1.1 is commit `2ceba22`, signed off by run top-r17
-(`runs/top-r17-release.rst`). It recovers power and leakage in the clock
+Release 1.1 is commit `2ceba22`, built and checked by run top-r17
+(`runs/top-r17-release.rst`). It is not signed off by the specification's
+rule, because two own checks failed on it (below). It recovers power and leakage in the clock
 networks and sets the hold budgets at the boundary between the tiles and the
 top, with the function, the RTL, the outlines and every target of the
 specification as in release 1.0. A fresh clone with an empty build folder
@@ -110,10 +114,10 @@ date. Release 1.1 misses some of its own targets (marked below). They are
 listed under Open with their causes, and runs top-c2 to top-c6 record the
 attempts at them.
 
-The table above gives release 1.1's figures (run top-r17) beside the
-current build's and release 1.0's (run top-r16), from the same scripts.
+The table gives the current build's figures (run top-r19) beside release
+1.1's (run top-r17) and release 1.0's (run top-r16), from the same scripts.
 
-| target | required | top-r18 (this build) | release 1.1 (top-r17) | release 1.0 (top-r16) | from |
+| target | required | top-r19 (this build) | release 1.1 (top-r17) | release 1.0 (top-r16) | from |
 |---|---|---|---|---|---|
 | tile latency | at most 14 cycles | 12 | 12 | 12 | tile bench, figure `bench_latency_cycles` |
 | tile lane rate | 100% | 100% | 100% | 100% | tile bench, run `workload` |
@@ -124,25 +128,25 @@ current build's and release 1.0's (run top-r16), from the same scripts.
 | tile outline | 4,600 to 4,660 um2 | 4,629.4 um2 | 4,629.4 um2 (68.04 um square) | the same | sign-off goal `die_area_um2` |
 | top outline | 83,000 to 83,600 um2 | 83,290 um2 (508.24 x 163.88 um) | 83,290 um2 (508.24 x 163.88 um) | the same | sign-off goal `die_area_um2` |
 | tile setup (SS, 5% OCV, 30 ps) / hold (FF) | at least +1.81 / +0.011 ps | +5.06 / +6.92 ps | +5.06 / +6.92 ps | +1.81 / +0.011 ps | sign-off |
-| top setup (SS, 5% OCV) / hold (FF) | at least +12.17 / +6.69 ps | +10.33 / +6.44 ps, missed (both pass sign-off) | +10.27 / +4.85 ps, missed (both pass sign-off) | +12.17 / +6.69 ps | sign-off |
-| flat timing across the hierarchy | no miss | setup +10.33 ps; hold -8.14 ps (func) and -2.06 ps (shift) on the input ports' paths, missed; +1.40 ps across a tile edge | setup +10.27 ps; hold -5.97 ps (func) and -1.15 ps (shift) on the input ports' paths, missed; +1.99 ps across a tile edge | setup +12.17, hold +6.69 ps | `make flat-timing` |
+| top setup (SS, 5% OCV) / hold (FF) | at least +12.17 / +6.69 ps | +10.21 ps, missed, / +7.11 ps (both pass sign-off) | +10.27 / +4.85 ps, missed (both pass sign-off) | +12.17 / +6.69 ps | sign-off |
+| flat timing across the hierarchy | no miss | setup +10.21 ps; hold +2.90 ps (func) and +7.11 ps (shift), the worst across a tile edge | setup +10.27 ps; hold -5.97 ps (func) and -1.15 ps (shift) on the input ports' paths, missed; +1.99 ps across a tile edge | setup +12.17, hold +6.69 ps | `make flat-timing` |
 | tile routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass | 0 router markers; drc and lvs pass | the same | sign-off |
-| top routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 281 ps against 320 | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 270 ps against 320 | the same; worst slew 280 ps | sign-off |
+| top routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 291 ps against 320 | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 270 ps against 320 | the same; worst slew 280 ps | sign-off |
 | tile IR drop | 0.7% | 0.20% at 11.56 mW | 0.20% at 11.56 mW | 0.25% at 14.01 mW | sign-off |
-| top IR drop | 2.3% in the top grid | 1.75% VDD, 1.45% VSS at 157.92 mW | 1.75% VDD, 1.45% VSS at 157.89 mW | 2.11% VDD, 1.75% VSS at 187.92 mW | sign-off |
+| top IR drop | 2.3% in the top grid | 1.75% VDD, 1.45% VSS at 158.09 mW | 1.75% VDD, 1.45% VSS at 157.89 mW | 2.11% VDD, 1.75% VSS at 187.92 mW | sign-off |
 | tile TT leakage | at most 7 uW | 3.07 uW (3.64) | 3.07 uW (3.64 before recovery) | 21.63 uW (22.20) | `make vt-mix` |
-| top TT leakage, own cells | at most 12 uW | 26.99 uW (34.23 before recovery), missed | 28.11 uW (35.24 before recovery), missed | 30.08 uW (37.09) | `make vt-mix` |
-| macro TT leakage, top and 12 tiles | at most 100 uW | 63.83 uW (77.91) | 64.95 uW (78.92 before recovery) | 289.64 uW (303.49) | `make vt-mix` |
-| Vt mix after recovery | RVT at least 35%, SLVT at most 25% at each level | tile 97.8%, 0.0%; top 97.1%, 2.8% | tile RVT 97.8%, SLVT 0.0%; top RVT 97.1%, SLVT 2.8% | tile 96.3%, 2.8%; top 96.7%, 3.1% | `make vt-mix` |
+| top TT leakage, own cells | at most 12 uW | 27.05 uW (34.23 on the routed database), missed | 28.11 uW (35.24 before recovery), missed | 30.08 uW (37.09) | `make vt-mix` |
+| macro TT leakage, top and 12 tiles | at most 100 uW | 63.89 uW (77.91) | 64.95 uW (78.92 before recovery) | 289.64 uW (303.49) | `make vt-mix` |
+| Vt mix after recovery | RVT at least 35%, SLVT at most 25% at each level | tile 97.8%, 0.0%; top 97.2%, 2.7% | tile RVT 97.8%, SLVT 0.0%; top RVT 97.1%, SLVT 2.8% | tile 96.3%, 2.8%; top 96.7%, 3.1% | `make vt-mix` |
 | tile hold buffers | at most 222 | 164 | 164 | 444 | `make hold-census` |
-| top hold buffers | at most 2,000 | 2,085 (1,914 on the bus's inputs), missed | 2,096 (1,935 on the bus's inputs), missed | 2,898 | `make hold-census` |
+| top hold buffers | at most 2,000 | 2,560 (2,342 on the bus's inputs), missed | 2,096 (1,935 on the bus's inputs), missed | 2,898 | `make hold-census` |
 | tile clock power at the bench's activity | at most 3.0 mW | 1.60 mW of 11.56 mW | 1.60 mW of 11.56 mW | 3.94 mW of 14.01 mW | sign-off, power |
-| top power at the bench's activity | at most 178 mW | 157.92 mW (clock group 4.87 mW of the top's own 19.14 mW) | 157.89 mW (clock group 4.86 mW of the top's own 19.12 mW) | 187.92 mW (5.24 of 19.79) | sign-off, power |
+| top power at the bench's activity | at most 178 mW | 158.09 mW (clock group 4.88 mW of the top's own 19.31 mW) | 157.89 mW (clock group 4.86 mW of the top's own 19.12 mW) | 187.92 mW (5.24 of 19.79) | sign-off, power |
 | tile clock tree, routed | skew 30 ps at SS and 20 ps at FF; port registers within 10 ps of the mean | skew 32.1 ps at SS, missed; port registers 5.2 / 5.9 ps | skew 32.1 ps at SS, missed, and 17.7 ps at FF; port registers 5.2 / 5.9 ps | 72 ps skew at SS; port registers 33.9 ps | `make clock-figures CLOCK_LEVEL=fre_tile` |
-| top clock figures | port registers within 30 ps of the mean; tiles next to each other in the chain within 18 ps at FF | 23.8 / 22.2 ps at SS / FF; 18.4 ps (`u_tile_2`, `u_tile_3`), missed | 23.6 / 23.0 ps at SS / FF; 19.2 ps (`u_tile_2`, `u_tile_3`), missed | 20.2 / 14.8 ps; 25.3 ps | `make clock-figures` |
+| top clock figures | port registers within 30 ps of the mean; tiles next to each other in the chain within 18 ps at FF | 24.7 / 23.2 ps at SS / FF; 15.0 ps (`u_tile_7`, `u_tile_8`) | 23.6 / 23.0 ps at SS / FF; 19.2 ps (`u_tile_2`, `u_tile_3`), missed | 20.2 / 14.8 ps; 25.3 ps | `make clock-figures` |
 | scan | every chain flushed | SCAN PASS: 4 tile chains, 16 top chains | SCAN PASS: 4 tile chains, 16 top chains | the same | `make scan-tile`, `make scan-top` |
 | four-state simulation | no control output unknown after reset | XCHECK PASS, 600 cycles | XCHECK PASS, 600 cycles | the same | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | PASS: tile 28 checks; top 29 checks, with `--record` and without `--release` | PASS: tile 28 checks, top 30, with `--release` | the same | sign-off |
+| sign-off | SIGNOFF PASS at both levels | PASS: tile 28 checks; top 29 checks, with `--record` and without `--release`; not signed off (no single clean `make signoff`) | PASS: tile 28 checks, top 30, with `--release`; not signed off (two own checks fail) | PASS, every own check passing; signed off | sign-off |
 
 Open in release 1.1, each listed with its cause:
 - The top's own cells leak 28.11 uW at TT against 12 uW. The top's tree is
@@ -224,15 +228,18 @@ lists every run.
 
 Closed:
 - the register block's fabric reset order and the top's corrected timing
-  views, laid out and signed off in run top-r18 (SIGNOFF PASS at both
-  levels, own checks as listed above), with the probe test `make
-  reset-skew` (check-r1) and the views' comparison with flat timing
-  (top-v1);
+  views, with the probe test `make reset-skew` (check-r1) and the views'
+  comparison with flat timing (top-v1), laid out in runs top-r18 and
+  top-r19;
+- flat timing across the hierarchy and the clock figures on run top-r19:
+  both pass, with SIGNOFF PASS at both levels and every other own check
+  passing, each run by its own target (the build is not signed off, see
+  Current build);
 - release 1.1 (commit `2ceba22`, run top-r17): one clean `make signoff`
   with `--release`, SIGNOFF PASS at both levels, the Vt mix, scan flush,
   four-state simulation and floorplan checks passing, flat timing and
-  clock figures failing as listed above, and its views equal to those of
-  the build of `e92c2c5` (top-c5, tile-c3);
+  clock figures failing as listed above (so not signed off), and its views
+  equal to those of the build of `e92c2c5` (top-c5, tile-c3);
 - release 1.0 (commit `c974457`, run top-r16): one clean `make signoff`
   with `--release`, SIGNOFF PASS at both levels and every own check
   passing, and its views repeating those of earlier builds (repro-p2);
@@ -298,19 +305,19 @@ Known weaknesses:
 - The cells that drive a tile's inputs keep their flavour at the top,
   because release 1.0's tile view read the paths into a tile up to 37 ps
   better than flat timing did (top-r13, first start). The causes were found
-  and the views corrected (top-c1), and release 1.1's top was signed off on
+  and the views corrected (top-c1), and release 1.1's top passed sign-off on
   the corrected views, but the rule has not been lifted and tried.
 - The top's timing views read the outputs on `hclk` up to 1.84 ps
   optimistic for setup against flat timing, and their clock slews at `clk`
-  and `hclk` are settings measured on top-r18 (top-v1).
+  and `hclk` are settings measured on top-r18 (top-v1). The comparison was
+  not repeated on top-r19's views.
 - On release 1.0, the net from `u_tile_5`'s `out_re[2]` up the east strip to
   `u_tile_6` reads 398 ps of slew in flat timing, over the 320 ps limit,
   while the top's timing, through the tile's view, kept it under. Neither
   sign-off nor an own check reads slew flat.
-- The top's clock trim slows a tile about three times as much at SS as at
-  FF, so tiles next to each other in the chain lie up to 43.1 ps apart at
-  SS (`u_tile_7` and `u_tile_8`, top-c5), where no budget counts them;
-  sign-off hold at SS reads +17.4 ps.
+- The top's clock trim slows a tile more at SS than at FF, so tiles next to
+  each other in the chain lie up to 33.7 ps apart at SS (`u_tile_7` and
+  `u_tile_8`, top-r19; 43.1 ps in top-c5), where no budget counts them.
 - Why the west half of the top's spine routes later than the placement
   estimate while the east half does not has not been found; the trim and
   the ECO work on its effects (top-c5).
@@ -437,8 +444,8 @@ build (the command refuses the two flags together).
 
 `MANIFEST.md5` lists every view with its checksum, 19 lines (release
 1.0's also had a line for itself, with the checksum of an empty file).
-`make handoff` built them from the final databases of top-r18 in 4 min
-03 s (fre_top.gds 100 MB with the tiles merged in), and `md5sum -c
+`make handoff` built them from the final databases of top-r19 in 3 min
+53 s (fre_top.gds 100 MB with the tiles merged in), and `md5sum -c
 MANIFEST.md5` passed on every line (release 1.1's top-r17: 4 min 05 s).
 
 ## Layout of the repository
