@@ -91,7 +91,12 @@ Every own check passes: flat timing in both modes at both corners, clock
 figures at both levels, the Vt mix, the four-state simulation, the scan
 flush of both levels and both floorplan checks. The worst flat hold path is
 now a scan path into ``u_tile_0`` (``g_lane[4].u_filter_rows.q[25]/SI``),
-and the worst input path meets by 4.37 ps. ``make handoff`` took 233 s,
+and the worst input path meets by 4.37 ps. Flat timing's reports now name
+each clock's reference register and the mean arrival that it stands for. A
+second start of ``make flat-timing`` with that change read the same slacks,
+and ``clk``'s mean over the 33,141 registers at 338.7 ps at SS and 223.8 ps
+at FF, against 341.0 and 240.0 ps over the top's own 2,469 registers.
+``make handoff`` took 233 s,
 and ``md5sum -c`` passed on the 19 lines of ``MANIFEST.md5``.
 
 .. list-table:: top-r19 against top-r18 and release 1.1

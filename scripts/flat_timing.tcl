@@ -115,8 +115,8 @@ puts $channel "spef warnings [llength $spef_warnings], unannotated drivers $unan
 # reference registers of the port budgets, and the mean they stand for
 foreach clock {clk hclk} {
   lassign [::clock_arrival::measure $clock] name pins means
-  dict for {corner value} $means {
-    puts $channel [format "%s: mean arrival %.1f ps over %d registers" $clock [sta::time_sta_ui $value] [dict size $pins]]
+  dict for {scene mean} $means {
+    puts $channel [format "%s: mean arrival %.1f ps over %d registers" $clock [sta::time_sta_ui $mean] [dict size $pins]]
   }
 }
 foreach key [lsort [array names ::clock_arrival::chosen]] {
