@@ -676,10 +676,15 @@ $(TOP)/5_4_clock_trim.odb: $(call top_stage,$(TOP)/5_4_eco.odb $(TOP)/5_4_eco.sp
 	$(call run_top_stage,flow/scripts/top_clock_trim.tcl)
 
 # leakage recovery on the trimmed database
+# The recovery leaves the top's worst setup paths, in the monitor, at its margin, and sign-off
+# read them 0.21 to 0.33 ps over it (top-r17 to top-r19), so the top keeps 10.5 ps instead
+# of the settings' 10 to stay above the 10.27 ps that release 1.1 reached.
 $(TOP)/5_5_vt_recovery.odb: private export RECOVERY_INPUT := 5_4_clock_trim
 $(TOP)/5_5_vt_recovery.odb: private export RECOVERY_SPEF := 5_4_eco
+TOP_RECOVERY_SETUP_MARGIN := 10.5
+$(TOP)/5_5_vt_recovery.odb: private export RECOVERY_SETUP_MARGIN := $(TOP_RECOVERY_SETUP_MARGIN)
 $(TOP)/5_5_vt_recovery.odb: $(call top_stage,$(TOP)/5_4_clock_trim.odb $(TOP)/5_4_eco.spef,flow/scripts/vt_recovery.tcl \
-                             flow/scripts/vt_swap.tcl)
+                             flow/scripts/vt_swap.tcl) build/stamps/TOP_RECOVERY_SETUP_MARGIN.var
 	$(call run_top_stage,flow/scripts/vt_recovery.tcl)
 
 $(TOP)/6_1_fill.odb: $(call top_stage,$(TOP)/5_5_vt_recovery.odb,flow/scripts/fill.tcl)

@@ -438,7 +438,13 @@ that met hold at the top missed it flat by up to 8.14 ps. After its own
 repair the ECO stage therefore repairs the hold of the inputs on ``clk``
 once more, with their minimum delays 17 ps earlier and 1 ps of margin. The
 17 ps belongs to this clock tree and is measured again when the tree
-changes.
+changes. Each bus input already carries four or five BUFx2 hold buffers
+from the earlier stages, so this pass slows the paths that miss by swapping
+those buffers, one at a time from the endpoint back, to HB2xp67, which has
+the footprint and nearly the pins of BUFx2 and about 11 ps more delay at
+FF. It inserts a buffer only where no BUFx2 is left on the path. The
+platform bars the xp cells from repair for the pin access of the weaker
+ones, and this swap is the only use of one.
 
 A tile whose clock pin arrives more than 3 ps before the latest tile's at
 FF, or a group of top registers more than 12 ps before the registers' mean
@@ -943,7 +949,9 @@ The recovery is a stage of its own on each level's routed database, timed
 on that database's extraction at SS and FF in the functional mode. Every
 LVT and SLVT cell with a timed path through it is tried, from the most
 slack down, and is kept as RVT only if the paths through its outputs keep
-10 ps of setup slack after the swap. A path that still ends below the
+10 ps of setup slack after the swap. The top keeps 10.5 ps, because the
+recovery leaves its worst setup paths at the margin and sign-off has read
+them only 0.2 to 0.3 ps above it. A path that still ends below the
 lower of that margin and the slack before the recovery has its swapped
 cells, and the swapped loads of its nets, made LVT. The stage leaves these
 cells alone:

@@ -5,10 +5,12 @@ source flow/scripts/vt_swap.tcl
 # The routed database is timed on the extraction written by the session before, since a
 # session that extracts drops the router's patches.
 # The top starts from its trimmed tree (RECOVERY_INPUT) with the ECO's extraction
-# (RECOVERY_SPEF).
+# (RECOVERY_SPEF), and keeps the setup margin that the Makefile gives it
+# (RECOVERY_SETUP_MARGIN) in place of the level's settings.
 set ::clock_tree_built 1
 set recovery_input [expr {[info exists ::env(RECOVERY_INPUT)] ? $::env(RECOVERY_INPUT) : "5_2_route"}]
 set recovery_spef [expr {[info exists ::env(RECOVERY_SPEF)] ? $::env(RECOVERY_SPEF) : "5_3_extract"}]
+if {[info exists ::env(RECOVERY_SETUP_MARGIN)]} { set vt_setup_margin $::env(RECOVERY_SETUP_MARGIN) }
 load_stage $build/$recovery_input.odb
 routing_layers
 read_spef -corner slow $build/$recovery_spef.spef
