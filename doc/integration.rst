@@ -25,12 +25,12 @@ Outline and pins
      - 508.24 x 163.88
      - 506.034 x 161.46
      - 83,290
-     - top-r19
+     - top-r20
    * - ``fre_tile``
      - 68.04 x 68.04
      - 65.88 x 65.88
      - 4,629.4
-     - top-r19
+     - top-r20
 
 The outlines were fixed at RTL freeze, the top's derived from the tile side
 (Andermatt-FRE specification, section Floorplan). The tiles stand in two
@@ -47,7 +47,7 @@ layer's wire, on a routing track clear of the supply straps.
    * - edge
      - layer
      - ports
-     - position (run top-r19)
+     - position (run top-r20)
    * - west
      - M4
      - ``smp_valid``, ``smp_data[39:0]``
@@ -133,8 +133,8 @@ their outlines. Chip wiring may cross the macro only on M8 and M9, in the
    * - layer
      - width (um)
      - pitch of a rail (um)
-     - first centre (um, run top-r19)
-     - straps of a rail (run top-r19)
+     - first centre (um, run top-r20)
+     - straps of a rail (run top-r20)
    * - M9, vertical
      - 2.0
      - 7.2
@@ -177,7 +177,7 @@ along each of those straps, nine to a strap. The outer VSS pads reach past
 the west and east edges of the die, while all feed points lie on straps
 inside it.
 
-.. list-table:: Bump plan of the IR analysis (um from the die's lower left corner, run top-r19)
+.. list-table:: Bump plan of the IR analysis (um from the die's lower left corner, run top-r20)
    :header-rows: 1
 
    * - rail
@@ -209,18 +209,18 @@ inside it.
      - 2.3%
      - 1.75% (12.2 mV, at ``u_tile_7``)
      - 1.45% (10.1 mV, at ``u_tile_5``)
-     - 158.1 mW, tiles at 11.56 mW each
-     - top-r19
+     - 157.9 mW, tiles at 11.56 mW each
+     - top-r20
    * - tile
      - 0.7%
      - 0.20% (1.39 mV)
      - 0.20% (1.37 mV)
      - 11.56 mW
-     - top-r19
+     - top-r20
 
 The tile's analysis feeds each rail over its 13 M5 pin shapes.
 
-.. list-table:: Power and leakage (run top-r19)
+.. list-table:: Power and leakage (run top-r20)
    :header-rows: 1
 
    * - figure
@@ -228,33 +228,33 @@ The tile's analysis feeds each rail over its 13 M5 pin shapes.
      - ``fre_tile``
      - whole macro
    * - power at TT on the workload, func
-     - 19.3 mW
+     - 19.1 mW
      - 11.56 mW
-     - 158.1 mW
+     - 157.9 mW
    * - TT leakage of the routed database, before the ECO, the clock trim
        and the Vt recovery
      - 34.23 uW
      - 3.64 uW
      - 77.91 uW
    * - TT leakage after the Vt recovery
-     - 27.05 uW
+     - 27.01 uW
      - 3.07 uW
-     - 63.89 uW
+     - 63.85 uW
    * - cells by threshold flavour after the Vt recovery (RVT, LVT, SLVT)
-     - 97.2%, 0.1%, 2.7% of 24,234
+     - 97.1%, 0.1%, 2.8% of 23,761
      - 97.8%, 2.2%, 0.0% of 17,927
-     - 97.7%, 2.0%, 0.3% of 239,358
+     - 97.7%, 2.0%, 0.3% of 238,885
 
 Glitch power is not included, because the activity comes from a simulation
 without cell delays. The whole macro's figures are those of the top's own
 cells plus twelve tiles. The Vt recovery makes LVT and SLVT cells RVT where
-the paths through them keep 10 ps of setup slack. Registers, clock gates,
-every cell on a clock net and the cells that drive the tiles' inputs keep
-their flavour. The clock trees therefore keep the flavours they were built
-with, LVT in the tile and SLVT at the top, except for the delay buffers and
-group roots that the top's clock trim has made LVT, or RVT for a tile's
-delay buffers, before the recovery (Andermatt-FRE specification, section Vt
-plan).
+the paths through them keep 10.5 ps of setup slack at the top and 10 ps in
+the tile. Registers, clock gates, every cell on a clock net and the cells
+that drive the tiles' inputs keep their flavour. The clock trees therefore
+keep the flavours they were built with, LVT in the tile and SLVT at the top,
+except for the delay buffers and group roots that the top's clock trim has
+made LVT, or RVT for a tile's delay buffers, before the recovery
+(Andermatt-FRE specification, section Vt plan).
 
 Clocks
 ------
@@ -301,12 +301,12 @@ the chain may lie (section Boundary hold budget).
 
 The top's views and sign-off count the port budgets from the mean clock
 arrival at the top's own registers, while flat timing counts them from the
-mean over all registers of the macro. In run top-r19 the top's mean lies
-2.3 ps after the flat mean at SS and 16.2 ps after it at FF. The chip's
+mean over all registers of the macro. In run top-r20 the top's mean lies
+2.6 ps after the flat mean at SS and 16.4 ps after it at FF. The chip's
 clock tree should treat ``clk`` and ``hclk`` as sinks with the mean
 insertion delays of the top's registers below.
 
-.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r19)
+.. list-table:: Insertion delay and port-register skew (ps, extracted, run top-r20)
    :header-rows: 1
 
    * - figure
@@ -314,22 +314,22 @@ insertion delays of the top's registers below.
      - TT
      - FF
    * - ``clk``, mean arrival at the top's 2,469 registers
-     - 341.0
-     - 275.1
-     - 240.0
+     - 341.4
+     - 275.4
+     - 240.3
    * - ``clk``, mean arrival at all 33,141 registers of the macro, the
        tiles' 30,672 included (flat timing)
-     - 338.7
+     - 338.8
      - not reported
-     - 223.8
+     - 223.9
    * - ``clk``, earliest to latest at the top's registers
-     - 305.1 to 391.1
+     - 305.3 to 390.7
      - not reported
-     - 211.7 to 281.4
+     - 211.9 to 280.9
    * - ``clk``, latest arrival at the twelve tile clock pins
-     - 189.3 to 226.6
+     - 189.4 to 226.7
      - not reported
-     - 138.3 to 150.1
+     - 138.3 to 150.3
    * - ``clk``, tile clock pins next to each other in the chain, worst pair
        (limit 18 at FF)
      - 33.7 (``u_tile_7``, ``u_tile_8``)
@@ -341,27 +341,27 @@ insertion delays of the top's registers below.
      - 91.0
    * - ``clk``, port registers farthest from the mean, func
        (2,467 registers, limit 50)
-     - 24.7
-     - 23.6
-     - 23.2
+     - 24.0
+     - 22.9
+     - 22.5
    * - ``clk``, port registers farthest from the mean, shift
        (1,169 registers, limit 500)
-     - 24.7
-     - 23.6
-     - 23.2
+     - 24.0
+     - 22.9
+     - 22.5
    * - ``clk``, spread of the port registers without ``scan_en``'s loads
        (1,171 registers)
-     - 37.1
+     - 36.4
      - not reported
-     - 36.6
+     - 36.2
    * - ``hclk``, mean arrival at its 259 registers
-     - 106.9
-     - 79.9
-     - 65.6
+     - 107.1
+     - 80.1
+     - 65.7
    * - ``hclk``, port registers farthest from the mean (252 registers,
        limit 125)
-     - 4.4
-     - 3.6
+     - 4.5
+     - 3.7
      - 3.2
    * - clock pin slew, worst (limit 60)
      - not reported
@@ -373,7 +373,7 @@ registers port registers. The rows of earliest and latest arrivals, tile
 clock pins, tile pairs and spread come from ``make clock-figures``, which
 leaves ``scan_en`` out, holds the port registers to 30 ps from the mean and
 fails when tiles next to each other in the chain lie more than 18 ps apart
-at FF. In run top-r19 the check passes, with ``u_tile_7`` and ``u_tile_8``
+at FF. In run top-r20 the check passes, with ``u_tile_7`` and ``u_tile_8``
 the worst pair at FF. The row over all the macro's registers comes from
 flat timing, and the other rows from the sign-off.
 
@@ -385,7 +385,7 @@ as loaded with 4 fF. Each delay below is the maximum input or output delay,
 outside the macro, counted from the mean arrival of its clock at the
 top's own registers (see Clocks). The minimum is 0 ps throughout. The sign-off
 configurations hold the same budgets as the constraints. Each port has a
-buffer between it and the logic (run top-r19).
+buffer between it and the logic (run top-r20).
 
 .. list-table:: Port budgets (ps)
    :header-rows: 1
@@ -451,30 +451,30 @@ asynchronous.
      - ``fre_tile``
      - run
    * - setup, worst over all modes and corners
-     - +10.21 (func, SS)
+     - +10.50 (func, SS)
      - +5.06 (func, SS)
-     - top-r19
+     - top-r20
    * - hold, worst over all modes and corners
-     - +7.11 (FF)
+     - +7.30 (FF)
      - +6.92 (FF)
-     - top-r19
+     - top-r20
    * - flat timing across the hierarchy
-     - setup +10.21 (func, SS), hold +2.90 (func, FF) and +7.11 (shift,
-       FF), hold across a tile edge +2.90 (func, FF)
+     - setup +10.50 (func, SS), hold +2.16 (func, FF) and +7.30 (shift,
+       FF), hold across a tile edge +2.16 (func, FF)
      -
-     - top-r19
+     - top-r20
    * - recovery of ``rst_n`` at the synchroniser
      - +913.5 (SS)
      -
-     - top-r19
+     - top-r20
    * - worst slew at SS (limit 320)
-     - 291
+     - 271
      - 289
-     - top-r19
+     - top-r20
    * - drc, windows run by the deck
      - 174 of 867
      - 36 of 49
-     - top-r19
+     - top-r20
 
 The top's sign-off times each tile by its Liberty view. Flat timing reads
 the top and all twelve tiles from their netlists and parasitics. Sign-off
@@ -544,7 +544,7 @@ many shift cycles as the chain has flops, inverted on a chain of odd length.
 In the RTL, ``scan_out`` is tied to 0. The chains exist only in the layout
 and its netlist.
 
-.. table:: Scan chains (run top-r19)
+.. table:: Scan chains (run top-r20)
 
    ==========  =====  =====  ==============
    chain       clock  flops  ``scan_out``
@@ -569,7 +569,7 @@ and its netlist.
    ==========  =====  =====  ==============
 
 The flush simulation of the final netlists shifted all 16 chains without a
-wrong bit (run top-r19).
+wrong bit (run top-r20).
 
 Configuration
 -------------
@@ -665,11 +665,11 @@ Latency
    * - ``smp_*`` to ``fld_*``, LANES = 5
      - 147 (1 + 1 + 12 x 12 + 1)
      - at most 180
-     - 147, top bench (run top-r19)
+     - 147, top bench (run top-r20)
    * - one tile
      - 12
      - at most 14
-     - 12, tile bench (run top-r19)
+     - 12, tile bench (run top-r20)
    * - ``pt_in_*`` to ``pt_out_*``
      - 2
      -
@@ -787,46 +787,46 @@ other file to read them.
 Known weaknesses
 ----------------
 
-- The top meets sign-off setup by 10.21 ps and hold by 7.11 ps (run
-  top-r19), while release 1.0 met them by 12.17 and 6.69 ps. The worst
+- The top meets sign-off setup by 10.50 ps and hold by 7.30 ps (run
+  top-r20), while release 1.0 met them by 12.17 and 6.69 ps. The worst
   setup paths lie inside the monitor, and the worst hold path runs from the
   pass-through bus, which is clocked early, into the monitor. The Vt
-  recovery takes the top's setup slack at SS to within 0.21 ps of the 10 ps
-  that it keeps.
+  recovery takes the top's setup slack at SS down to the 10.5 ps that it
+  keeps.
 - Flat timing meets hold because the top's ECO stage repairs the inputs on
   ``clk`` with their minimum delays 17 ps earlier than the constraints. That
   lead was measured on top-r18's clock tree and is a setting of the stage,
   not a figure that the flow derives, so it must be measured again when the
   tree changes.
-- The top has 2,560 hold buffers (run top-r19) against the target of
-  2,000, and 2,342 of them sit on the pass-through bus's inputs. Each input
-  path counts from the reference register's clock taken early against the
-  capturing register's taken late, with no credit for the shared spine, and
-  the bus's lead at SS, set on the placement estimate, was taken by the
-  routed west half of the spine. The ECO stage's pass for flat timing added
-  475 of them, more than the 273 paths that missed flat hold before it,
-  because the stage reads these paths a few ps worse than the final
-  database (the worst of them meets flat hold by 4.37 ps against a margin
-  of 1 ps).
+- The top has 2,087 hold buffers (run top-r20) against the target of
+  2,000, and 1,915 of them sit on the pass-through bus's inputs, three or
+  four on each input but one. Each input path counts from the reference
+  register's clock taken early against the capturing register's taken
+  late, with no credit for the shared spine, and the bus's lead at SS, set
+  on the placement estimate, was taken by the routed west half of the
+  spine. The ECO stage's pass for flat timing inserts only 2 of them (run
+  top-r20). It slows an input path that misses by making the BUFx2 hold
+  buffers already on it HB2xp67 (471 of them), and inserts a buffer only
+  where none is left.
 - Tiles next to each other in the chain lie up to 15.0 ps apart at FF but
-  33.7 ps at SS (``u_tile_7`` and ``u_tile_8``, run top-r19), where no budget
+  33.7 ps at SS (``u_tile_7`` and ``u_tile_8``, run top-r20), where no budget
   counts them, because the clock trim slows a tile more at SS than at FF.
-- The top's own cells leak 27.05 uW at TT after the Vt recovery (run
-  top-r19), which misses the target of 12 uW. The top's tree stays SLVT,
+- The top's own cells leak 27.01 uW at TT after the Vt recovery (run
+  top-r20), which misses the target of 12 uW. The top's tree stays SLVT,
   because an LVT tree put the registers' mean arrival 57 ps later at SS and
   missed setup after repair on the global routes (Andermatt-FRE
   specification, section Clocking and clock gating). The whole macro leaks
-  63.89 uW.
+  63.85 uW.
 - The tile's views are written at a clock slew of 13, 11 and 9 ps at SS, TT
-  and FF, while the top's tree of top-r19 delivers 15.2 to 17.8 ps, 10.9 to
+  and FF, while the top's tree of top-r20 delivers 15.2 to 17.9 ps, 10.9 to
   13.6 ps and 9.7 to 12.8 ps at the tiles' clock pins. How far this moves the
   tiles' boundary arcs has not been measured.
 - The top's views read the outputs on ``hclk`` up to 1.84 ps optimistic
   for setup against flat timing (run top-v1, on top-r18's views, not
-  repeated on top-r19). Their clock slews at ``clk`` and ``hclk`` are
+  repeated on top-r20). Their clock slews at ``clk`` and ``hclk`` are
   settings measured on run top-r18, and ``rst_n`` keeps the stock arc of
   ``write_timing_model``.
-- The top's VDD drop of 1.75% (run top-r19) holds only for the bump plan
+- The top's VDD drop of 1.75% (run top-r20) holds only for the bump plan
   above. A chip whose bumps stand elsewhere must write the feed points
   again from its bump coordinates and repeat the IR analysis.
 - The top's IR analysis counts each tile at the power of the tile's sign-off

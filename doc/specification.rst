@@ -438,7 +438,7 @@ that met hold at the top missed it flat by up to 8.14 ps. After its own
 repair the ECO stage therefore repairs the hold of the inputs on ``clk``
 once more, with their minimum delays 17 ps earlier and 1 ps of margin. The
 17 ps belongs to this clock tree and is measured again when the tree
-changes. Each bus input already carries four or five BUFx2 hold buffers
+changes. Each bus input already carries three or four BUFx2 hold buffers
 from the earlier stages, so this pass slows the paths that miss by swapping
 those buffers, one at a time from the endpoint back, to HB2xp67, which has
 the footprint and nearly the pins of BUFx2 and about 11 ps more delay at

@@ -600,6 +600,16 @@ deck.
      - 0 router markers; deck clean
      - 2,560 top hold buffers (475 from the new pass); tiles in the chain up to 15.0 ps apart at FF; macro TT leakage 63.89 uW
      - top-r19-flat-hold.rst
+   * - top-r20
+     - top-r18's routed top from the ECO stage on, with the flat-timing hold pass swapping BUFx2 hold buffers to HB2xp67 instead of inserting, and the top's recovery keeping 10.5 ps
+     - GDS, sign-off of the top with --record and with --release and of the tile with --release (SIGNOFF PASS), every own check passing
+     - +10.50 (sign-off); flat +10.50
+     - 0
+     - +7.30 (sign-off); flat +2.16 func, +7.30 shift
+     - 0
+     - 0 router markers; deck clean
+     - 2,087 top hold buffers (471 made HB2xp67, 2 inserted by the pass); macro TT leakage 63.85 uW
+     - top-r20-hold-swap.rst
    * - top-v1
      - the top's timing views of top-r18, corrected and stock, against flat timing on named port paths
      - views, OpenSTA

@@ -23,16 +23,16 @@ fre_top,bench_lane_rate_pct,100
 fre_top,bench_latency_cycles,147
 fre_top,bench_samples_per_cycle,5
 fre_top,bench_scan_probe_ns,8215
-fre_top,cell_area_um2,3364.41
+fre_top,cell_area_um2,3329.93
 fre_top,core_area_um2,81704.2
 fre_top,die_area_um2,83290.4
 fre_top,excepted_endpoints,1102
 fre_top,exceptions,13
-fre_top,hold_slack_ns,0.007109
+fre_top,hold_slack_ns,0.007298
 fre_top,max_delays_ns,1
 fre_top,period_ns,1
-fre_top,power_mw,158.087
-fre_top,setup_slack_ns,0.010213
+fre_top,power_mw,157.859
+fre_top,setup_slack_ns,0.010503
 fre_top,synth_cells,19120
 fre_top,timed_endpoints,18486
-fre_top,wire_length_um,402467
+fre_top,wire_length_um,401473

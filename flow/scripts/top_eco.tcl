@@ -52,7 +52,7 @@ set_input_delay {*}$core -min [expr {-$flat_reference_lead}] [get_ports $core_sc
 report_worst_slack -min
 
 # slower hold buffers before new ones
-# A path that misses here already carries the earlier stages' hold buffers, four or five
+# A path that misses here already carries the earlier stages' hold buffers, three or four
 # BUFx2 on each bit of the bus. One of them at a time, the nearest the endpoint, becomes
 # HB2xp67, which has the footprint and nearly the pins of BUFx2 and about 11 ps more delay at
 # FF, so the path gains hold without another cell. The platform bars the xp cells from repair

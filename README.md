@@ -9,9 +9,9 @@ placed twelve times, under the top `fre_top`, which holds the AHB-Lite register
 block, the initial-estimate tables, the residual monitor, the control fan-out
 and a 513-bit pass-through bus.
 
-<img src="runs/top-r19_route.png" width="640" alt="fre_top after detailed routing, run top-r19">
+<img src="runs/top-r20_route.png" width="640" alt="fre_top after detailed routing, run top-r20">
 
-*fre_top after detailed routing (run top-r19, the current build): the
+*fre_top after detailed routing (run top-r20, the current build): the
 twelve tiles and the top's cells coloured by unit, over the top's routed
 wires in light grey. Release 1.1's top (top-c5, top-r17) is drawn in
 `runs/top-c5_route.png` and the routed tile in `runs/tile-c3_route.png`.*
@@ -20,54 +20,60 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
 review table is `doc/design_review.rst`.
 
-## Current build: run top-r19
+## Current build: run top-r20
 
-The current build is run top-r19 (`runs/top-r19-flat-hold.rst`), and the
+The current build is run top-r20 (`runs/top-r20-hold-swap.rst`), and the
 figures in this README and in the integration notes come from the build of
-commit `e3c7048`. It is release 1.1's design with the register block's
+commit `7b705d2`. It is release 1.1's design with the register block's
 fabric reset order of commit `3e3fd3a` (`make reset-skew`, record check-r1)
 and the top's corrected timing views (record top-v1), laid out as run
-top-r18 and then carried on from the top's ECO stage with two changes. The
-ECO stage repairs the hold of the inputs on `clk` a second time, with their
-minimum delays 17 ps earlier, because flat timing takes the port budgets'
-reference register among all the macro's registers and that register sat
-16.5 ps earlier at FF than the top's own on top-r18. The clock trim may
-make a tile's delay buffers RVT after LVT.
+top-r18 and then carried on from the top's ECO stage. The ECO stage repairs
+the hold of the inputs on `clk` a second time, with their minimum delays
+17 ps earlier, because flat timing takes the port budgets' reference
+register among all the macro's registers and that register sat 16.5 ps
+earlier at FF than the top's own on top-r18. That pass slows a path by
+swapping the BUFx2 hold buffers already on it to HB2xp67, which has the
+same footprint and about 11 ps more delay at FF, and inserts a buffer only
+where none is left to swap. The clock trim may make a tile's delay buffers
+RVT after LVT, and the top's leakage recovery keeps 10.5 ps of setup slack.
 
-**top-r19 is not signed off.** Both levels end SIGNOFF PASS (the tile 28
-checks, the top 29 with `--record`, which renewed the top's rows of
-`runs/signoff.csv`), and every own check passes on the final databases:
-flat timing in both modes, clock figures at both levels, the Vt mix, the
-four-state simulation, the scan flush of both levels and both floorplan
-checks. These ran by their own make targets on a build that was restarted
-from the top's ECO stage, not as one `make signoff` from a clean checkout,
-and no `--release` sign-off ran, so the specification's rule for a signed-off
-design is not met. `make handoff` built the 19 views in 233 s, and `md5sum
--c MANIFEST.md5` passed on every line.
+**top-r20 is not signed off.** Both levels end SIGNOFF PASS with
+`--release` (the tile 28 checks, the top 30 with the record compared; the top's rows of
+`runs/signoff.csv` were renewed by a run with `--record` before), and every
+own check passes on the final databases: flat timing in both modes, clock
+figures at both levels, the Vt mix, the four-state simulation, the scan
+flush of both levels and both floorplan checks. These ran by their own
+make targets and the command on a build that was restarted from the top's
+ECO stage, not as one `make signoff` from a clean checkout, so the
+specification's rule for a signed-off design is not met. `make handoff`
+built the 19 views in 161 s, and `md5sum -c MANIFEST.md5` passed on every
+line.
 
-Open at top-r19, each listed with its cause:
-- No single `make signoff` from a clean checkout and no `--release`
-  sign-off ran on this build (record top-r19).
-- The top has 2,560 hold buffers against 2,000, 2,342 of them on the bus's
-  inputs. The ECO stage's pass for flat timing added 475 for 273 paths that
-  missed flat hold, because the stage reads those paths a few ps worse than
-  the final database. The rest has the cause given under release 1.1.
-- The top's own cells leak 27.05 uW at TT against 12 uW, because the top's
+Open at top-r20, each listed with its cause:
+- No single `make signoff` from a clean checkout ran on this build (record
+  top-r20).
+- The top has 2,087 hold buffers against 2,000, 1,915 of them on the bus's
+  inputs, for the cause given under release 1.1. Each bus input carries
+  three or four.
+- The top's own cells leak 27.01 uW at TT against 12 uW, because the top's
   tree stays SLVT (release 1.1's list below gives the attempts, top-c2 and
   top-c6).
-- The top's sign-off setup, +10.21 ps, is under release 1.0's +12.17 ps,
-  for the cause given under release 1.1. Hold, +7.11 ps, meets release
-  1.0's +6.69 ps.
+- The top's sign-off setup, +10.50 ps, is under release 1.0's
+  +12.17 ps, because the leakage recovery leaves the monitor's worst paths
+  at its 10.5 ps margin. Hold, +7.30 ps, meets release 1.0's +6.69 ps.
+- The top's recovery margin is set in the Makefile
+  (`TOP_RECOVERY_SETUP_MARGIN`), over the 10 ps that the top's settings
+  still give.
 - The ECO stage's 17 ps lead for flat timing is a setting measured on this
   clock tree, and must be measured again when the tree changes.
 - The tile's routed skew is 32.1 ps at SS against 30 ps (tile-c3).
 - The tile's views are written at clock slews of 13, 11 and 9 ps, while the
-  top's tree delivers up to 17.8, 13.6 and 12.8 ps at the tiles' clock pins
+  top's tree delivers up to 17.9, 13.6 and 12.8 ps at the tiles' clock pins
   at SS, TT and FF. The effect on the tiles' arcs has not been measured.
 - The top's views read the outputs on `hclk` up to 1.84 ps optimistic for
   setup (top-v1, on top-r18's views).
 
-What top-r18 and top-r19 changed against release 1.1:
+What top-r18 to top-r20 changed against release 1.1:
 - the register block's fabric reset order (commit `3e3fd3a`): its clear
   starts at the second `hclk` edge after the registered fabric reset
   rises and still ends one cycle after `hresetn`, and an edge that
@@ -81,11 +87,16 @@ What top-r18 and top-r19 changed against release 1.1:
 - the top's timing views, corrected as the tile's (record top-v1);
 - the top's ECO stage legalizes a cell that joining the fences moved
   (top-r18, DPL-0033), and repairs the inputs on `clk` a second time for
-  flat timing's reference register (top-r19: flat hold from -8.14 to
-  +2.90 ps in func and from -2.06 to +7.11 ps in shift);
+  flat timing's reference register, by swapping hold buffers to HB2xp67
+  (top-r20: flat hold from -8.14 to +2.16 ps in func and from -2.06 to
+  +7.30 ps in shift, with 2,087 hold buffers at the top; top-r19 had
+  inserted 475 buffers for the same pass, which is in `top_eco.tcl` at
+  commit `e3c7048`);
 - the top's clock trim may make a tile's delay buffers RVT, which brought
   the worst pair of tiles next to each other in the chain from 18.4 to
   15.0 ps at FF (top-r19);
+- the top's leakage recovery keeps 10.5 ps of setup slack instead of 10
+  (top-r20: sign-off setup +10.50 ps against top-r19's +10.21 ps);
 - ORFS runs one job at a time, because under `make -j 2` its two synthesis
   targets ran together and one read `mem.json` while the other wrote it,
   the cause of the CI failure at `0d021c3`;
@@ -114,10 +125,10 @@ date. Release 1.1 misses some of its own targets (marked below). They are
 listed under Open with their causes, and runs top-c2 to top-c6 record the
 attempts at them.
 
-The table gives the current build's figures (run top-r19) beside release
+The table gives the current build's figures (run top-r20) beside release
 1.1's (run top-r17) and release 1.0's (run top-r16), from the same scripts.
 
-| target | required | top-r19 (this build) | release 1.1 (top-r17) | release 1.0 (top-r16) | from |
+| target | required | top-r20 (this build) | release 1.1 (top-r17) | release 1.0 (top-r16) | from |
 |---|---|---|---|---|---|
 | tile latency | at most 14 cycles | 12 | 12 | 12 | tile bench, figure `bench_latency_cycles` |
 | tile lane rate | 100% | 100% | 100% | 100% | tile bench, run `workload` |
@@ -128,25 +139,25 @@ The table gives the current build's figures (run top-r19) beside release
 | tile outline | 4,600 to 4,660 um2 | 4,629.4 um2 | 4,629.4 um2 (68.04 um square) | the same | sign-off goal `die_area_um2` |
 | top outline | 83,000 to 83,600 um2 | 83,290 um2 (508.24 x 163.88 um) | 83,290 um2 (508.24 x 163.88 um) | the same | sign-off goal `die_area_um2` |
 | tile setup (SS, 5% OCV, 30 ps) / hold (FF) | at least +1.81 / +0.011 ps | +5.06 / +6.92 ps | +5.06 / +6.92 ps | +1.81 / +0.011 ps | sign-off |
-| top setup (SS, 5% OCV) / hold (FF) | at least +12.17 / +6.69 ps | +10.21 ps, missed, / +7.11 ps (both pass sign-off) | +10.27 / +4.85 ps, missed (both pass sign-off) | +12.17 / +6.69 ps | sign-off |
-| flat timing across the hierarchy | no miss | setup +10.21 ps; hold +2.90 ps (func) and +7.11 ps (shift), the worst across a tile edge | setup +10.27 ps; hold -5.97 ps (func) and -1.15 ps (shift) on the input ports' paths, missed; +1.99 ps across a tile edge | setup +12.17, hold +6.69 ps | `make flat-timing` |
+| top setup (SS, 5% OCV) / hold (FF) | at least +12.17 / +6.69 ps | +10.50 ps, missed, / +7.30 ps (both pass sign-off) | +10.27 / +4.85 ps, missed (both pass sign-off) | +12.17 / +6.69 ps | sign-off |
+| flat timing across the hierarchy | no miss | setup +10.50 ps; hold +2.16 ps (func) and +7.30 ps (shift), the worst across a tile edge | setup +10.27 ps; hold -5.97 ps (func) and -1.15 ps (shift) on the input ports' paths, missed; +1.99 ps across a tile edge | setup +12.17, hold +6.69 ps | `make flat-timing` |
 | tile routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass | 0 router markers; drc and lvs pass | the same | sign-off |
-| top routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 291 ps against 320 | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 270 ps against 320 | the same; worst slew 280 ps | sign-off |
+| top routing, DRC, LVS | no marker | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 271 ps against 320 | 0 router markers; drc and lvs pass (the command's sample of windows); worst slew 270 ps against 320 | the same; worst slew 280 ps | sign-off |
 | tile IR drop | 0.7% | 0.20% at 11.56 mW | 0.20% at 11.56 mW | 0.25% at 14.01 mW | sign-off |
-| top IR drop | 2.3% in the top grid | 1.75% VDD, 1.45% VSS at 158.09 mW | 1.75% VDD, 1.45% VSS at 157.89 mW | 2.11% VDD, 1.75% VSS at 187.92 mW | sign-off |
+| top IR drop | 2.3% in the top grid | 1.75% VDD, 1.45% VSS at 157.86 mW | 1.75% VDD, 1.45% VSS at 157.89 mW | 2.11% VDD, 1.75% VSS at 187.92 mW | sign-off |
 | tile TT leakage | at most 7 uW | 3.07 uW (3.64) | 3.07 uW (3.64 before recovery) | 21.63 uW (22.20) | `make vt-mix` |
-| top TT leakage, own cells | at most 12 uW | 27.05 uW (34.23 on the routed database), missed | 28.11 uW (35.24 before recovery), missed | 30.08 uW (37.09) | `make vt-mix` |
-| macro TT leakage, top and 12 tiles | at most 100 uW | 63.89 uW (77.91) | 64.95 uW (78.92 before recovery) | 289.64 uW (303.49) | `make vt-mix` |
-| Vt mix after recovery | RVT at least 35%, SLVT at most 25% at each level | tile 97.8%, 0.0%; top 97.2%, 2.7% | tile RVT 97.8%, SLVT 0.0%; top RVT 97.1%, SLVT 2.8% | tile 96.3%, 2.8%; top 96.7%, 3.1% | `make vt-mix` |
+| top TT leakage, own cells | at most 12 uW | 27.01 uW (34.23 on the routed database), missed | 28.11 uW (35.24 before recovery), missed | 30.08 uW (37.09) | `make vt-mix` |
+| macro TT leakage, top and 12 tiles | at most 100 uW | 63.85 uW (77.91) | 64.95 uW (78.92 before recovery) | 289.64 uW (303.49) | `make vt-mix` |
+| Vt mix after recovery | RVT at least 35%, SLVT at most 25% at each level | tile 97.8%, 0.0%; top 97.1%, 2.8% | tile RVT 97.8%, SLVT 0.0%; top RVT 97.1%, SLVT 2.8% | tile 96.3%, 2.8%; top 96.7%, 3.1% | `make vt-mix` |
 | tile hold buffers | at most 222 | 164 | 164 | 444 | `make hold-census` |
-| top hold buffers | at most 2,000 | 2,560 (2,342 on the bus's inputs), missed | 2,096 (1,935 on the bus's inputs), missed | 2,898 | `make hold-census` |
+| top hold buffers | at most 2,000 | 2,087 (1,915 on the bus's inputs), missed | 2,096 (1,935 on the bus's inputs), missed | 2,898 | `make hold-census` |
 | tile clock power at the bench's activity | at most 3.0 mW | 1.60 mW of 11.56 mW | 1.60 mW of 11.56 mW | 3.94 mW of 14.01 mW | sign-off, power |
-| top power at the bench's activity | at most 178 mW | 158.09 mW (clock group 4.88 mW of the top's own 19.31 mW) | 157.89 mW (clock group 4.86 mW of the top's own 19.12 mW) | 187.92 mW (5.24 of 19.79) | sign-off, power |
+| top power at the bench's activity | at most 178 mW | 157.86 mW (clock group 4.88 mW of the top's own 19.08 mW) | 157.89 mW (clock group 4.86 mW of the top's own 19.12 mW) | 187.92 mW (5.24 of 19.79) | sign-off, power |
 | tile clock tree, routed | skew 30 ps at SS and 20 ps at FF; port registers within 10 ps of the mean | skew 32.1 ps at SS, missed; port registers 5.2 / 5.9 ps | skew 32.1 ps at SS, missed, and 17.7 ps at FF; port registers 5.2 / 5.9 ps | 72 ps skew at SS; port registers 33.9 ps | `make clock-figures CLOCK_LEVEL=fre_tile` |
-| top clock figures | port registers within 30 ps of the mean; tiles next to each other in the chain within 18 ps at FF | 24.7 / 23.2 ps at SS / FF; 15.0 ps (`u_tile_7`, `u_tile_8`) | 23.6 / 23.0 ps at SS / FF; 19.2 ps (`u_tile_2`, `u_tile_3`), missed | 20.2 / 14.8 ps; 25.3 ps | `make clock-figures` |
+| top clock figures | port registers within 30 ps of the mean; tiles next to each other in the chain within 18 ps at FF | 24.0 / 22.5 ps at SS / FF; 15.0 ps (`u_tile_7`, `u_tile_8`) | 23.6 / 23.0 ps at SS / FF; 19.2 ps (`u_tile_2`, `u_tile_3`), missed | 20.2 / 14.8 ps; 25.3 ps | `make clock-figures` |
 | scan | every chain flushed | SCAN PASS: 4 tile chains, 16 top chains | SCAN PASS: 4 tile chains, 16 top chains | the same | `make scan-tile`, `make scan-top` |
 | four-state simulation | no control output unknown after reset | XCHECK PASS, 600 cycles | XCHECK PASS, 600 cycles | the same | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | PASS: tile 28 checks; top 29 checks, with `--record` and without `--release`; not signed off (no single clean `make signoff`) | PASS: tile 28 checks, top 30, with `--release`; not signed off (two own checks fail) | PASS, every own check passing; signed off | sign-off |
+| sign-off | SIGNOFF PASS at both levels | PASS with `--release`: tile 28 checks, top 30; not signed off (no single clean `make signoff`) | PASS: tile 28 checks, top 30, with `--release`; not signed off (two own checks fail) | PASS, every own check passing; signed off | sign-off |
 
 Open in release 1.1, each listed with its cause:
 - The top's own cells leak 28.11 uW at TT against 12 uW. The top's tree is
@@ -229,12 +240,13 @@ lists every run.
 Closed:
 - the register block's fabric reset order and the top's corrected timing
   views, with the probe test `make reset-skew` (check-r1) and the views'
-  comparison with flat timing (top-v1), laid out in runs top-r18 and
-  top-r19;
-- flat timing across the hierarchy and the clock figures on run top-r19:
+  comparison with flat timing (top-v1), laid out in runs top-r18 to
+  top-r20;
+- flat timing across the hierarchy and the clock figures on run top-r20:
   both pass, with SIGNOFF PASS at both levels and every other own check
   passing, each run by its own target (the build is not signed off, see
-  Current build);
+  Current build), and the top's hold buffers (2,087) and sign-off setup
+  (+10.50 ps) back within the figures that release 1.1 listed;
 - release 1.1 (commit `2ceba22`, run top-r17): one clean `make signoff`
   with `--release`, SIGNOFF PASS at both levels, the Vt mix, scan flush,
   four-state simulation and floorplan checks passing, flat timing and
@@ -303,8 +315,8 @@ Known weaknesses:
 - In release 1.0 the leakage recovery gains little in the tile (2.6% of its
   TT leakage), because the stage leaves the SLVT clock tree, which holds 89%
   of it, alone. Release 1.1's LVT tile tree leaks 0.8 uW (tile-c3).
-- The top's leakage recovery keeps a 10 ps setup margin, so the top's
-  setup slack at SS falls from +39.48 to +10.27 ps (top-r17).
+- The top's leakage recovery keeps a 10.5 ps setup margin, so the top's
+  setup slack at SS falls from +32.04 to +10.50 ps (top-r20).
 - The cells that drive a tile's inputs keep their flavour at the top,
   because release 1.0's tile view read the paths into a tile up to 37 ps
   better than flat timing did (top-r13, first start). The causes were found
@@ -313,14 +325,14 @@ Known weaknesses:
 - The top's timing views read the outputs on `hclk` up to 1.84 ps
   optimistic for setup against flat timing, and their clock slews at `clk`
   and `hclk` are settings measured on top-r18 (top-v1). The comparison was
-  not repeated on top-r19's views.
+  not repeated on top-r20's views.
 - On release 1.0, the net from `u_tile_5`'s `out_re[2]` up the east strip to
   `u_tile_6` reads 398 ps of slew in flat timing, over the 320 ps limit,
   while the top's timing, through the tile's view, kept it under. Neither
   sign-off nor an own check reads slew flat.
 - The top's clock trim slows a tile more at SS than at FF, so tiles next to
   each other in the chain lie up to 33.7 ps apart at SS (`u_tile_7` and
-  `u_tile_8`, top-r19; 43.1 ps in top-c5), where no budget counts them.
+  `u_tile_8`, top-r20; 43.1 ps in top-c5), where no budget counts them.
 - Why the west half of the top's spine routes later than the placement
   estimate while the east half does not has not been found; the trim and
   the ECO work on its effects (top-c5).
@@ -447,8 +459,8 @@ build (the command refuses the two flags together).
 
 `MANIFEST.md5` lists every view with its checksum, 19 lines (release
 1.0's also had a line for itself, with the checksum of an empty file).
-`make handoff` built them from the final databases of top-r19 in 3 min
-53 s (fre_top.gds 100 MB with the tiles merged in), and `md5sum -c
+`make handoff` built them from the final databases of top-r20 in 161 s
+(fre_top.gds 100 MB with the tiles merged in), and `md5sum -c
 MANIFEST.md5` passed on every line (release 1.1's top-r17: 4 min 05 s).
 
 ## Layout of the repository
