@@ -290,10 +290,10 @@ Closed:
   copy whose stage 2 tag is a stage early;
 - the hand-off views, built by `make handoff` from the final databases
   (see below), and the integration notes;
-- CI: `.ci/run` from a clean checkout with an empty HOME passed in 1,996 s
-  at commit `8459d43` (top-r18), and a local replica at `068b915`
-  (top-r19's record) in 1,407 s, the later commits changing only flat
-  timing's report, which CI does not run; it passed in 2,000 s at commit
+- CI: a local replica of `.ci/run` from a clean clone with an empty HOME
+  passed in 1,292 s at commit `379303e` (top-r20's record; the next commit
+  changes only this line); `.ci/run` passed in 1,487 s at `a3479dc`
+  (top-r19) and in 1,996 s at commit `8459d43` (top-r18); it passed in 2,000 s at commit
   `c422f07`, and a local replica at `45a9cb6`, with `make reset-skew` and
   ORFS at one job, in 27 min; it passed in 1,419 s
   at commit `2ceba22`, release 1.1 (1,527 s at `e92c2c5`, 1,597 s at `801b677`, 1,700 s at `232b143`, 1,073 s at `7883030`, 1,043 s at
